@@ -16,7 +16,8 @@ export FLOW_SDC     ?= constraints/func.sdc
 export MAC_LANES    ?=
 
 # Global placement may take 8 threads on an otherwise idle machine.
-PLACE_THREADS ?= 4
+PLACE_THREADS ?= 8
+export PLACE_DENSITY ?= 0.68
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 export RTL_FILES
@@ -89,7 +90,7 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.sha
 
 $(STAMPS)/place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call stamp,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
-	  $(FLOW_SDC) $(BUILD_DIR)/3_pdn.odb,PLACE_THREADS=$(PLACE_THREADS))
+	  $(FLOW_SDC) $(BUILD_DIR)/3_pdn.odb,PLACE_THREADS=$(PLACE_THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
 
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.sha
 	@mkdir -p $(LOGS)
@@ -109,11 +110,15 @@ route:  $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds:    $(BUILD_DIR)/6_final.gds
 
+# The tree builder runs once a session, so the hub's tree and the rest of
+# the stage run in two.
 $(STAMPS)/cts.sha: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$(TIMING_TCL) flow/cts.tcl $(BUILD_DIR)/4_place.odb,)
+	$(call stamp,$(TIMING_TCL) flow/cts_tree.tcl flow/cts.tcl flow/clock_lib.tcl $(BUILD_DIR)/4_place.odb,)
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
-	DB_IN=$(BUILD_DIR)/4_place.odb DB_OUT=$@ $(BACKEND_ENV) \
+	DB_IN=$(BUILD_DIR)/4_place.odb DB_OUT=$(BUILD_DIR)/5_1_cts_tree.odb $(BACKEND_ENV) \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts_tree.tcl 2>&1 | tee $(LOGS)/5_1_cts_tree.log
+	DB_IN=$(BUILD_DIR)/5_1_cts_tree.odb DB_OUT=$@ $(BACKEND_ENV) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
 $(STAMPS)/route.sha: $(BUILD_DIR)/5_cts.odb FORCE
@@ -136,18 +141,78 @@ $(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.def FORCE
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	python3 flow/gds.py $(BUILD_DIR)/6_final.def $@ 2>&1 | tee $(LOGS)/6_gds.log
 
-scan_shift: $(BUILD_DIR)/6_route.odb
-	tests/scan_shift/run.sh $(BUILD_DIR)/6_route.odb
-	! tests/scan_shift/run.sh $(BUILD_DIR)/6_route.odb broken > $(LOGS)/scan_shift_broken.log 2>&1
+# ----------------------------------------------------------------------------
+# ECO round on the routed database
+# ----------------------------------------------------------------------------
+
+# Sign-off's timing of the finished database gives the parasitics that the
+# ECO round repairs on. The round writes 7_eco, which sign-off then judges.
+SIGNOFF_THREADS ?= 8
+ROUTE_SIGNOFF   := build/signoff-route
+
+$(STAMPS)/route_timing.sha: $(BUILD_DIR)/6_final.gds FORCE
+	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v \
+	  signoff/ors.toml signoff/ors.limits.toml constraints/func.sdc constraints/shift.sdc,)
+
+$(ROUTE_SIGNOFF)/report.json: $(STAMPS)/route_timing.sha
+	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) --only timing \
+	  -D odb=$(BUILD_DIR)/6_final.odb -D gds=$(BUILD_DIR)/6_final.gds --out $(ROUTE_SIGNOFF) \
+	  | tee $(LOGS)/route_timing.log || true
+	test -f $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
+	test -f $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef
+
+$(STAMPS)/eco.sha: $(ROUTE_SIGNOFF)/report.json FORCE
+	$(call stamp,$(TIMING_TCL) flow/eco.tcl $(BUILD_DIR)/6_final.odb \
+	  $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef,)
+
+$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(STAMPS)/eco.sha
+	DB_IN=$(BUILD_DIR)/6_final.odb DB_OUT=$(BUILD_DIR)/7_eco.odb ECO_SPEF_DIR=$(ROUTE_SIGNOFF)/parasitics \
+	  $(BACKEND_ENV) openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+$(STAMPS)/eco_gds.sha: $(BUILD_DIR)/7_eco.def FORCE
+	$(call stamp,flow/gds.py $(BUILD_DIR)/7_eco.def $(SRAM_VIEWS),)
+
+$(BUILD_DIR)/7_eco.gds: $(STAMPS)/eco_gds.sha
+	python3 flow/gds.py $(BUILD_DIR)/7_eco.def $@ 2>&1 | tee $(LOGS)/7_gds.log
+
+eco: $(BUILD_DIR)/7_eco.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run on the ECO's database, then the project's own
+# checks. Every step runs, and the target fails if any of them failed; a
+# SIGNOFF OPEN verdict (every miss pending) counts as passed.
+SIGNOFF_OUT := build/signoff/ors
+OWN_CHECKS  := scan_shift reset_x clock_report check_final
+
+.PHONY: signoff check_final
+signoff: $(BUILD_DIR)/7_eco.gds
+	@failed=0; \
+	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) \
+	  2>&1 | tee $(LOGS)/signoff.log || failed=$$((failed + 1)); \
+	for step in $(OWN_CHECKS); do \
+	  echo "==== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "==== $$step failed"; }; \
+	done; \
+	echo "signoff: $$failed failed steps"; \
+	test $$failed -eq 0
+
+scan_shift: $(BUILD_DIR)/7_eco.odb
+	tests/scan_shift/run.sh $(BUILD_DIR)/7_eco.odb
+	! tests/scan_shift/run.sh $(BUILD_DIR)/7_eco.odb broken > $(LOGS)/scan_shift_broken.log 2>&1
 
 reset_x:
 	tests/reset_x/run.sh
 	! tests/reset_x/run.sh broken > $(LOGS)/reset_x_broken.log 2>&1
 
-clock_report: $(BUILD_DIR)/6_final.odb
+clock_report: $(BUILD_DIR)/7_eco.odb
 	for corner in slow fast; do \
 	  DB_IN=$< FLOW_CORNERS=$$corner openroad -exit -no_init -threads $(FLOW_THREADS) flow/clock_report.tcl || exit 1; \
 	done
+	! DB_IN=$< FLOW_CORNERS=slow CLOCK_REPORT_PERTURB=1 openroad -exit -no_init -threads $(FLOW_THREADS) \
+	  flow/clock_report.tcl > $(LOGS)/clock_report_perturbed.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -159,6 +224,9 @@ early: $(BUILD_DIR)/4_place.odb
 
 check: $(BUILD_DIR)/4_place.odb
 	openroad -python -no_splash -exit flow/check_floorplan.py
+
+check_final: $(BUILD_DIR)/7_eco.odb
+	openroad -python -no_splash -exit flow/check_floorplan.py --db $(BUILD_DIR)/7_eco.odb --final
 
 bench:
 	signoff run signoff/ors.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-bench

@@ -65,8 +65,8 @@ names them.
    * - R8
      - S
      - The middle channel shrinks with the cell area, to 62 um for 210 signals.
-     - The channel is a design input of at least 84 um, and the core grows rows when the halos cannot absorb the area.
-     - flow/check_floorplan.py in CI: the channel item fails below 84 um.
+     - The channel is a design input, now at least 140 um for the 340 signals that cross bank 0, and the channel-side halos (up to 60 um) hold the utilization at 0.42.
+     - flow/check_floorplan.py in CI: the channel item fails below 140 um.
    * - R9
      - S
      - Three dependent CORDIC passes a round do not fit the planned 1,100-cycle Jacobi budget.

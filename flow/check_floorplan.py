@@ -17,7 +17,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan as plan  # noqa: E402
 
 OUTLINE_TOLERANCE = 0.005
-PLACED_CEILING    = 0.46
+PLACED_CEILING    = 0.47
 CHANNEL_OVERFILL  = 2.0
 SCAN_CHAINS       = 8
 SIGNAL_LAYERS     = ["met1", "met2", "met3", "met4"]
@@ -133,7 +133,7 @@ def is_buffer(inst):
 # Items
 # ----------------------------------------------------------------------------
 
-def check_utilization(view):
+def check_utilization(view, final):
     block = view.block
     prop = odb.dbDoubleProperty_find(block, plan.PROPERTY_AREA)
     free = view.free_area()
@@ -143,11 +143,14 @@ def check_utilization(view):
         return
     outline = prop.getValue() / free
     placed = now / free
-    ok = abs(outline - plan.UTILIZATION) <= OUTLINE_TOLERANCE and placed <= PLACED_CEILING
+    # The ceiling holds the placement before the clock tree and repair; the
+    # final database's figure is reported only, as the plan bounds it nowhere.
+    ceiling = None if final else PLACED_CEILING
+    ok = abs(outline - plan.UTILIZATION) <= OUTLINE_TOLERANCE and (ceiling is None or placed <= ceiling)
     report("utilization", ok,
            f"outline {outline:.4f} (target {plan.UTILIZATION} +/- {OUTLINE_TOLERANCE}), "
-           f"now {placed:.4f} (ceiling {PLACED_CEILING}), cell area {now:.0f} um2, "
-           f"free area {free:.0f} um2")
+           f"now {placed:.4f} (ceiling {ceiling if ceiling else 'none after the tree'}), "
+           f"cell area {now:.0f} um2, free area {free:.0f} um2")
 
 
 def check_keepouts(view, members):
@@ -573,6 +576,8 @@ def main():
     parser.add_argument("--db", default="build/ors/4_place.odb")
     parser.add_argument("--floorplan", action="store_true",
                         help="the database is the floorplan (chains not yet stitched)")
+    parser.add_argument("--final", action="store_true",
+                        help="the database is routed (no placement ceiling)")
     parser.add_argument("--perturb", choices=["macro", "pin"])
     args = parser.parse_args()
 
@@ -589,7 +594,7 @@ def main():
     try:
         view = View(block)
         members = plan.bank_interface_cells(block, view.macros)
-        check_utilization(view)
+        check_utilization(view, args.final)
         check_keepouts(view, members)
         check_channel(view)
         check_pins(view)

@@ -18,6 +18,16 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The perturbed run delays axi_clk's tree by three delay cells in memory,
+# and must fail.
+if {[info exists ::env(CLOCK_REPORT_PERTURB)] && $::env(CLOCK_REPORT_PERTURB)} {
+  set port_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
+  for {set count 0} {$count < 3} {incr count} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -net [$port_net getName] \
+      -buffer_name perturb_delay -net_name perturb_delayed
+  }
+}
+
 # A routed database is extracted with the platform's rules, a placed one is
 # estimated from placement.
 set block  [ord::get_db_block]
@@ -96,17 +106,25 @@ proc port_registers {clock} {
 # Report
 # ----------------------------------------------------------------------------
 
+source flow/clock_lib.tcl
+
+# axi_clk's registers where it meets clk, and each bank's SRAMs, are matched
+# to clk's register latency by the tree stage within these bounds.
+set meeting_bound 0.25
+set macro_bound   0.50
+
 set corner [lindex $flow_corners 0]
 set name   [file rootname [file tail $::env(DB_IN)]]
+if {[info exists ::env(CLOCK_REPORT_PERTURB)] && $::env(CLOCK_REPORT_PERTURB)} {
+  append name _perturbed
+}
 set report [open $build_dir/reports/$name.clock_$corner.txt w]
-set misses 0
+set misses {}
 
-# Port registers must lie within 3% of the period or 0.5 ns of the mean,
-# whichever is larger, the bound for a design with macros.
 puts $report "Clock latency at $corner ($name, [expr {$routed ? {extracted} : {placement estimate}}])"
 puts $report ""
-puts $report [format "%-8s %8s %9s %9s %9s %9s %10s %9s %9s %9s" \
-  clock sinks min_ns mean_ns max_ns skew_ns macro_ns port_regs port_dev limit_ns]
+puts $report [format "%-8s %8s %9s %9s %9s %9s %10s %9s %9s" \
+  clock sinks min_ns mean_ns max_ns skew_ns macro_ns port_regs port_dev]
 
 set means [dict create]
 foreach clock {clk axi_clk smp_clk} {
@@ -118,6 +136,8 @@ foreach clock {clk axi_clk smp_clk} {
   dict set means $clock $mean
   set macro_mean [expr {[llength $macros] ? [format %.3f [lindex [statistics $macros] 1]] : "-"}]
 
+  # Port registers are listed with their distance from the mean; sign-off
+  # judges them.
   set by_name [dict create]
   foreach pin $registers {
     dict set by_name [get_full_name [$pin instance]] $pin
@@ -136,23 +156,42 @@ foreach clock {clk axi_clk smp_clk} {
       set worst $inst
     }
   }
-  set period [get_property [get_clocks $clock] period]
-  set limit  [expr {max(0.03 * $period, 0.5)}]
-  if {$deviation > $limit} {
-    incr misses
-  }
-  puts $report [format "%-8s %8d %9.3f %9.3f %9.3f %9.3f %10s %9d %9.3f %9.3f  %s" \
+  puts $report [format "%-8s %8d %9.3f %9.3f %9.3f %9.3f %10s %9d %9.3f  %s" \
     $clock [llength $registers] $low $mean $high [expr {$high - $low}] $macro_mean \
-    $count $deviation $limit $worst]
+    $count $deviation $worst]
 }
 
-# axi_clk and clk are timed together, so their means should agree.
+# Matching targets
 puts $report ""
-puts $report [format "clk - axi_clk mean latency: %.3f ns" \
-  [expr {[dict get $means clk] - [dict get $means axi_clk]}]]
+set meeting [dict create clk {} axi_clk {}]
+foreach {from to} {axi_clk clk clk axi_clk} {
+  dict for {clock pins} [meeting_registers $from $to] {
+    dict lappend meeting $clock {*}$pins
+  }
+}
+if {![llength [dict get $meeting clk]] || ![llength [dict get $meeting axi_clk]]} {
+  error "clock_report: no timed path between clk and axi_clk"
+}
+set gap [expr {[mean_latency [dict get $meeting clk]] - [mean_latency [dict get $meeting axi_clk]]}]
+puts $report [format "clk - axi_clk at their meeting registers: %7.3f ns (bound %.2f)" $gap $meeting_bound]
+if {abs($gap) > $meeting_bound} {
+  lappend misses "axi_clk meeting registers $gap ns from clk's"
+}
+set register_mean [mean_latency [register_clock_pins clk]]
+foreach bank {0 1} {
+  set macros [macro_clock_pins clk $bank]
+  if {[llength $macros] != 4} {
+    error "clock_report: bank $bank has [llength $macros] timed SRAM clock pins, not 4"
+  }
+  set gap [expr {$register_mean - [mean_latency $macros]}]
+  puts $report [format "clk registers - bank %d SRAMs:              %7.3f ns (bound %.2f)" $bank $gap $macro_bound]
+  if {abs($gap) > $macro_bound} {
+    lappend misses "bank $bank SRAMs $gap ns from clk's registers"
+  }
+}
 close $report
 puts [exec cat $build_dir/reports/$name.clock_$corner.txt]
 
-if {$misses} {
-  error "clock_report: $misses clocks have port registers beyond the bound"
+if {[llength $misses]} {
+  error "clock_report: [join $misses {; }]"
 }

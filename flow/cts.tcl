@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Clock trees, clock matching and post-tree timing repair
+# West-column tree, SRAM branches, clock matching and post-tree timing repair
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -14,35 +14,102 @@ read_constraints $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
 
-# ----------------------------------------------------------------------------
-# Clock trees
-# ----------------------------------------------------------------------------
-
-# Clock wires use met3 and met4, whose resistance is a sixth of met1's. met5
-# belongs to the power grid.
+# Clock wires use met3 and met4, whose resistance is a sixth of met1's.
 set_routing_layers -signal met1-met4 -clock met3-met4
-
-# conb_1 beside some cells breaks npc.2 in the GDS. The SRAM port 1 ties are
-# placed and fixed by the floorplan with free sites beside them, so only the
-# others get padding.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
     dpl::set_padding_inst $inst 1 1
   }
 }
 
-# The tree builder's non-default rules stop repair_timing (ODB-0445) and
-# global routing during repair (GRT-0183), so the tree gets none.
-repair_clock_inverters
-clock_tree_synthesis \
-  -root_buf   sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list   {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 60 \
-  -apply_ndr none \
+# The ports' specified driver is a buf_2, so each clock port gets a
+# clkbuf_16 beside its pin that drives the tree's trunk.
+proc port_buffer {block core dbu clock} {
+  set bterm [$block findBTerm $clock]
+  set box   [[lindex [$bterm getBPins] 0] getBBox]
+  set inset [expr {15 * $dbu}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$bterm getNet] getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${clock}_port -net_name ${clock}_port
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: $clock port drives [llength $loads] pins after its buffer"
+  }
+  return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+}
+foreach clock {clk axi_clk smp_clk} {
+  set port_net($clock) [port_buffer $block $core $dbu $clock]
+}
+
+set clk_net       $port_net(clk)
+set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set west_buffer   [$block findInst clk_west]
+set west_net      [$block findNet clk_west]
+if {$west_buffer eq "NULL" || $west_net eq "NULL"} {
+  error "cts: no clk_west buffer; run flow/cts_tree.tcl first"
+}
+
+# The SRAM clock pins that flow/cts_tree.tcl left open, by bank.
+set sram_clock_pins [dict create 0 {} 1 {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk0]
+    if {[$iterm getNet] eq "NULL" && [regexp {^u_bank(\d)} [$inst getName] -> bank]} {
+      dict lappend sram_clock_pins $bank $iterm
+    }
+  }
+}
+if {[llength [dict get $sram_clock_pins 0]] != 4 || [llength [dict get $sram_clock_pins 1]] != 4} {
+  error "cts: expected four open SRAM clock pins in each bank"
+}
+
+set cts_options {
+  -root_buf   sky130_fd_sc_hd__clkbuf_16
+  -buf_list   {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  -sink_clustering_enable
+  -sink_clustering_size 20
+  -sink_clustering_max_diameter 60
+  -apply_ndr none
   -repair_clock_nets
+}
+
+# The west column's tree, with the clock gates' nets behind it, is built
+# once its buffer hangs on the clk port.
+set west_nets [list clk_west]
+foreach iterm [$west_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match "*clkp*" [[$inst getMaster] getName]]} {
+    lappend west_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+[$west_buffer findITerm A] connect $clk_net
+clock_tree_synthesis {*}$cts_options -dont_use_dummy_load -clk_nets [join $west_nets " "]
+
+# Each bank's branch starts at the clk port with one buffer between the
+# bank's clock pins, in its inner channel at mid-height. repair_clock_nets
+# then buffers the long wires from the port to these buffers and to the west
+# column's: its default length (3,160 um here) left them bare, with 8.9 ns
+# of delay at ss.
+foreach bank {0 1} {
+  set branch_net [odb::dbNet_create $block sram_clock_bank$bank]
+  $branch_net setSigType CLOCK
+  set x_sum 0
+  foreach iterm [dict get $sram_clock_pins $bank] {
+    $iterm connect $branch_net
+    incr x_sum [[$iterm getBBox] xCenter]
+  }
+  set branch [odb::dbInst_create $block $branch_master sram_clock_bank$bank]
+  [$branch findITerm A] connect $clk_net
+  [$branch findITerm X] connect $branch_net
+  $branch setLocation [expr {$x_sum / 4}] [expr {([$core yMin] + [$core yMax]) / 2}]
+  $branch setPlacementStatus PLACED
+}
+global_connect
+repair_clock_nets -max_wire_length 400
 
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -54,43 +121,11 @@ estimate_parasitics -placement
 # axi_clk against clk
 # ----------------------------------------------------------------------------
 
+source flow/clock_lib.tcl
+
 # axi_clk and clk leave one source with aligned edges, so the paths between
 # them are timed as synchronous ones. The small axi_clk tree is delayed at its
 # root until its registers on those paths see clk's mean latency there.
-proc clock_pins {clock} {
-  set pins [dict create]
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    dict set pins [get_full_name [$pin instance]] $pin
-  }
-  return $pins
-}
-
-proc meeting_registers {from to} {
-  set from_pins [clock_pins $from]
-  set to_pins   [clock_pins $to]
-  set found [dict create $from {} $to {}]
-  set ends [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
-              -group_path_count 100000 -endpoint_path_count 1]
-  foreach end $ends {
-    set start [get_full_name [[get_property $end startpoint] instance]]
-    set stop  [get_full_name [[get_property $end endpoint] instance]]
-    if {[dict exists $from_pins $start]} {
-      dict lappend found $from [dict get $from_pins $start]
-    }
-    if {[dict exists $to_pins $stop]} {
-      dict lappend found $to [dict get $to_pins $stop]
-    }
-  }
-  return $found
-}
-
-proc mean_latency {pins} {
-  set total 0.0
-  foreach pin [lsort -unique $pins] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / max(1, [llength [lsort -unique $pins]])}]
-}
 
 report_worst_slack -max
 set meeting [dict create clk {} axi_clk {}]
@@ -137,6 +172,52 @@ foreach {delay_cell first_step} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.6 sky130_fd_
   }
 }
 close $matching
+
+# ----------------------------------------------------------------------------
+# SRAM branches against clk's registers
+# ----------------------------------------------------------------------------
+
+# Each bank's branch is delayed after its buffer until its macros see clk's
+# mean register latency, by the same steps as axi_clk above.
+
+set register_mean [mean_latency [register_clock_pins clk]]
+set matching [open $build_dir/reports/5_cts.clock_matching.txt a]
+puts $matching ""
+puts $matching [format "%-36s %12s %12s %10s" cell clk_regs_ns sram_ns gap_ns]
+foreach bank {0 1} {
+  set macros [macro_clock_pins clk $bank]
+  if {[llength $macros] != 4} {
+    error "cts: bank $bank has [llength $macros] timed SRAM clock pins, not 4"
+  }
+  puts $matching [format "%-36s %12.3f %12.3f %10.3f" "bank$bank -" $register_mean \
+    [mean_latency $macros] [expr {$register_mean - [mean_latency $macros]}]]
+  set branch [$block findInst sram_clock_bank$bank]
+  set box [$branch getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 5.0}]]
+  foreach {delay_cell first_step} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.6 sky130_fd_sc_hd__clkbuf_4 0.2} {
+    set step $first_step
+    for {set count 0} {$count < 20} {incr count} {
+      set gap [expr {$register_mean - [mean_latency $macros]}]
+      if {$gap < $step / 2.0} {
+        break
+      }
+      insert_buffer -buffer_cell $delay_cell -net [[[$branch findITerm X] getNet] getName] \
+        -location $location -buffer_name sram_clock_delay -net_name sram_clock_delayed
+      estimate_parasitics -placement
+      set step [expr {$gap - ($register_mean - [mean_latency $macros])}]
+      puts $matching [format "%-36s %12.3f %12.3f %10.3f" $delay_cell $register_mean \
+        [mean_latency $macros] [expr {$register_mean - [mean_latency $macros]}]]
+    }
+  }
+}
+close $matching
+
+# The trees alone are judged before the long repair.
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  write_db [file rootname $::env(DB_OUT)]_tree.odb
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Port registers

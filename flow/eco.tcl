@@ -14,6 +14,10 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The round repairs shift mode too: with the test pins free, the scan paths
+# are timed at the func clocks, which are faster than shift's.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 set block [ord::get_db_block]
 set eco_name [file rootname [file tail $::env(DB_OUT)]]
 

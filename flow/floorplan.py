@@ -17,12 +17,12 @@ from openroad import Design, Tech
 UTILIZATION       = 0.42
 ASPECT            = 4.0
 MARGIN            = 10.0
-CHANNEL_MIN       = 84.0
+CHANNEL_MIN       = 140.0
 WEST_COLUMN       = 100.0
 INNER_CHANNEL     = 60.0
 SIDE_HALO         = 10.0
 CHANNEL_HALO_MIN  = 5.0
-CHANNEL_HALO_MAX  = 20.0
+CHANNEL_HALO_MAX  = 60.0
 TOP_EDGE_PITCH    = 6.9
 TOP_EDGE_OFFSET   = 0.8
 PIN_INSET         = 10.0
@@ -31,6 +31,10 @@ TAP_DISTANCE      = 14.0
 TIE_GROUP_GAP     = 100.0
 CHANNEL_FILL      = 2.0
 CHANNEL_DENSITY   = (0.10, 0.50)
+WEST_FILL         = 1.5
+MOUTH_DEPTH       = 40.0
+MOUTH_DENSITY     = 0.35
+WEST_NAME         = r"^(u_regs|u_axi|u_rst_axi)[./]"
 
 SRAM_MASTER       = "sky130_sram_2kbyte_1rw1r_32x512_8"
 DATA_PINS         = r"^(din0|dout0)\["
@@ -407,6 +411,35 @@ def create_channel_blockages(block, plan, members, dbu):
                 core.xMin() + round(rect[2] * dbu), core.yMin() + round(rect[3] * dbu))
             blockage.setSoft()
             blockage.setMaxDensity(round(100.0 * density[bank], 1))
+
+    # Every signal of a middle channel enters the hub at its mouth, where hub
+    # cells left the global route 112 over capacity (run place_l1_h).
+    # A band of the hub there holds cells at about half its density.
+    for x0, x1 in ((plan.hub[0], plan.hub[0] + MOUTH_DEPTH), (plan.hub[1] - MOUTH_DEPTH, plan.hub[1])):
+        blockage = odb.dbBlockage_create(
+            block,
+            core.xMin() + round(x0 * dbu), core.yMin() + round(plan.channel_band[0] * dbu),
+            core.xMin() + round(x1 * dbu), core.yMin() + round(plan.channel_band[1] * dbu))
+        blockage.setSoft()
+        blockage.setMaxDensity(round(100.0 * MOUTH_DENSITY, 1))
+
+    # The west column is for the register block and the bus interface. The
+    # hub holds about two thirds of its area in logic, and without a cap the
+    # global placer spilled detector and sequencer logic into the column,
+    # whose nets then crowded the west bank's middle channel (global route
+    # overflow of run route_l1_a). The cap leaves room for the column's own
+    # cells and little more.
+    x1 = plan.columns[(0, 1)] - SIDE_HALO
+    room = x1 * plan.core_height
+    need = sum(i.getMaster().getWidth() * i.getMaster().getHeight()
+               for i in block.getInsts()
+               if re.match(WEST_NAME, i.getName().replace("\\", ""))) / dbu / dbu
+    density["west"] = min(max(WEST_FILL * need / room, CHANNEL_DENSITY[0]), CHANNEL_DENSITY[1])
+    blockage = odb.dbBlockage_create(
+        block, core.xMin(), core.yMin(),
+        core.xMin() + round(x1 * dbu), core.yMin() + round(plan.core_height * dbu))
+    blockage.setSoft()
+    blockage.setMaxDensity(round(100.0 * density["west"], 1))
     return density
 
 
@@ -670,7 +703,8 @@ def main():
     # report
     print(f"scan flops replaced: {swapped}")
     print(f"bank interface cells: bank0 {len(members[0])}, bank1 {len(members[1])}, "
-          f"channel density cap {100 * density[0]:.1f} and {100 * density[1]:.1f} %")
+          f"channel density cap {100 * density[0]:.1f} and {100 * density[1]:.1f} %, "
+          f"west column cap {100 * density['west']:.1f} %")
     print(f"port 1 tie cells: {len(ties)}")
     for edge, (count, step, first, last) in pins.items():
         print(f"pins {edge}: {count} at {step:.2f} um from {first:.2f} to {last:.2f}")

@@ -19,7 +19,49 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-global_placement -timing_driven -density 0.60
+# A target of 0.60 pushed hub logic into the west column (run place_l1_e),
+# whose nets then crowded bank 0's middle channel.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.68}]
+
+# Port buffers
+# buffer_ports skips inputs under case analysis, so scan_en and test_mode get
+# theirs by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] \
+    -buffer_name ${port}_port -net_name ${port}_port
+}
+
+global_placement -timing_driven -density $density
+
+# ----------------------------------------------------------------------------
+# Register block
+# ----------------------------------------------------------------------------
+
+# With room in the hub, the global placer spread the register block over the
+# hub and bank 0's inner channel (run place_l1_i), so its fields crossed the
+# middle channel twice. Its cells are moved into the west column in their
+# order along x and legalized there with the rest.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set west_edge [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+  }
+}
+# The column ends 20 um short of the macros, clear of their 10 um halos.
+set column [expr {$west_edge - [$core xMin] - 20 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_regs|u_axi|u_rst_axi)/} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / ([$core xMax] - [$core xMin]) * $column)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "place: $moved register block cells moved into the west column"
 
 estimate_parasitics -placement
 
@@ -33,8 +75,12 @@ source flow/scan_stitch.tcl
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# The test pins' nets are held constant by case analysis in func, which
+# leaves them out of repair, so it is lifted for repair_design.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
 optimize_mirroring

@@ -25,7 +25,7 @@ The floorplan stage (``flow/floorplan.tcl``, which runs ``flow/floorplan.py`` on
 derives every size below from the synthesized netlist each time it runs. It finds the
 macros by master name and reads bank, row and column from their instance names, finds
 ports by name and flops by their scan twins in the library. The figures in this document
-are those of the current netlist (518,232 um2 of cells after scan replacement, 8,093 scan
+are those of the current netlist (521,784 um2 of cells after scan replacement, 8,064 scan
 flops) and move with it.
 
 Outline
@@ -45,11 +45,11 @@ The outline follows from the inputs below, which are set in ``flow/floorplan.py`
    Die aspect ratio             4 : 1        Requirements
    Core margin                  10 um        Snapped up to the site grid: 10.12 um in x,
                                              10.88 um in y
-   Middle channel, minimum      84 um        About 210 horizontal signals per channel
+   Middle channel, minimum      140 um       About 340 signals cross bank 0's channel
    West column                  100 um       Register block and AXI4-Lite pins
    Inner channel                60 um        Control pins and clock of a bank
    Side halo                    10 um        West and east sides of every macro
-   Channel halo                 5 to 20 um   Solved, see below
+   Channel halo                 5 to 60 um   Solved, see below
    SRAM upper edge              0.8 mod 6.9  Routing grid rule for the SRAM's upper edge (um)
    ===========================  ===========  ==================================================
 
@@ -76,38 +76,40 @@ and carry no halo, which gives the 14 and the -2s. Utilization A / F = 0.42 then
 
    h_c = (W H - 8 w h - 14 s h - A / 0.42) / K
 
-For the plan's estimate A = 430,000 um2 and C = 84 um this gives h_c = 10.8 um. For the
-current netlist the smallest core that holds an 84 um channel and meets the upper edge rule
-(339 rows, C = 87.16 um) has F(0) = 1,122,612 um2, while A / 0.42 = 1,233,886 um2. The halo
-would have to be -19.9 um, so the halo is held at its 5 um minimum and the core grows by rows
-instead. The first row count whose free area at a 5 um halo reaches A / 0.42 and whose
-upper macro edge meets the 6.9 um rule is 347 rows. The channel is then 107.86 um and the
-halo solves to 8.84 um. Should a later netlist be small enough that h_c exceeds 20 um, the
-halo stays at 20 um and the utilization falls below 0.42, which the floorplan check
-reports.
+The plan's 84 um channel was too narrow for the netlist. Bank 0's middle channel carries
+the 64-bit write data, the outer column's 64-bit read data, the read data of the inner
+column and the register fields to the hub, about 340 nets across any cut through the bank.
+The global router gives about 2.2 horizontal tracks per um of channel on met1 and met3 after
+its layer adjustments, and with the 107.86 um channel that an 84 um minimum produced it left
+5,383 gcells of overflow over the west bank (run place_l1_f). The minimum is therefore
+140 um. The smallest core that holds it and meets the upper edge rule has 360 rows, and
+the channel is 142.36 um. Utilization 0.42 then needs a channel halo of 55.89 um, so the
+channel keeps a band of 30.58 um for cells between its halos and is otherwise a routing
+channel. Should a later netlist be small enough that h_c exceeds 60 um, the halo stays at
+60 um and the utilization falls below 0.42, which the floorplan check reports.
 
 Result
 ------
 
 The stage prints its result in one line, for example::
 
-   FLOORPLAN die=3862.400x965.600 core=3841.920x943.840 channel=107.860 channel_halo=8.84
-   halo_state=solved cell_area=518232.0 free_area=1233861.0 utilization=0.4200
-   hub=1526.74:2415.46 strip=163.41 ns_pins=1556.86:2242.17
+   FLOORPLAN die=4003.840x1000.960 core=3983.600x979.200 channel=142.360 channel_halo=55.89
+   halo_state=solved cell_area=521784.2 free_area=1242328.4 utilization=0.4200
+   hub=1526.74:2557.14 strip=158.59 ns_pins=1556.86:2388.67
 
 .. table:: Outline of the current netlist
 
    ============================  ======================
    Quantity                      Value
    ============================  ======================
-   Die                           3,862.40 x 965.60 um
-   Core                          3,841.92 x 943.84 um
-   Middle channel                107.86 um
-   Channel halo                  8.84 um
-   Cell area A                   518,232 um2
-   Free area F                   1,233,861 um2
+   Die                           4,003.84 x 1,000.96 um
+   Core                          3,983.60 x 979.20 um
+   Middle channel                142.36 um
+   Channel halo                  55.89 um
+   Cell area A                   521,784 um2
+   Free area F                   1,242,328 um2
    Utilization A / F             0.4200
-   Narrowing strip F / 8 / H     163.41 um
+   Narrowing strip F / 8 / H     158.59 um
    ============================  ======================
 
 Regions
@@ -122,22 +124,20 @@ corner). The upper macro row is row 0.
    Region                            x                      y                   Content
    ================================  =====================  ==================  ==========================================
    West column                       0 to 90.28             full height         Register block, AXI4-Lite pins
-   Bank 0, outer column (c = 1)      100.28 to 783.38       1.18 to 943.18      Macros MY (row 0), R180 (row 1)
+   Bank 0, outer column (c = 1)      100.28 to 783.38       1.18 to 979.20      Macros MY (row 0), R180 (row 1)
    Bank 0, inner channel             783.38 to 843.64       full height         Control pins, clock
    Bank 0, inner column (c = 0)      843.64 to 1,526.74     as outer            Macros R0 (row 0), MX (row 1)
-   Middle channels                   both banks             417.72 to 525.58    Write data, addresses, capture registers
-   Hub                               1,526.74 to 2,415.46   full height         FIFO, detector, MAC array, Jacobi,
+   Middle channels                   both banks             417.72 to 560.08    Write data, addresses, capture registers
+   Hub                               1,526.74 to 2,557.14   full height         FIFO, detector, MAC array, Jacobi,
                                                                                 decoders, vote and output
-   Bank 1, inner column (c = 0)      2,415.46 to 3,098.56   as bank 0           Macros MY (row 0), R180 (row 1)
-   Bank 1, inner channel             3,098.56 to 3,158.82   full height         Control pins, clock
-   Bank 1, outer column (c = 1)      3,158.82 to 3,841.92   as bank 0           Macros R0 (row 0), MX (row 1)
+   Bank 1, inner column (c = 0)      2,557.14 to 3,240.24   as bank 0           Macros MY (row 0), R180 (row 1)
+   Bank 1, inner channel             3,240.24 to 3,300.50   full height         Control pins, clock
+   Bank 1, outer column (c = 1)      3,300.50 to 3,983.60   as bank 0           Macros R0 (row 0), MX (row 1)
    ================================  =====================  ==================  ==========================================
 
-In the trial placement of the current netlist the hub, inside its 10 um halos, holds
-468,572 um2 of cells on 819,933 um2, a density of 0.57 before the clock tree and repair.
-After the outline revision the hub loses the 163.41 um strip and the same cells give 0.70,
-above the 0.64 of the plan because the cell area exceeds the plan's estimate by a fifth.
-The west column holds 40,307 um2 at 0.47.
+In placement run place_l1_i the hub, inside its 10 um halos, holds 524,028 um2 of cells on
+989,384 um2, a density of 0.53 before the clock tree and repair, as the plan gives. After
+the outline revision the hub loses the 158.59 um strip and the same cells give 0.63.
 
 Macros
 ======
@@ -158,7 +158,7 @@ outer west and inner east columns as listed in the region table, and confirms th
 Keep-outs
 =========
 
-Each macro has a halo of 10 um on its west and east sides and the channel halo (8.84 um)
+Each macro has a halo of 10 um on its west and east sides and the channel halo (55.89 um)
 above and below. OpenDB stores a halo as a box with sorted corners, so it is kept
 symmetric; the part on the boundary side lies outside the core. Rows are cut around every
 macro and its halo by ``tapcell``, so no cell can be placed in a halo.
@@ -176,6 +176,15 @@ bank-interface cells sat at the channel mouths in the hub. Two other ways were t
 dropped: a cap at 1.2 times the need (4.4%) pushed 88% of the bank-interface area out of the
 channels, and an inclusive placement region per bank holding the bank-interface cells
 stopped the global placer with a divergence error (GPL-0307).
+
+Three more soft blockages shape the hub's edges. A band 40 um deep at each channel mouth
+holds cells at 35%, because every channel signal enters the hub there, and hub cells at the
+mouth left the global route 112 gcells over capacity (run place_l1_h). The west column is
+capped at 1.5 times the area of the register block and the bus interface. Even so, with
+room in the wider hub, the global placer spread the register block over the hub and bank
+0's inner channel (run place_l1_i). The placement stage therefore moves every cell of
+``u_regs``, ``u_axi`` and ``u_rst_axi`` into the west column after global placement,
+keeping their order along x, and the detailed placer legalizes them there.
 
 Port 1 tie cells
 ================
@@ -204,12 +213,12 @@ the strip width F / 8 / H. They therefore keep their coordinates in the narrowed
    =====  ====================================================  =====  =====================  ========
    Edge   Ports in order                                        Layer  Span (um)              Pitch
    =====  ====================================================  =====  =====================  ========
-   North  scan_in, scan_en, test_mode, smp_rst_n, smp_valid,    met2   1,570.67 to 2,227.55   7.82 um
+   North  scan_in, scan_en, test_mode, smp_rst_n, smp_valid,    met2   1,566.99 to 2,378.43   9.66 um
           smp_data (smp_clk between bits 29 and 30), scan_out
-   South  rst_n, msg_ready, msg_valid, msg_data (clk between    met2   1,561.93 to 2,236.75   4.14 um
+   South  rst_n, msg_ready, msg_valid, msg_data (clk between    met2   1,560.09 to 2,384.87   5.06 um
           bits 77 and 78)
-   East   time_count                                            met3   440.30 to 524.62       2.72 um
-   West   axi_rst_n, s_axi_aw*, s_axi_w*, s_axi_b*, s_axi_ar*,  met3   45.22 to 920.38        8.84 um
+   East   time_count                                            met3   446.42 to 551.82       3.40 um
+   West   axi_rst_n, s_axi_aw*, s_axi_w*, s_axi_b*, s_axi_ar*,  met3   28.90 to 971.38        9.52 um
           s_axi_r* (axi_clk after s_axi_wready)
    =====  ====================================================  =====  =====================  ========
 
@@ -242,7 +251,7 @@ straps are wide. The macro supplies ``vccd1`` and ``vssd1`` join VDD and VSS by 
 connections. No supply pins are made: the chip grid feeds the block at the strap ends on
 the die edge, met5 on the west and east edges and met4 on the north and south edges, and
 those points are the sign-off power sources (``flow/ir_estimate.py --sources`` lists them,
-148 for VDD and 152 for VSS on the current outline). The stage ends with
+260 for VDD and 164 for VSS on the current outline). The stage ends with
 ``check_power_grid`` on both nets.
 
 Drop estimate
@@ -294,8 +303,11 @@ Floorplan check
 ``flow/check_floorplan.py`` holds the placed database (or, with ``--floorplan``, the
 floorplan database) to the targets above and prints one line per item. It exits with
 status 1 when any item fails, and ``--perturb macro`` or ``--perturb pin`` turns one macro
-or moves one pin in memory first, to show a failure. The utilization ceiling of 0.46 on the
-placed design allows four points of growth by placement repair over the outline's 0.42.
+or moves one pin in memory first, to show a failure. With ``--final`` it reads the routed
+database, where the present cell area is reported without a ceiling. The utilization ceiling of 0.47 on the
+placed design allows five points of growth over the outline's 0.42: placement repair, the
+port buffers and the buffers on the register fields that leave the west column. It was
+0.46 until run place_l1_j, which added the port buffers and measured 0.4618.
 
 .. table:: Check items
 
@@ -303,11 +315,11 @@ placed design allows four points of growth by placement repair over the outline'
    Item          Pass condition
    ============  =================================================================================
    utilization   Outline cell area over free area within 0.42 +/- 0.005, present cell area over
-                 free area at most 0.46
+                 free area at most 0.47 on the placed database (reported only on the final one)
    keepouts      Every macro has its halo, each bank's middle and inner channel has a soft
                  blockage, no cell or row overlaps a halo, no channel holds more than twice its
                  density cap
-   channel       Middle channel of both banks at least 84 um
+   channel       Middle channel of both banks at least 140 um
    pins          Every port on its edge, north and south pins inside the narrowed hub span, east
                  pins inside the middle channel, buses in bit order, clocks at the centre, pins on
                  met1 to met4
