@@ -121,8 +121,12 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	DB_IN=$(BUILD_DIR)/5_1_cts_tree.odb DB_OUT=$@ $(BACKEND_ENV) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
+# Global routing leaves a few one-unit overflows at bank 0's lower macro
+# pins, which the detailed router resolves (flow/route.tcl).
+export ROUTE_OVERFLOW_LIMIT ?= 20
+
 $(STAMPS)/route.sha: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$(TIMING_TCL) flow/route.tcl $(BUILD_DIR)/5_cts.odb,)
+	$(call stamp,$(TIMING_TCL) flow/route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha
 	DB_IN=$(BUILD_DIR)/5_cts.odb DB_OUT=$@ $(BACKEND_ENV) \

@@ -17,7 +17,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan as plan  # noqa: E402
 
 OUTLINE_TOLERANCE = 0.005
-PLACED_CEILING    = 0.47
+PLACED_CEILING    = 0.46
 CHANNEL_OVERFILL  = 2.0
 SCAN_CHAINS       = 8
 SIGNAL_LAYERS     = ["met1", "met2", "met3", "met4"]

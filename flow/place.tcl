@@ -34,34 +34,6 @@ foreach port {scan_en test_mode} {
 
 global_placement -timing_driven -density $density
 
-# ----------------------------------------------------------------------------
-# Register block
-# ----------------------------------------------------------------------------
-
-# With room in the hub, the global placer spread the register block over the
-# hub and bank 0's inner channel (run place_l1_i), so its fields crossed the
-# middle channel twice. Its cells are moved into the west column in their
-# order along x and legalized there with the rest.
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set west_edge [$core xMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
-  }
-}
-# The column ends 20 um short of the macros, clear of their 10 um halos.
-set column [expr {$west_edge - [$core xMin] - 20 * [$block getDbUnitsPerMicron]}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_regs|u_axi|u_rst_axi)/} [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / ([$core xMax] - [$core xMin]) * $column)}]
-    $inst setLocation $x $y
-    incr moved
-  }
-}
-puts "place: $moved register block cells moved into the west column"
 
 estimate_parasitics -placement
 

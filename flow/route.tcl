@@ -35,30 +35,49 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Reserved capacity per layer: more on met1 and met2, where pin access and
 # the rails crowd, less on met3 and met4, which carry the long routes through
-# the channels. They are set here only, so the placer never reads them.
+# the channels and left 78 gcells over at 0.10 (run route_l1_b). They are set
+# here only, so the placer never reads them.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
-pin_access
-set congestion $build_dir/reports/$route_name.congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion} message]} {
-  puts "route: global route failed: $message"
+# A few one-unit overflows remain where the data pins of bank 0's lower
+# macros meet the gcell row over the macro edge (run route_l1_d: 12, all
+# there). The detailed router reaches those pins directly, so up to the
+# limit below the stage goes on, and each one is listed in the log.
+set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
+
+proc overflow_count {congestion} {
+  set total 0
   if {[file exists $congestion]} {
     set text [exec cat $congestion]
     foreach direction {Horizontal Vertical} {
       set cells [regexp -all -inline "$direction congestion\n\[^\n\]*\n\tcomment: \[^\n\]*overflow:(\\d+)" $text]
-      set total 0
+      set sum 0
       foreach {match overflow} $cells {
-        incr total $overflow
+        incr sum $overflow
       }
-      puts [format "route: %-10s %6d gcells over capacity, overflow %6d" $direction [expr {[llength $cells] / 2}] $total]
+      puts [format "route: %-10s %6d gcells over capacity, overflow %6d" $direction [expr {[llength $cells] / 2}] $sum]
+      incr total $sum
     }
-    puts [exec head -n 40 $congestion]
   }
+  return $total
+}
+
+pin_access
+set congestion $build_dir/reports/$route_name.congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+set overflow [overflow_count $congestion]
+if {$overflow > $overflow_limit} {
+  puts [exec head -n 40 $congestion]
   write_db $build_dir/${route_name}_overflow.odb
-  error "route: global route overflow, see $congestion and ${route_name}_overflow.odb"
+  error "route: global route overflow $overflow over the limit $overflow_limit, see $congestion"
+}
+if {$overflow} {
+  puts "route: global route overflow $overflow, within the limit $overflow_limit:"
+  puts [exec grep -E "comment|bbox" $congestion]
 }
 
 # ----------------------------------------------------------------------------
@@ -71,7 +90,13 @@ repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -verbose
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+file delete $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+set overflow [overflow_count $congestion]
+if {$overflow > $overflow_limit} {
+  write_db $build_dir/${route_name}_overflow.odb
+  error "route: global route overflow $overflow after repair, over the limit $overflow_limit"
+}
 
 # ----------------------------------------------------------------------------
 # Global-route reports

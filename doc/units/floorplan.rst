@@ -180,11 +180,13 @@ stopped the global placer with a divergence error (GPL-0307).
 Three more soft blockages shape the hub's edges. A band 40 um deep at each channel mouth
 holds cells at 35%, because every channel signal enters the hub there, and hub cells at the
 mouth left the global route 112 gcells over capacity (run place_l1_h). The west column is
-capped at 1.5 times the area of the register block and the bus interface. Even so, with
-room in the wider hub, the global placer spread the register block over the hub and bank
-0's inner channel (run place_l1_i). The placement stage therefore moves every cell of
-``u_regs``, ``u_axi`` and ``u_rst_axi`` into the west column after global placement,
-keeping their order along x, and the detailed placer legalizes them there.
+capped at 1.5 times the area of the register block and the bus interface. With room in
+the wider hub, the global placer keeps the bus interface in the column but spreads the
+register block over the column, bank 0's inner channel and the hub (run place_l1_i), so
+more register fields cross bank 0 than the plan assumed. Moving every register block cell
+into the column after global placement was tried and dropped: the column, 90 um wide,
+could not carry the fields to the channel, and global routing overflowed by 27,687
+(runs place_l1_j and route_l1_c).
 
 Port 1 tie cells
 ================
@@ -304,10 +306,9 @@ Floorplan check
 floorplan database) to the targets above and prints one line per item. It exits with
 status 1 when any item fails, and ``--perturb macro`` or ``--perturb pin`` turns one macro
 or moves one pin in memory first, to show a failure. With ``--final`` it reads the routed
-database, where the present cell area is reported without a ceiling. The utilization ceiling of 0.47 on the
-placed design allows five points of growth over the outline's 0.42: placement repair, the
-port buffers and the buffers on the register fields that leave the west column. It was
-0.46 until run place_l1_j, which added the port buffers and measured 0.4618.
+database, where the present cell area is reported without a ceiling. The utilization ceiling of 0.46 on the
+placed design allows four points of growth by placement repair and port buffers over the
+outline's 0.42.
 
 .. table:: Check items
 
@@ -315,7 +316,7 @@ port buffers and the buffers on the register fields that leave the west column. 
    Item          Pass condition
    ============  =================================================================================
    utilization   Outline cell area over free area within 0.42 +/- 0.005, present cell area over
-                 free area at most 0.47 on the placed database (reported only on the final one)
+                 free area at most 0.46 on the placed database (reported only on the final one)
    keepouts      Every macro has its halo, each bank's middle and inner channel has a soft
                  blockage, no cell or row overlaps a halo, no channel holds more than twice its
                  density cap
