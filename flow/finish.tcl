@@ -48,6 +48,27 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+
+# insert_buffer and the clock stage give some buffers and their output nets
+# one name (sram_clock_bank0, test_mode_port360), which a Verilog netlist
+# cannot hold. Such nets take the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "finish: cannot rename net $name, $new_name exists"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from their instances"
+
+# ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
 

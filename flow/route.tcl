@@ -42,10 +42,10 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
-# A few one-unit overflows remain where the data pins of bank 0's lower
-# macros meet the gcell row over the macro edge (run route_l1_d: 12, all
-# there). The detailed router reaches those pins directly, so up to the
-# limit below the stage goes on, and each one is listed in the log.
+# One-unit overflows remain where the data pins of bank 0's lower macros
+# meet the gcell row over the macro edge (run route_l1_d: 12, all there), and
+# repair adds some at the channel mouth. Up to the limit below the stage goes
+# on to detailed routing, and each one is listed in the log.
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 
 proc overflow_count {congestion} {
@@ -88,8 +88,14 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -verbose
 
+# repair_design drops buffers on long nets over the macros, farther from a
+# free row than the placer's default search (DPL-0036 on 15 of them in run
+# route_l1_d), so a failed legalization is tried again with a wider one.
 global_route -start_incremental
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  puts "route: $message, legalizing again with a wider search"
+  detailed_placement -max_displacement {2000 400}
+}
 file delete $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 set overflow [overflow_count $congestion]
