@@ -9,3 +9,16 @@ place_l1_e,place_base.rst,1,4_place,-0.086,5.997,11.691,-0.247,0.151,,,67482,44.
 route_l1_a,route_trial.rst,1,5_cts/6_route,-0.000,4.809,4.721,-0.000,0.025,20437,,,,global route overflow in the west half; no detailed route
 cts_l1_a,cts_base.rst,1,5_cts,-0.038,4.585,4.274,-0.080,-0.144,,,67482,,clock tree on place_l1_e; hold at ff misses on clk; commit 2466a83
 bench_a,mutants.rst,1,bench,,,,,,,,,,bench with coverage and mutants: 12 runs pass; window_cycles 18580; mutants 30/30 and 18/20; lines 99.4% branches 98.6%; commit 2466a83
+place_l1_f,route_congestion.rst,1,4_place,-0.603,5.812,11.737,-34.246,0.155,5383,,67482,44.99,target density 0.68 and west column cap; overflow from a global-route probe of the placement
+place_l1_g,route_congestion.rst,1,4_place,-1.776,5.145,11.714,-13.286,0.152,,,67482,,as place_l1_f at density 0.64; not routed
+place_l1_h,route_congestion.rst,1,4_place,-0.265,5.337,11.762,-1.816,0.152,112,,67482,44.87,channel minimum 140 um (142.36 um); probe overflow at the channel mouths
+place_l1_i,route_congestion.rst,1,4_place,-0.031,5.921,11.763,-0.031,0.155,,,67482,44.93,soft blockages at the channel mouths; commit 12e85b9
+cts_l1_b,cts_tree.rst,1,5_cts,0.072,5.900,7.606,0.000,0.029,,,67482,,hub tree without SRAM and west sinks; branches and matching; commit 12e85b9
+route_l1_b,route_congestion.rst,1,6_route,,,,,,78,,67482,,global route of cts_l1_b at met3/met4 0.10 (73 at 0.05)
+place_l1_j,route_congestion.rst,1,4_place,0.033,5.341,11.721,0.000,0.313,,,67482,46.18,port buffers; scan_en buffered; register block moved west
+cts_l1_c,cts_tree.rst,1,5_cts,0.029,4.071,7.856,0.000,0.035,,,67482,,tree on place_l1_j
+route_l1_c,route_congestion.rst,1,6_route,,,,,,27687,,67482,,global route of cts_l1_c; west column overflowed; move dropped
+place_l1_k,route_congestion.rst,1,4_place,0.033,6.973,11.721,0.000,0.313,,,67482,45.72,port buffers without the register move; commit 118c5c9
+cts_l1_d,cts_tree.rst,1,5_cts,0.021,6.145,8.018,0.000,0.031,,,67482,,tree on place_l1_k; commit 118c5c9
+route_l1_d,route_congestion.rst,1,6_route,,,,,,12,,67482,,global route of cts_l1_d at met3/met4 0.05; 12 one-unit overflows at bank 0 macro pins
+route_l1_e,route_congestion.rst,1,6_route,-3.372,5.778,6.384,-28.432,0.029,193,,67482,,global route and repair of cts_l1_d on global-route parasitics; commit a6acad2

@@ -299,6 +299,34 @@ The limit is 3% of 1.8 V, 54 mV per rail, all of it within this level. The chose
 estimated at a twentieth of that. The margin is left for via resistance, the point feeds
 and the tree's actual power, which only the sign-off analysis covers.
 
+Clock trees
+===========
+
+Each clock pin drives a clkbuf_16 beside it, because the ports' specified driver is a
+buf_2. The clk tree is built in parts. The hub's registers and clock gates get the tree
+builder's tree. The register block's clk sinks west of bank 0 get a tree of their own,
+driven by a buffer in the west column. Each SRAM bank gets a branch, one buffer in the
+bank's inner channel at mid-height for its four ``clk0`` pins. The long wires from the
+clk pin's buffer to these buffers are buffered every 400 um. axi_clk and smp_clk get the
+builder's tree whole.
+
+The insertion delay of a register is the mean of its early and late clock arrival, and a
+clock's skew is the spread of that figure over its registers. Two matches are targets of
+this plan, met by delay cells at the branch roots and measured by
+``flow/clock_report.tcl`` at each corner.
+
+.. table:: Clock tree targets
+
+   ========================================================  ===========
+   Quantity                                                  Bound
+   ========================================================  ===========
+   clk less axi_clk mean latency at the registers they share  0.25 ns
+   clk register mean latency less each bank's SRAM latency    0.50 ns
+   ========================================================  ===========
+
+Port registers are held near the mean arrival by sign-off's own check; the tree stage
+delays early ones until they lie within 0.25 ns of it.
+
 Floorplan check
 ===============
 
