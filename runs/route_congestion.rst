@@ -106,3 +106,16 @@ around the congested centre of the hub. Repair left 969 endpoints it could
 not fix (RSZ-0062). ``repair_antennas`` inserted 5,359 diodes and reported
 1,456 nets still in violation, then spent over 20 minutes in incremental
 maze routing.
+
+A placement at a target density of 0.60 in place of 0.68 (run place_l1_l,
+commit e38c705 with ``PLACE_DENSITY=0.60``) met setup after the tree by
++0.006 ns, but its global route overflowed by 222 before repair and 368
+after, over the stage's limit, and its placed utilization was 0.4611. A
+lower density is therefore not the way to clear the hub.
+
+5 Not done
+----------
+
+No run reached a finished detailed route, so there is no DRC, antenna or
+timing figure from extracted parasitics, no GDS and no whole sign-off run.
+Run route_l1_e was still in antenna repair when the session's work stopped.
