@@ -35,8 +35,8 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Clock matching | axi_clk and SRAMs at clk's register latency | axi_clk -0.307 ns, bank 0 -0.060, bank 1 -0.063 (placement parasitics, ss) | cts_l1_d, 118c5c9 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two equivalent survivors) | bench_a, 2466a83 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | bench_a, 2466a83 |
-| Scan chains | 8, one clock each | 8 chains, 8,064 flops; shift simulation of the clock-tree netlist passes on every chain | cts_l1_d, 118c5c9 |
-| Four-state reset check | no unknown control output | 511 samples, none unknown | RTL at 2a078e1 |
+| Scan chains | 8, one clock each | 8 chains, 8,064 flops; shift simulation of the clock-tree netlist (nets renamed as the finish stage does) passes on every chain | cts_l1_d, 118c5c9 |
+| Four-state reset check | no unknown control output | 511 samples, none unknown; the broken variant fails | `make reset_x` at a6acad2 (RTL of 2a078e1) |
 | Global route | no overflow | 12 one-unit overflows before repair, 193 after | route_l1_d, route_l1_e |
 | Detailed route, DRC, LVS, antennas, IR drop | clean, 3% drop | not reached in a recorded run | route_l1_e |
 | Narrowed outline, pin displacement | zero displacement on N, S, W | not started | none |
