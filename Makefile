@@ -104,8 +104,9 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.sha
 BACKEND_ENV := FLOW_CORNERS="slow fast"
 TIMING_TCL  := flow/common.tcl flow/report_timing.tcl flow/timing_table.tcl $(FLOW_SDC)
 
-.PHONY: cts route finish gds eco scan_shift reset_x clock_report
+.PHONY: cts global_route route finish gds eco scan_shift reset_x clock_report
 cts:    $(BUILD_DIR)/5_cts.odb
+global_route: $(BUILD_DIR)/6_1_global.odb
 route:  $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds:    $(BUILD_DIR)/6_final.gds
@@ -122,17 +123,23 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
 # Global routing leaves one-unit overflows at bank 0's lower macro pins (12
-# in run route_l1_d), and the repair buffers add more at the west channel
-# mouth and in the hub (193 after repair in run route_l1_e). The detailed
-# router is left to resolve them, and its markers decide (flow/route.tcl).
-export ROUTE_OVERFLOW_LIMIT ?= 250
+# in runs route_l1_d and route_l1_e). The detailed router is left to resolve
+# them, and its markers decide (flow/global_route.tcl).
+export ROUTE_OVERFLOW_LIMIT ?= 12
 
-$(STAMPS)/route.sha: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$(TIMING_TCL) flow/route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
+$(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$(TIMING_TCL) flow/global_route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
+
+$(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_route.sha
+	DB_IN=$(BUILD_DIR)/5_cts.odb DB_OUT=$@ $(BACKEND_ENV) \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_1_global.log
+
+$(STAMPS)/route.sha: $(BUILD_DIR)/6_1_global.odb FORCE
+	$(call stamp,$(TIMING_TCL) flow/detail_route.tcl $(BUILD_DIR)/6_1_global.odb,)
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha
-	DB_IN=$(BUILD_DIR)/5_cts.odb DB_OUT=$@ $(BACKEND_ENV) \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	DB_IN=$(BUILD_DIR)/6_1_global.odb DB_OUT=$@ $(BACKEND_ENV) \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/detail_route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
 $(STAMPS)/finish.sha: $(BUILD_DIR)/6_route.odb FORCE
 	$(call stamp,flow/common.tcl flow/finish.tcl $(FLOW_SDC) $(BUILD_DIR)/6_route.odb,)
@@ -155,6 +162,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 # ECO round repairs on. The round writes 7_eco, which sign-off then judges.
 SIGNOFF_THREADS ?= 8
 ROUTE_SIGNOFF   := build/signoff-route
+SIGNOFF_FILES   := -D synth=$(BUILD_DIR)/1_synth.v -D views=$(BUILD_DIR)/views
 
 $(STAMPS)/route_timing.sha: $(BUILD_DIR)/6_final.gds FORCE
 	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v \
@@ -162,13 +170,13 @@ $(STAMPS)/route_timing.sha: $(BUILD_DIR)/6_final.gds FORCE
 
 $(ROUTE_SIGNOFF)/report.json: $(STAMPS)/route_timing.sha
 	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) --only timing \
-	  -D odb=$(BUILD_DIR)/6_final.odb -D gds=$(BUILD_DIR)/6_final.gds --out $(ROUTE_SIGNOFF) \
+	  $(SIGNOFF_FILES) -D odb=$(BUILD_DIR)/6_final.odb -D gds=$(BUILD_DIR)/6_final.gds --out $(ROUTE_SIGNOFF) \
 	  | tee $(LOGS)/route_timing.log || true
 	test -f $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
 	test -f $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef
 
 $(STAMPS)/eco.sha: $(ROUTE_SIGNOFF)/report.json FORCE
-	$(call stamp,$(TIMING_TCL) flow/eco.tcl $(BUILD_DIR)/6_final.odb \
+	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/legalize_lib.tcl $(BUILD_DIR)/6_final.odb \
 	  $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef,)
 
 $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(STAMPS)/eco.sha
@@ -196,7 +204,8 @@ OWN_CHECKS  := scan_shift reset_x clock_report check_final
 .PHONY: signoff check_final
 signoff: $(BUILD_DIR)/7_eco.gds
 	@failed=0; \
-	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) \
+	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FILES) \
+	  -D odb=$(BUILD_DIR)/7_eco.odb -D gds=$(BUILD_DIR)/7_eco.gds \
 	  2>&1 | tee $(LOGS)/signoff.log || failed=$$((failed + 1)); \
 	for step in $(OWN_CHECKS); do \
 	  echo "==== $$step"; \

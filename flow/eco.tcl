@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/legalize_lib.tcl
 file mkdir $build_dir/reports
 
 if {$flow_corners ne "slow fast"} {
@@ -70,7 +71,17 @@ foreach inst [$block getInsts] {
     dpl::set_padding_inst $inst 1 1
   }
 }
-detailed_placement
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts "eco: [move_off_macros $block $added] new cells moved off the macros"
+if {[catch {detailed_placement} message]} {
+  puts "eco: $message, legalizing again with a wider search"
+  detailed_placement -max_displacement {2000 400}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -93,7 +104,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed"
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_name.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/$eco_name.congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Routing

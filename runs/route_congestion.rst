@@ -113,7 +113,39 @@ commit e38c705 with ``PLACE_DENSITY=0.60``) met setup after the tree by
 after, over the stage's limit, and its placed utilization was 0.4611. A
 lower density is therefore not the way to clear the hub.
 
-5 Not done
+5 Route stage without repair on the guides
+------------------------------------------
+
+Run route_l1_f (the global route of cts_l1_d with no repair after it, and
+antenna repair still on the guides; flow changed after commit 094f4a3, not
+committed as run) kept the 12 one-unit overflows of route_l1_d. Its timing
+on global-route parasitics, before any repair:
+
+::
+
+   clock    corner     wns_ns       tns_ns    hold_ns
+   clk      slow       -4.390    -1253.244      0.070
+   axi_clk  slow        5.824        0.000     -0.100
+   smp_clk  slow        5.742        0.000      0.248
+   clk      fast        3.502        0.000     -0.142
+   axi_clk  fast       10.178        0.000     -0.171
+   smp_clk  fast       10.110        0.000      0.029
+
+The worst path ends at a rotation register of the Jacobi engine, through an
+xor2_1 at (2249.9, 699.0) that drives one a21oi_1 117 um away through
+0.153 pF (5.2 ns of slew), beside the first overflowing gcell of route_l1_e
+at (2242.5, 703.8). Antenna repair on the guides found 1,617 nets over the
+ratio, inserted 285 jumpers and 5,509 diodes, and reported 1,394 still over
+it (GRT-0243); the incremental global route that followed had not ended 14
+minutes later, and the run was stopped there.
+
+The route stage was therefore split in two: ``flow/global_route.tcl``
+(global route, no repair, database with the guides) and
+``flow/detail_route.tcl`` (detailed route, then up to four rounds of antenna
+repair on the routed wires, each followed by a detailed route). Timing is
+repaired in the ECO round on sign-off's extraction.
+
+6 Not done
 ----------
 
 No run reached a finished detailed route, so there is no DRC, antenna or

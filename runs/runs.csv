@@ -23,3 +23,4 @@ cts_l1_d,cts_tree.rst,1,5_cts,0.021,6.145,8.018,0.000,0.031,,,67482,,tree on pla
 route_l1_d,route_congestion.rst,1,6_route,,,,,,12,,67482,,global route of cts_l1_d at met3/met4 0.05; 12 one-unit overflows at bank 0 macro pins
 route_l1_e,route_congestion.rst,1,6_route,-3.372,5.778,6.384,-28.432,0.029,193,,67482,,global route and repair of cts_l1_d on global-route parasitics; commit a6acad2
 place_l1_l,route_congestion.rst,1,4_place,-0.201,5.258,11.740,-5.977,0.309,368,,67482,46.11,as place_l1_k at target density 0.60; after the tree clk +0.006 hold +0.028; global route 222 before repair and 368 after (over the limit)
+route_l1_f,route_congestion.rst,1,6_route,-4.390,5.824,5.742,-1253.244,-0.171,12,,67482,,global route of cts_l1_d without repair; antenna repair on the guides stopped after 14 min in incremental route

@@ -12,6 +12,7 @@ related_clocks = [["clk", "axi_clk"]]
 synth = "build/ors/1_synth.v"
 odb   = "build/ors/7_eco.odb"
 gds   = "build/ors/7_eco.gds"
+views = "build/ors/views"
 
 [files]
 synth = "$synth"
@@ -37,7 +38,7 @@ sdc  = ["constraints/shift.sdc"]
 # The flow's copy of the LEF adds antenna gate area to every input pin.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/ors/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]

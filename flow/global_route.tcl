@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# route.tcl
-# Global route, antenna repair and detailed route
+# global_route.tcl
+# Global route and its timing
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -43,9 +43,10 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
 # One-unit overflows remain where the data pins of bank 0's lower macros
-# meet the gcell row over the macro edge (run route_l1_d: 12, all there), and
-# repair adds some at the channel mouth. Up to the limit below the stage goes
-# on to detailed routing, and each one is listed in the log.
+# meet the gcell row over the macro edge (runs route_l1_d and route_l1_e: 12,
+# all there). Up to the limit below the stage goes on to detailed routing,
+# which has the reserved capacity to resolve them, and each one is listed in
+# the log.
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 
 proc overflow_count {congestion} {
@@ -81,93 +82,25 @@ if {$overflow} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair on global-route parasitics
+# No repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -verbose
-
-# repair_design drops buffers on long nets over the macros, farther from a
-# free row than the placer's default search (DPL-0036 on 15 of them in run
-# route_l1_d), so a failed legalization is tried again with a wider one.
-global_route -start_incremental
-if {[catch {detailed_placement} message]} {
-  puts "route: $message, legalizing again with a wider search"
-  detailed_placement -max_displacement {2000 400}
-}
-file delete $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-set overflow [overflow_count $congestion]
-if {$overflow > $overflow_limit} {
-  write_db $build_dir/${route_name}_overflow.odb
-  error "route: global route overflow $overflow after repair, over the limit $overflow_limit"
-}
+# Timing is repaired after the tree (flow/cts.tcl) and again in the ECO round
+# on sign-off's extracted parasitics (flow/eco.tcl), not here. In run
+# route_l1_e repair on global-route parasitics brought clk from -2.187 to
+# -0.114 ns, but legalizing its 407 new buffers and 335 resized cells in the
+# crowded mouth of bank 0's channel and the hub centre raised the overflow
+# from 12 to 193, and the incremental route that followed detoured nets round
+# them: clk fell to -3.372 ns, and antenna repair then stalled in the
+# incremental maze route.
 
 # ----------------------------------------------------------------------------
 # Global-route reports
 # ----------------------------------------------------------------------------
 
+# The database keeps the route guides, which the detailed route stage reads.
 estimate_parasitics -global_routing
-set route_db $::env(DB_OUT)
-set ::env(DB_OUT) $build_dir/${route_name}_global.odb
 source flow/report_timing.tcl
 source flow/timing_table.tcl
 write_db $::env(DB_OUT)
 write_guides $build_dir/$route_name.guide
-
-# The global result is judged before antenna repair and the long detailed
-# route.
-if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
-  exit
-}
-set ::env(DB_OUT) $route_db
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The SRAM inputs carry the gate area of the flow's LEF copy, so nets into
-# the macros are repaired as well.
-set diode_master sky130_fd_sc_hd__diode_2
-repair_antennas $diode_master -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-set drc_report $build_dir/reports/$route_name.drc.rpt
-detailed_route \
-  -output_drc $drc_report \
-  -droute_end_iter 64 \
-  -verbose 1
-
-# Rerouted nets can break the antenna rule again, so repair and route up to
-# three more times.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $diode_master -iterations 1 -ratio_margin 30
-  detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter 64 \
-    -verbose 1
-}
-check_antennas -report_file $build_dir/reports/$route_name.antenna.rpt
-global_connect
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-set markers 0
-if {[file exists $drc_report]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
-}
-puts "route: $markers detailed-route markers left"
-
-estimate_parasitics -global_routing
-source flow/report_timing.tcl
-source flow/timing_table.tcl
-
-write_db $::env(DB_OUT)

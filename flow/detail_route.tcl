@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl
+# Detailed route and antenna repair on the global route's guides
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+file mkdir $build_dir/reports
+
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set route_name [file rootname [file tail $::env(DB_OUT)]]
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set drc_report $build_dir/reports/$route_name.drc.rpt
+detailed_route \
+  -output_drc $drc_report \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Antennas are repaired on the detailed route's wires, not on the guides. In
+# runs route_l1_e and route_l1_f, repair on the guides found about 1,600 nets
+# over the ratio, inserted over 5,300 diodes, still left about 1,400, and the
+# incremental global route that followed had not ended after 14 minutes (over
+# an hour in route_l1_e). Each round here places diodes beside the gates of
+# the nets still over the ratio and routes again; the SRAM inputs carry the
+# gate area of the flow's LEF copy, so nets into the macros are repaired too.
+set diode_master sky130_fd_sc_hd__diode_2
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+  repair_antennas $diode_master -iterations 1 -ratio_margin 30
+  check_placement -verbose
+  global_connect
+  detailed_route \
+    -output_drc $drc_report \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+check_antennas -report_file $build_dir/reports/$route_name.antenna.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set markers 0
+if {[file exists $drc_report]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+}
+puts "route: $markers detailed-route markers left"
+
+estimate_parasitics -global_routing
+source flow/report_timing.tcl
+source flow/timing_table.tcl
+
+write_db $::env(DB_OUT)
