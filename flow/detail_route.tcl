@@ -13,11 +13,11 @@ set_propagated_clock [all_clocks]
 set route_name [file rootname [file tail $::env(DB_OUT)]]
 set block [ord::get_db_block]
 
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
-    dpl::set_padding_inst $inst 1 1
-  }
-}
+# No placement padding here: the tie cells were padded for the placer's
+# legalizations, and only diodes are added below. A diode has no poly and no
+# npc layer, so it may abut a conb_1 without breaking npc.2; with the padding
+# set, check_placement stopped run route_l1_g on a diode beside
+# u_ppm1/_953_ (DPL-0033) after a clean detailed route.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # ----------------------------------------------------------------------------
@@ -29,12 +29,14 @@ detailed_route \
   -output_drc $drc_report \
   -droute_end_iter 64 \
   -verbose 1
+write_db $build_dir/${route_name}_droute.odb
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Antennas are repaired on the detailed route's wires, not on the guides. In
+# Antennas are repaired on the detailed route's wires, not on the guides,
+# in up to three rounds. In
 # runs route_l1_e and route_l1_f, repair on the guides found about 1,600 nets
 # over the ratio, inserted over 5,300 diodes, still left about 1,400, and the
 # incremental global route that followed had not ended after 14 minutes (over
@@ -42,7 +44,7 @@ detailed_route \
 # the nets still over the ratio and routes again; the SRAM inputs carry the
 # gate area of the flow's LEF copy, so nets into the macros are repaired too.
 set diode_master sky130_fd_sc_hd__diode_2
-for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $diode_master -iterations 1 -ratio_margin 30
   check_placement -verbose
   global_connect
