@@ -85,6 +85,13 @@ if {[catch {detailed_placement} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The padding served the legalization only: diodes and fill, which have no
+# poly or npc, may abut a tie cell (flow/detail_route.tcl).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
 
 # Nets on a new, resized or moved cell lose their wires and are routed again.
 set touched 0
@@ -121,6 +128,8 @@ detailed_route \
 # Rerouted long nets can break the antenna rule again.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $diode_master -iterations 1 -ratio_margin 30
+  check_placement -verbose
+  global_connect
   detailed_route \
     -output_drc $drc_report \
     -droute_end_iter 64 \
