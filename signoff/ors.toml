@@ -102,6 +102,15 @@ sources.VDD = [["met4", 37.720, 1.000], ["met4", 37.720, 999.960], ["met4", 65.3
 sources.VSS = [["met4", 23.920, 1.000], ["met4", 23.920, 999.960], ["met4", 51.520, 1.000], ["met4", 51.520, 999.960], ["met4", 79.120, 1.000], ["met4", 79.120, 999.960], ["met4", 106.720, 1.000], ["met4", 106.720, 999.960], ["met4", 796.720, 1.000], ["met4", 796.720, 999.960], ["met4", 824.320, 1.000], ["met4", 824.320, 999.960], ["met4", 1541.920, 1.000], ["met4", 1541.920, 999.960], ["met4", 1569.520, 1.000], ["met4", 1569.520, 999.960], ["met4", 1597.120, 1.000], ["met4", 1597.120, 999.960], ["met4", 1624.720, 1.000], ["met4", 1624.720, 999.960], ["met4", 1652.320, 1.000], ["met4", 1652.320, 999.960], ["met4", 1679.920, 1.000], ["met4", 1679.920, 999.960], ["met4", 1707.520, 1.000], ["met4", 1707.520, 999.960], ["met4", 1735.120, 1.000], ["met4", 1735.120, 999.960], ["met4", 1762.720, 1.000], ["met4", 1762.720, 999.960], ["met4", 1790.320, 1.000], ["met4", 1790.320, 999.960], ["met4", 1817.920, 1.000], ["met4", 1817.920, 999.960], ["met4", 1845.520, 1.000], ["met4", 1845.520, 999.960], ["met4", 1873.120, 1.000], ["met4", 1873.120, 999.960], ["met4", 1900.720, 1.000], ["met4", 1900.720, 999.960], ["met4", 1928.320, 1.000], ["met4", 1928.320, 999.960], ["met4", 1955.920, 1.000], ["met4", 1955.920, 999.960], ["met4", 1983.520, 1.000], ["met4", 1983.520, 999.960], ["met4", 2011.120, 1.000], ["met4", 2011.120, 999.960], ["met4", 2038.720, 1.000], ["met4", 2038.720, 999.960], ["met4", 2066.320, 1.000], ["met4", 2066.320, 999.960], ["met4", 2093.920, 1.000], ["met4", 2093.920, 999.960], ["met4", 2121.520, 1.000], ["met4", 2121.520, 999.960], ["met4", 2149.120, 1.000], ["met4", 2149.120, 999.960], ["met4", 2176.720, 1.000], ["met4", 2176.720, 999.960], ["met4", 2204.320, 1.000], ["met4", 2204.320, 999.960], ["met4", 2231.920, 1.000], ["met4", 2231.920, 999.960], ["met4", 2259.520, 1.000], ["met4", 2259.520, 999.960], ["met4", 2287.120, 1.000], ["met4", 2287.120, 999.960], ["met4", 2314.720, 1.000], ["met4", 2314.720, 999.960], ["met4", 2342.320, 1.000], ["met4", 2342.320, 999.960], ["met4", 2369.920, 1.000], ["met4", 2369.920, 999.960], ["met4", 2397.520, 1.000], ["met4", 2397.520, 999.960], ["met4", 2425.120, 1.000], ["met4", 2425.120, 999.960], ["met4", 2452.720, 1.000], ["met4", 2452.720, 999.960], ["met4", 2480.320, 1.000], ["met4", 2480.320, 999.960], ["met4", 2507.920, 1.000], ["met4", 2507.920, 999.960], ["met4", 2535.520, 1.000], ["met4", 2535.520, 999.960], ["met4", 2563.120, 1.000], ["met4", 2563.120, 999.960], ["met4", 3253.120, 1.000], ["met4", 3253.120, 999.960], ["met4", 3280.720, 1.000], ["met4", 3280.720, 999.960], ["met5", 1.000, 24.480], ["met5", 1.000, 51.680], ["met5", 1.000, 78.880], ["met5", 1.000, 106.080], ["met5", 1.000, 133.280], ["met5", 1.000, 160.480], ["met5", 1.000, 187.680], ["met5", 1.000, 214.880], ["met5", 1.000, 242.080], ["met5", 1.000, 269.280], ["met5", 1.000, 296.480], ["met5", 1.000, 323.680], ["met5", 1.000, 350.880], ["met5", 1.000, 378.080], ["met5", 1.000, 405.280], ["met5", 1.000, 432.480], ["met5", 1.000, 459.680], ["met5", 1.000, 486.880], ["met5", 1.000, 514.080], ["met5", 1.000, 541.280], ["met5", 1.000, 568.480], ["met5", 1.000, 595.680], ["met5", 1.000, 622.880], ["met5", 1.000, 650.080], ["met5", 1.000, 677.280], ["met5", 1.000, 704.480], ["met5", 1.000, 731.680], ["met5", 1.000, 758.880], ["met5", 1.000, 786.080], ["met5", 1.000, 813.280], ["met5", 1.000, 840.480], ["met5", 1.000, 867.680], ["met5", 1.000, 894.880], ["met5", 1.000, 922.080], ["met5", 1.000, 949.280], ["met5", 1.000, 976.480], ["met5", 4002.840, 24.480], ["met5", 4002.840, 51.680], ["met5", 4002.840, 78.880], ["met5", 4002.840, 106.080], ["met5", 4002.840, 133.280], ["met5", 4002.840, 160.480], ["met5", 4002.840, 187.680], ["met5", 4002.840, 214.880], ["met5", 4002.840, 242.080], ["met5", 4002.840, 269.280], ["met5", 4002.840, 296.480], ["met5", 4002.840, 323.680], ["met5", 4002.840, 350.880], ["met5", 4002.840, 378.080], ["met5", 4002.840, 405.280], ["met5", 4002.840, 432.480], ["met5", 4002.840, 459.680], ["met5", 4002.840, 486.880], ["met5", 4002.840, 514.080], ["met5", 4002.840, 541.280], ["met5", 4002.840, 568.480], ["met5", 4002.840, 595.680], ["met5", 4002.840, 622.880], ["met5", 4002.840, 650.080], ["met5", 4002.840, 677.280], ["met5", 4002.840, 704.480], ["met5", 4002.840, 731.680], ["met5", 4002.840, 758.880], ["met5", 4002.840, 786.080], ["met5", 4002.840, 813.280], ["met5", 4002.840, 840.480], ["met5", 4002.840, 867.680], ["met5", 4002.840, 894.880], ["met5", 4002.840, 922.080], ["met5", 4002.840, 949.280], ["met5", 4002.840, 976.480]]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY (0) or SLVERR (2) only, as the interface gives, so bit 0 of each response is always 0"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -130,11 +139,12 @@ modes  = ["func"]
 reason = "each reset pin enters every domain through its own two-flop reset synchronizer"
 
 # Synthesis shares the top bit of each Gray pointer with the equal top bit of
-# its binary count, so the counts are named too.
+# its binary count, so the counts are named too. The drop count's top Gray
+# bit drives the wire drop_binary[7] alone and takes that name in the netlist.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_sample_in.write_gray", "u_sample_in.write_count", "u_sample_in.read_gray",
-          "u_sample_in.read_count", "u_sample_in.drop_gray"]
+          "u_sample_in.read_count", "u_sample_in.drop_gray", "u_sample_in.drop_binary"]
 reason = "Gray-coded FIFO pointers and the Gray count of dropped words, each through a two-flop synchronizer"
 
 [[crossing]]
