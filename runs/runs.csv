@@ -24,3 +24,7 @@ route_l1_d,route_congestion.rst,1,6_route,,,,,,12,,67482,,global route of cts_l1
 route_l1_e,route_congestion.rst,1,6_route,-3.372,5.778,6.384,-28.432,0.029,193,,67482,,global route and repair of cts_l1_d on global-route parasitics; commit a6acad2
 place_l1_l,route_congestion.rst,1,4_place,-0.201,5.258,11.740,-5.977,0.309,368,,67482,46.11,as place_l1_k at target density 0.60; after the tree clk +0.006 hold +0.028; global route 222 before repair and 368 after (over the limit)
 route_l1_f,route_congestion.rst,1,6_route,-4.390,5.824,5.742,-1253.244,-0.171,12,,67482,,global route of cts_l1_d without repair; antenna repair on the guides stopped after 14 min in incremental route
+route_l1_g,route_signoff.rst,1,6_route,,,,,,12,0,67482,,detailed route of route_l1_f's guides to 0 markers; stopped at check_placement after antenna repair (DPL-0033); commit 83b829d
+route_l1_h,route_signoff.rst,1,6_route,,,,,,12,0,67482,,same route saved before antenna repair; the re-route after 5837 diodes stopped at 45093 markers; commit 26d0096
+signoff_l1_a,route_signoff.rst,1,signoff,-5.532,,,,-0.173,,0,67488,,whole sign-off of route_l1_h's saved route finished by hand; SIGNOFF FAIL; commit d3e5738
+signoff_l1_b,route_signoff.rst,1,signoff,-5.532,,,,-0.173,,0,67488,,same layout with the structure and crossing entries; SIGNOFF OPEN; commit 9557a5c

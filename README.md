@@ -9,11 +9,13 @@ channel with PPM decoders, CRC-24 and a majority vote. Messages leave on a 160-b
 valid/ready port, and control and counters sit behind AXI4-Lite. It is one flat sky130hd
 level, `ors`, at 75 MHz.
 
-![Placed layout after the clock tree](runs/place.png)
+![Routed layout](runs/route.png)
 
-The picture shows the clock-tree database of run cts_l1_d (commit 118c5c9): the two banks
-of SRAMs at the ends, the hub of logic in the centre, the register column at the west edge
-and the middle channels between the macro rows. Darker pixels hold more cell area.
+The picture shows the routed database that sign-off run signoff_l1_b judged (detailed route
+of run route_l1_h, commit 26d0096, finished with commit d3e5738's scripts): the two banks of
+SRAMs at the ends, the hub of logic in the centre, the register column at the west edge
+and the middle channels between the macro rows. It draws cells and macros, not wires;
+darker pixels hold more cell area. `runs/place.png` is the clock-tree database of cts_l1_d.
 
 ## Targets and results
 
@@ -22,10 +24,11 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | +0.033 ns placed (ideal clocks), +0.021 ns after the tree, -3.372 ns after global route and repair | place_l1_k, cts_l1_d, route_l1_e; 118c5c9, a6acad2 |
-| AXI clock 37.5 MHz | >= 0 | +6.145 ns after the tree, +5.778 ns after global route | cts_l1_d, route_l1_e |
-| Sample clock 8 MHz | >= 0 | +8.018 ns after the tree, +6.384 ns after global route | cts_l1_d, route_l1_e |
-| Hold, ff_n40C_1v95 | >= 0 | clk +0.029 ns, axi_clk +0.069, smp_clk +0.067 after global route and repair | route_l1_e, a6acad2 |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -5.532 ns at sign-off (842 endpoints, no repair after the tree); +0.021 ns after the tree | signoff_l1_b, 9557a5c; cts_l1_d, 118c5c9 |
+| AXI clock 37.5 MHz | >= 0 | +5.824 ns after global route (sign-off gives one worst slack for all clocks) | route_l1_h, 83b829d |
+| Sample clock 8 MHz | >= 0 | +5.742 ns after global route | route_l1_h, 83b829d |
+| Hold, every corner | >= 0 | -0.173 ns at tt at sign-off (3 endpoints, a scan link) | signoff_l1_b, 9557a5c |
+| Shift mode | slack >= 0 | setup -1.171 ns, recovery -3.494 ns (rst_n to 1,596 clears) at ss | signoff_l1_b, 9557a5c |
 | Throughput, window_cycles | 10,500 at two lanes (locked); about 19,000 at one lane | 18,580 at one lane (pending, see below) | bench_a, 2466a83 |
 | Logic cells | 74,000 ceiling, 37,000 planned | 67,482 | synthesis of place_l1_k, 118c5c9 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
@@ -37,8 +40,13 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | bench_a, 2466a83 |
 | Scan chains | 8, one clock each | 8 chains, 8,064 flops; shift simulation of the clock-tree netlist (nets renamed as the finish stage does) passes on every chain | cts_l1_d, 118c5c9 |
 | Four-state reset check | no unknown control output | 511 samples, none unknown; the broken variant fails | `make reset_x` at a6acad2 (RTL of 2a078e1) |
-| Global route | no overflow | 12 one-unit overflows before repair, 193 after | route_l1_d, route_l1_e |
-| Detailed route, DRC, LVS, antennas, IR drop | clean, 3% drop | not reached in a recorded run | route_l1_e |
+| Global route | no overflow | 12 one-unit overflows (no repair at global route) | route_l1_h, 83b829d |
+| Detailed route | no marker | 0 markers after 32 iterations; sign-off routing 0 markers | route_l1_h, signoff_l1_b |
+| DRC, LVS | clean | drc 0 markers, lvs passes | signoff_l1_b, 9557a5c |
+| Antennas | none | 1,063 nets over the ratio (route before antenna repair) | signoff_l1_b, 9557a5c |
+| IR drop, power | 3% per rail | 0.15% (2.78 mV) at 99.0 mW, fed at the plan's points | signoff_l1_b, 9557a5c |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk | 743 ps on 111 u_regs clock pins; 0.831 ns | signoff_l1_b, 9557a5c |
+| Electrical | no slew or capacitance miss | 1,073 slew and 296 capacitance pins over at ss | signoff_l1_b, 9557a5c |
 | Narrowed outline, pin displacement | zero displacement on N, S, W | not started | none |
 
 ## Status
@@ -47,20 +55,33 @@ The RTL is frozen at commit 2a078e1: `rtl/` has not changed since, and any later
 change must name, in its commit message, the report, review item or failing test that
 calls for it.
 
-No whole `signoff run` has been made: the layout has not reached a finished detailed
-route, so the design is not signed off. `make signoff` holds the whole sequence, from
-synthesis to the ECO round and the sign-off run with the project's own checks.
+The design is not signed off. The whole `signoff run signoff/ors.toml` (both modes, ss,
+tt and ff) on the routed layout ended **SIGNOFF OPEN** in run signoff_l1_b (commit
+9557a5c, `runs/route_signoff.rst`): 24 checks passed, and antenna, slack, clocks,
+electrical and goals are open, each miss in `signoff/pending` with its figure. The layout
+judged is the detailed route before antenna repair, saved by the route stage and
+finished by hand with the committed finish and GDS scripts; the antenna round's re-route
+and the ECO round did not finish in the session. `make signoff` holds the whole sequence,
+from synthesis to the ECO round and the sign-off run with the project's own checks; it
+has not run end to end.
 
 Open:
 
-* Timing after global route: repair on global-route parasitics left clk at -3.372 ns
-  (969 endpoints) in run route_l1_e. The worst paths run through nets that the global
-  router detoured around the congested centre of the hub. The ECO stage (`flow/eco.tcl`)
-  repairs on sign-off's extraction; it has not run on the full design.
-* Routing: 12 one-unit global-route overflows at bank 0's lower macro pins before repair
-  and 193 after it. The route stage lets up to 250 through to the detailed router, against
-  the rule of starting detailed routing at zero overflow. Antenna repair before detailed
-  routing inserted 5,359 diodes and left 1,456 nets in violation.
+* Timing: no repair after the tree on the layout judged, so setup misses by 5.532 ns,
+  through nets that the global router detoured round the congested centre of the hub.
+  The ECO round (`flow/eco.tcl`) on sign-off's parasitics took setup to -0.091 ns on its
+  own estimate (3 endpoints) with 65 hold buffers, but its detailed route had not ended
+  when it was stopped (run eco_l1_a).
+* Antennas: repair on the routed wires inserts 5,837 diodes for 1,063 nets, and the
+  re-route after it began at 87,949 markers (run route_l1_h); with the routed cells
+  locked the router stopped on a pin without access (DRT-1231).
+* Routing starts with 12 one-unit global-route overflows at bank 0's lower macro pins
+  (`ROUTE_OVERFLOW_LIMIT` 12), against the rule of starting detailed routing at zero
+  overflow; the detailed router cleared them.
+* Own checks on the layout judged: the scan shift simulation passes on all 8 chains (its
+  broken variant fails); the clock report fails, clk and axi_clk 0.920 ns apart at their
+  meeting registers at slow (bound 0.25); the floorplan check fails on keepouts, a
+  channel at 2.1 times its density cap (limit 2.0) since the clock tree.
 * The block is larger than planned: 67,482 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580. The locked
@@ -104,7 +125,7 @@ axi_clk and SRAM matching) and the floorplan check on the final database. Each o
 also runs once on a broken input, which must fail.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
-`make route`, `make finish`, `make gds`, `make eco`, `make sizing` (synthesis at 1, 2 and
+`make global_route`, `make route`, `make finish`, `make gds`, `make eco`, `make sizing` (synthesis at 1, 2 and
 4 lanes), `make picture`, `make picture_route`, and `python3 tb/unit/run_units.py` for the
 unit benches.
 
