@@ -135,7 +135,7 @@ $(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_route.sha
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_1_global.log
 
 $(STAMPS)/route.sha: $(BUILD_DIR)/6_1_global.odb FORCE
-	$(call stamp,$(TIMING_TCL) flow/detail_route.tcl $(BUILD_DIR)/6_1_global.odb,)
+	$(call stamp,$(TIMING_TCL) flow/detail_route.tcl flow/route_lib.tcl $(BUILD_DIR)/6_1_global.odb,)
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha
 	DB_IN=$(BUILD_DIR)/6_1_global.odb DB_OUT=$@ $(BACKEND_ENV) \
@@ -176,7 +176,7 @@ $(ROUTE_SIGNOFF)/report.json: $(STAMPS)/route_timing.sha
 	test -f $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef
 
 $(STAMPS)/eco.sha: $(ROUTE_SIGNOFF)/report.json FORCE
-	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/legalize_lib.tcl $(BUILD_DIR)/6_final.odb \
+	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/legalize_lib.tcl flow/route_lib.tcl $(BUILD_DIR)/6_final.odb \
 	  $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef,)
 
 $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(STAMPS)/eco.sha

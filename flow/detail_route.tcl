@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/route_lib.tcl
 file mkdir $build_dir/reports
 
 set ::clock_tree_built 1
@@ -25,10 +26,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # ----------------------------------------------------------------------------
 
 set drc_report $build_dir/reports/$route_name.drc.rpt
-detailed_route \
-  -output_drc $drc_report \
-  -droute_end_iter 64 \
-  -verbose 1
+route_detailed $drc_report
 write_db $build_dir/${route_name}_droute.odb
 
 # ----------------------------------------------------------------------------
@@ -36,24 +34,14 @@ write_db $build_dir/${route_name}_droute.odb
 # ----------------------------------------------------------------------------
 
 # Antennas are repaired on the detailed route's wires, not on the guides,
-# in up to three rounds. In
+# in up to three rounds (flow/route_lib.tcl). In
 # runs route_l1_e and route_l1_f, repair on the guides found about 1,600 nets
 # over the ratio, inserted over 5,300 diodes, still left about 1,400, and the
 # incremental global route that followed had not ended after 14 minutes (over
 # an hour in route_l1_e). Each round here places diodes beside the gates of
 # the nets still over the ratio and routes again; the SRAM inputs carry the
 # gate area of the flow's LEF copy, so nets into the macros are repaired too.
-set diode_master sky130_fd_sc_hd__diode_2
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $diode_master -iterations 1 -ratio_margin 30
-  check_placement -verbose
-  global_connect
-  detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter 64 \
-    -verbose 1
-}
-check_antennas -report_file $build_dir/reports/$route_name.antenna.rpt
+repair_antenna_rounds $drc_report $build_dir/reports/$route_name.antenna.rpt
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/legalize_lib.tcl
+source flow/route_lib.tcl
 file mkdir $build_dir/reports
 
 if {$flow_corners ne "slow fast"} {
@@ -118,24 +119,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set drc_report   $build_dir/reports/$eco_name.drc.rpt
-set diode_master sky130_fd_sc_hd__diode_2
-detailed_route \
-  -output_drc $drc_report \
-  -droute_end_iter 64 \
-  -verbose 1
+set drc_report $build_dir/reports/$eco_name.drc.rpt
+route_detailed $drc_report
 
 # Rerouted long nets can break the antenna rule again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $diode_master -iterations 1 -ratio_margin 30
-  check_placement -verbose
-  global_connect
-  detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter 64 \
-    -verbose 1
-}
-check_antennas -report_file $build_dir/reports/$eco_name.antenna.rpt
+repair_antenna_rounds $drc_report $build_dir/reports/$eco_name.antenna.rpt
 
 filler_placement $fill_masters
 global_connect
