@@ -327,6 +327,19 @@ this plan, met by delay cells at the branch roots and measured by
 Port registers are held near the mean arrival by sign-off's own check; the tree stage
 delays early ones until they lie within 0.25 ns of it.
 
+Routing
+=======
+
+Signals route on met1 to met4 and clocks on met3 and met4; met5 carries only the grid.
+The global router reserves 45% of met1, 35% of met2 and 5% of met3 and met4 for pin
+access and the rails. The global route stage (``flow/global_route.tcl``) does no repair,
+since repair buffers legalized in the crowded channel mouths raised the overflow from 12
+to 193 gcells; it stops above ``ROUTE_OVERFLOW_LIMIT`` (12, the one-unit overflows at bank
+0's lower macro pin row). The detailed route stage (``flow/detail_route.tcl``) routes the
+guides, saves the database, then repairs antennas on the routed wires in up to three
+rounds. Timing is repaired after the tree and in the ECO round (``flow/eco.tcl``) on
+sign-off's extracted parasitics, where only new and resized cells may move.
+
 Floorplan check
 ===============
 
