@@ -115,7 +115,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, and ends with a line `N passed, N failed`. On a clean clone of commit 59044aa it took 15 min 47 s and ended `4 passed, 0 failed`.
+check, and ends with a line `N passed, N failed`. On a clean clone of commit bf76c1f it took 13 min 15 s and ended `4 passed, 0 failed`.
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks: the scan shift
