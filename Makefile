@@ -123,12 +123,13 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
 # Global routing leaves one-unit overflows at bank 0's lower macro pins (12
-# in runs route_l1_d and route_l1_e). The detailed router is left to resolve
-# them, and its markers decide (flow/global_route.tcl).
-export ROUTE_OVERFLOW_LIMIT ?= 12
+# in runs route_l1_d and route_l1_e; 19 once the diodes and clock repeaters
+# are in, run route_l1_i). The detailed router is left to resolve them, and
+# its markers decide (flow/global_route.tcl).
+export ROUTE_OVERFLOW_LIMIT ?= 19
 
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$(TIMING_TCL) flow/global_route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
+	$(call stamp,$(TIMING_TCL) flow/global_route.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/antenna_lib.tcl flow/clock_leaf_lib.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
 
 $(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_route.sha
 	DB_IN=$(BUILD_DIR)/5_cts.odb DB_OUT=$@ $(BACKEND_ENV) \
@@ -176,7 +177,7 @@ $(ROUTE_SIGNOFF)/report.json: $(STAMPS)/route_timing.sha
 	test -f $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef
 
 $(STAMPS)/eco.sha: $(ROUTE_SIGNOFF)/report.json FORCE
-	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/legalize_lib.tcl flow/route_lib.tcl $(BUILD_DIR)/6_final.odb \
+	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl flow/antenna_lib.tcl $(BUILD_DIR)/6_final.odb \
 	  $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef,)
 
 $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(STAMPS)/eco.sha

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # detail_route.tcl
-# Detailed route and antenna repair on the global route's guides
+# Detailed route on the global route's guides, and its antenna report
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -33,15 +33,14 @@ write_db $build_dir/${route_name}_droute.odb
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Antennas are repaired on the detailed route's wires, not on the guides,
-# in up to three rounds (flow/route_lib.tcl). In
-# runs route_l1_e and route_l1_f, repair on the guides found about 1,600 nets
-# over the ratio, inserted over 5,300 diodes, still left about 1,400, and the
-# incremental global route that followed had not ended after 14 minutes (over
-# an hour in route_l1_e). Each round here places diodes beside the gates of
-# the nets still over the ratio and routes again; the SRAM inputs carry the
-# gate area of the flow's LEF copy, so nets into the macros are repaired too.
-repair_antenna_rounds $drc_report $build_dir/reports/$route_name.antenna.rpt
+# The global route stage put one diode beside each gate that the guides
+# left over the ratio with no diffusion (flow/antenna_lib.tcl). The pins
+# that the wires still leave over it are reported here and get their diodes
+# in the ECO round (flow/eco.tcl), which routes them with its own cells:
+# repair on these wires with repair_antennas placed 5,837 diodes, and the
+# route after them began at 87,949 markers (run route_l1_h), as long as the
+# first.
+check_antennas -report_file $build_dir/reports/$route_name.antenna.rpt
 global_connect
 
 # ----------------------------------------------------------------------------

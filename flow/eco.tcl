@@ -6,6 +6,8 @@
 source flow/common.tcl
 source flow/legalize_lib.tcl
 source flow/route_lib.tcl
+source flow/clock_leaf_lib.tcl
+source flow/antenna_lib.tcl
 file mkdir $build_dir/reports
 
 if {$flow_corners ne "slow fast"} {
@@ -53,6 +55,22 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Diodes beside the pins that the routed wires put over the antenna ratio,
+# read before any edit so that every wire still matches its net
+# (flow/antenna_lib.tcl). They are legalized and routed with the repair's
+# cells below.
+check_antennas -report_file $build_dir/reports/$eco_name.antenna_routed.rpt
+set diodes [place_antenna_diodes $block $build_dir/reports/$eco_name.antenna_routed.rpt \
+  $diode_master 500 eco_diode]
+
+# Clock nets over the slew limit first (flow/clock_leaf_lib.tcl), so that
+# timing repair sees the clock arrivals that they give. Sign-off bounds
+# clock-pin slew at 150 ps at the typical corner; 0.20 ns at
+# the slow corner is about 140 ps there (ss/tt slew ratio of about 1.44 on
+# the first routed layout's leaf nets).
+set clock_slew_limit_ss 0.20
+clock_leaf_apply $block [clock_leaf_plan $block $clock_slew_limit_ss] 300 sky130_fd_sc_hd__clkbuf_8
+
 repair_design
 repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -verbose
 
@@ -72,10 +90,15 @@ foreach inst [$block getInsts] {
     dpl::set_padding_inst $inst 1 1
   }
 }
+# New cells keep one site free on each side while they are legalized, so
+# that none abuts a locked cell's pins: in the ECO probe on the first routed
+# layout, new cells beside locked ones left a register's RESET_B without an
+# access point (DRT-1231).
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added $inst
+    dpl::set_padding_inst $inst 1 1
   }
 }
 puts "eco: [move_off_macros $block $added] new cells moved off the macros"
@@ -92,6 +115,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
     dpl::set_padding_inst $inst 0 0
   }
+}
+foreach inst $added {
+  dpl::set_padding_inst $inst 0 0
 }
 
 # Nets on a new, resized or moved cell lose their wires and are routed again.
@@ -120,10 +146,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 set drc_report $build_dir/reports/$eco_name.drc.rpt
-route_detailed $drc_report
+route_detailed_recovering $block $drc_report 3
 
-# Rerouted long nets can break the antenna rule again.
-repair_antenna_rounds $drc_report $build_dir/reports/$eco_name.antenna.rpt
+# Rerouted long nets can break the antenna rule again: one more round of
+# diodes with every other cell locked, then the final report.
+set round_diodes [antenna_diode_round $block $build_dir/reports/$eco_name.antenna_rerouted.rpt \
+  eco_diode_round $drc_report]
+puts "eco: [llength $diodes] diodes before the route, $round_diodes after it"
+check_antennas -report_file $build_dir/reports/$eco_name.antenna.rpt
 
 filler_placement $fill_masters
 global_connect

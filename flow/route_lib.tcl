@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # route_lib.tcl
-# Detailed routing with antenna repair, shared by the route stage and the ECO
+# Detailed routing, shared by the route stage and the ECO
 # ----------------------------------------------------------------------------
 
 set diode_master sky130_fd_sc_hd__diode_2
@@ -12,14 +12,36 @@ proc route_detailed {drc_report} {
     -verbose 1
 }
 
-# Up to three rounds: diodes beside the gates of the nets still over the
-# ratio, then a detailed route again. The antenna report is written last.
-proc repair_antenna_rounds {drc_report antenna_report} {
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas $::diode_master -iterations 1 -ratio_margin 30
-    check_placement -verbose
-    global_connect
-    route_detailed $drc_report
+# A detailed route on a routed database can stop with DRT-1231, a pin
+# without an access point, on a net that the edits did not touch (the ECO
+# probe on the first routed layout stopped so in its third iteration, on a
+# register's RESET_B). The nets of that pin's cell then lose their wires,
+# get guides from an incremental global route, and the route runs again, up
+# to `attempts` times. Any other error stops the stage.
+proc route_detailed_recovering {block drc_report attempts} {
+  for {set attempt 1} {1} {incr attempt} {
+    set ::route_log ""
+    if {![catch {tee -variable ::route_log [list route_detailed $drc_report]} message]} {
+      return
+    }
+    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
+      error "route: detailed route stopped ($message) after $attempt attempts"
+    }
+    set sep [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$sep - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route: no cell for $pin"
+    }
+    global_route -start_incremental
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    puts "route: no access point on $pin; $cleared nets of its cell routed again (attempt [expr {$attempt + 1}])"
   }
-  check_antennas -report_file $antenna_report
 }
