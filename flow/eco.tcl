@@ -120,14 +120,46 @@ foreach inst $added {
   dpl::set_padding_inst $inst 0 0
 }
 
-# Nets on a new, resized or moved cell lose their wires and are routed again.
-set touched 0
+# Nets on a new, resized or moved cell lose their wires and are routed
+# again, and so do those of the cells beside it in its row (within 2 um):
+# in two ECO probes on the first routed layout the router stopped in its
+# third iteration on a pin without access (DRT-1231) of an unchanged
+# register, u_preamble/history[475], whose row had free sites on both sides
+# for new cells, and it routed that pin once the cell's nets had lost their
+# wires (flow/route_lib.tcl). Whether a new cell lay beside it was not read.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq
       [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  lappend changed $inst
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set rerouted [dict create]
+foreach inst $changed {
+  dict set rerouted [$inst getName] $inst
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+      dict set rerouted [$other getName] $other
+    }
+  }
+}
+set touched 0
+dict for {name inst} $rerouted {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -136,6 +168,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: [llength $changed] cells changed, [expr {[dict size $rerouted] - [llength $changed]}] row-mates beside them"
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/$eco_name.congestion.rpt

@@ -332,13 +332,21 @@ Routing
 
 Signals route on met1 to met4 and clocks on met3 and met4; met5 carries only the grid.
 The global router reserves 45% of met1, 35% of met2 and 5% of met3 and met4 for pin
-access and the rails. The global route stage (``flow/global_route.tcl``) does no repair,
-since repair buffers legalized in the crowded channel mouths raised the overflow from 12
-to 193 gcells; it stops above ``ROUTE_OVERFLOW_LIMIT`` (12, the one-unit overflows at bank
-0's lower macro pin row). The detailed route stage (``flow/detail_route.tcl``) routes the
-guides, saves the database, then repairs antennas on the routed wires in up to three
-rounds. Timing is repaired after the tree and in the ECO round (``flow/eco.tcl``) on
-sign-off's extracted parasitics, where only new and resized cells may move.
+access and the rails. The global route stage (``flow/global_route.tcl``) does no timing
+repair, since repair buffers legalized in the crowded channel mouths raised the overflow
+from 12 to 193 gcells. After its first global route it reads, before any edit, the clock
+nets whose sinks see more than 0.20 ns of slew at ss and the gate pins that the guides
+put over the antenna ratio. Long clock leaf wires get clock buffers every 300 um and
+short ones a stronger driver (``flow/clock_leaf_lib.tcl``); each gate pin whose
+violation sees no diffusion gets one diode beside it (``flow/antenna_lib.tcl``). The
+new cells are legalized with the rest and the whole block is routed again; the stage
+stops above ``ROUTE_OVERFLOW_LIMIT`` (19, the one-unit overflows at bank 0's lower macro
+pin row). The detailed route stage (``flow/detail_route.tcl``) routes the guides and
+reports the antenna ratios of the wires. Timing is repaired after the tree and in the
+ECO round (``flow/eco.tcl``) on sign-off's extracted parasitics, where only new and
+resized cells may move; that round also mends the clock leaves again, places diodes
+for the routed wires' violations, and routes again the nets of a cell whose pin the
+detailed router finds without access (DRT-1231).
 
 Floorplan check
 ===============
