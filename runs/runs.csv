@@ -28,3 +28,7 @@ route_l1_g,route_signoff.rst,1,6_route,,,,,,12,0,67482,,detailed route of route_
 route_l1_h,route_signoff.rst,1,6_route,,,,,,12,0,67482,,same route saved before antenna repair; the re-route after 5837 diodes stopped at 45093 markers; commit 26d0096
 signoff_l1_a,route_signoff.rst,1,signoff,-5.532,,,,-0.173,,0,67488,,whole sign-off of route_l1_h's saved route finished by hand; SIGNOFF FAIL; commit d3e5738
 signoff_l1_b,route_signoff.rst,1,signoff,-5.532,,,,-0.173,,0,67488,,same layout with the structure and crossing entries; SIGNOFF OPEN; commit 9557a5c
+route_l1_i,route_antenna.rst,1,6_route,-3.153,5.210,8.035,-1296.683,-0.980,19,0,67482,,1177 diodes and 47 clock repeaters at global route; 0 markers after 22 iterations; 716 antenna nets; commit 7072254
+signoff_l1_c,route_antenna.rst,1,signoff,-3.259,,,,-0.732,,0,,,whole sign-off of route_l1_i finished by hand; antenna 716 nets; removal miss unlisted; commit d12e329
+eco_l1_b,route_antenna.rst,1,7_eco,,,,,,,,,,ECO probe on route_l1_h's layout; DR stopped on DRT-1231; not judged
+eco_l1_c,route_antenna.rst,1,7_eco,,,,,,,,,,ECO round on route_l1_i with signoff_l1_c parasitics; +0.007 ns setup on its estimate; detailed route not finished; commit d12e329

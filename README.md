@@ -11,8 +11,8 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database that sign-off run signoff_l1_b judged (detailed route
-of run route_l1_h, commit 26d0096, finished with commit d3e5738's scripts): the two banks of
+The picture shows the routed database that sign-off run signoff_l1_c judged (detailed route
+of run route_l1_i, commit 7072254, finished with commit d12e329's scripts): the two banks of
 SRAMs at the ends, the hub of logic in the centre, the register column at the west edge
 and the middle channels between the macro rows. It draws cells and macros, not wires;
 darker pixels hold more cell area. `runs/place.png` is the clock-tree database of cts_l1_d.
@@ -24,11 +24,11 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -5.532 ns at sign-off (842 endpoints, no repair after the tree); +0.021 ns after the tree | signoff_l1_b, 9557a5c; cts_l1_d, 118c5c9 |
-| AXI clock 37.5 MHz | >= 0 | +5.824 ns after global route (sign-off gives one worst slack for all clocks) | route_l1_h, 83b829d |
-| Sample clock 8 MHz | >= 0 | +5.742 ns after global route | route_l1_h, 83b829d |
-| Hold, every corner | >= 0 | -0.173 ns at tt at sign-off (3 endpoints, a scan link) | signoff_l1_b, 9557a5c |
-| Shift mode | slack >= 0 | setup -1.171 ns, recovery -3.494 ns (rst_n to 1,596 clears) at ss | signoff_l1_b, 9557a5c |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -3.259 ns at sign-off (1,101 endpoints, no repair after the tree); +0.021 ns after the tree | signoff_l1_c, d12e329; cts_l1_d, 118c5c9 |
+| AXI clock 37.5 MHz | >= 0 | +5.210 ns on global-route estimates of the routed database (sign-off gives one worst slack for all clocks) | route_l1_i, 7072254 |
+| Sample clock 8 MHz | >= 0 | +8.035 ns on global-route estimates of the routed database | route_l1_i, 7072254 |
+| Hold, every corner | >= 0 | -0.732 ns at ss, -0.516 at tt, -0.320 at ff at sign-off (259 to 596 endpoints); removal -0.198 ns (1) | signoff_l1_c, d12e329 |
+| Shift mode | slack >= 0 | recovery -1.351 ns (rst_n to 249 clears) at ss | signoff_l1_c, d12e329 |
 | Throughput, window_cycles | 10,500 at two lanes (locked); about 19,000 at one lane | 18,580 at one lane (pending, see below) | bench_a, 2466a83 |
 | Logic cells | 74,000 ceiling, 37,000 planned | 67,482 | synthesis of place_l1_k, 118c5c9 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
@@ -40,13 +40,13 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | bench_a, 2466a83 |
 | Scan chains | 8, one clock each | 8 chains, 8,064 flops; shift simulation of the clock-tree netlist (nets renamed as the finish stage does) passes on every chain | cts_l1_d, 118c5c9 |
 | Four-state reset check | no unknown control output | 511 samples, none unknown; the broken variant fails | `make reset_x` at a6acad2 (RTL of 2a078e1) |
-| Global route | no overflow | 12 one-unit overflows (no repair at global route) | route_l1_h, 83b829d |
-| Detailed route | no marker | 0 markers after 32 iterations; sign-off routing 0 markers | route_l1_h, signoff_l1_b |
-| DRC, LVS | clean | drc 0 markers, lvs passes | signoff_l1_b, 9557a5c |
-| Antennas | none | 1,063 nets over the ratio (route before antenna repair) | signoff_l1_b, 9557a5c |
-| IR drop, power | 3% per rail | 0.15% (2.78 mV) at 99.0 mW, fed at the plan's points | signoff_l1_b, 9557a5c |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk | 743 ps on 111 u_regs clock pins; 0.831 ns | signoff_l1_b, 9557a5c |
-| Electrical | no slew or capacitance miss | 1,073 slew and 296 capacitance pins over at ss | signoff_l1_b, 9557a5c |
+| Global route | no overflow | 19 one-unit overflows after the diodes and clock repeaters (12 before them) | route_l1_i, 7072254 |
+| Detailed route | no marker | 0 markers after 22 iterations; sign-off routing passes | route_l1_i, signoff_l1_c |
+| DRC, LVS | clean | drc and lvs pass | signoff_l1_c, d12e329 |
+| Antennas | none | 716 nets over the ratio (1,177 diodes at global route; ECO diodes not judged) | signoff_l1_c, d12e329 |
+| IR drop, power | 3% per rail | 0.15% (2.79 mV) at 99.4 mW, fed at the plan's points | signoff_l1_c, d12e329 |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk | 317 ps on 118 clock pins; axi_clk 1.485 ns, clk 0.606 ns at ss | signoff_l1_c, d12e329 |
+| Electrical | no slew or capacitance miss | 1,246 slew and 309 capacitance pins over at ss | signoff_l1_c, d12e329 |
 | Narrowed outline, pin displacement | zero displacement on N, S, W | not started | none |
 
 ## Status
@@ -55,33 +55,46 @@ The RTL is frozen at commit 2a078e1: `rtl/` has not changed since, and any later
 change must name, in its commit message, the report, review item or failing test that
 calls for it.
 
-The design is not signed off. The whole `signoff run signoff/ors.toml` (both modes, ss,
-tt and ff) on the routed layout ended **SIGNOFF OPEN** in run signoff_l1_b (commit
-9557a5c, `runs/route_signoff.rst`): 24 checks passed, and antenna, slack, clocks,
-electrical and goals are open, each miss in `signoff/pending` with its figure. The layout
-judged is the detailed route before antenna repair, saved by the route stage and
-finished by hand with the committed finish and GDS scripts; the antenna round's re-route
-and the ECO round did not finish in the session. `make signoff` holds the whole sequence,
-from synthesis to the ECO round and the sign-off run with the project's own checks; it
-has not run end to end.
+The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
+modes, ss, tt and ff) on a routed layout is run signoff_l1_c (commit d12e329,
+`runs/route_antenna.rst`): verdict **SIGNOFF FAIL**: 24 checks passed; slack failed, since one removal miss had no
+pending row; antenna, clocks, electrical and goals are open. Its layout is the detailed route of
+run route_l1_i, which places one antenna diode beside each gate pin that the guides
+put over the ratio with no diffusion, and clock repeaters on long clock leaf wires, at
+global route; it was finished by hand with the committed scripts. That removal miss
+has a pending row now (`signoff/pending`), with every other miss and its figure; the
+run has not been repeated with it. The previous run, signoff_l1_b (commit 9557a5c,
+`runs/route_signoff.rst`), judged route_l1_h's layout: SIGNOFF OPEN. `make signoff` holds
+the whole sequence, from synthesis to the ECO round and the sign-off run with the
+project's own checks; it has not run end to end.
 
 Open:
 
-* Timing: no repair after the tree on the layout judged, so setup misses by 5.532 ns,
-  through nets that the global router detoured round the congested centre of the hub.
-  The ECO round (`flow/eco.tcl`) on sign-off's parasitics took setup to -0.091 ns on its
-  own estimate (3 endpoints) with 65 hold buffers, but its detailed route had not ended
-  when it was stopped (run eco_l1_a).
-* Antennas: repair on the routed wires inserts 5,837 diodes for 1,063 nets, and the
-  re-route after it began at 87,949 markers (run route_l1_h); with the routed cells
-  locked the router stopped on a pin without access (DRT-1231).
-* Routing starts with 12 one-unit global-route overflows at bank 0's lower macro pins
-  (`ROUTE_OVERFLOW_LIMIT` 12), against the rule of starting detailed routing at zero
-  overflow; the detailed router cleared them.
-* Own checks on the layout judged: the scan shift simulation passes on all 8 chains (its
-  broken variant fails); the clock report fails, clk and axi_clk 0.920 ns apart at their
-  meeting registers at slow (bound 0.25); the floorplan check fails on keepouts, a
-  channel at 2.1 times its density cap (limit 2.0) since the clock tree.
+* Timing: no timing repair after the tree on the layout judged, so setup misses by
+  3.259 ns at ss, and hold by up to 0.732 ns after the clock repeaters. The ECO round
+  (`flow/eco.tcl`) on signoff_l1_c's parasitics reached +0.007 ns setup on its own
+  estimate with 340 hold buffers, 482 diodes and a second pass of clock repeaters, but
+  its detailed route had not ended when the work stopped (run eco_l1_c), so no ECO
+  database has been judged. Two ECO probes on route_l1_h's layout stopped on a pin
+  without access point (DRT-1231) on an unchanged register; the round now routes such
+  a cell again and clears the wires of the changed cells' row-mates, not yet seen to
+  work through.
+* Antennas: 716 nets over the ratio at sign-off (1,063 before the diodes). One diode
+  does not serve a pin whose gate already sees a driver's diffusion (limit about
+  2,780 to 2,960, ratios up to about 13,700 on long met3 runs such as bank_rd_data into
+  u_mac): those need shorter wires. repair_antennas' jumpers mended 117 of 1,163 nets
+  on the guides, and its diodes stalled in its own incremental global route.
+* Clocks: the clock repeaters took the worst clock-pin slew from 743 to 317 ps, but 118
+  pins stay over 150 ps, and the port skew got worse (axi_clk 1.485 ns, clk 0.606 ns at
+  ss); the clock tree needs rebuilding rather than mending after routing.
+* Routing starts with 19 one-unit global-route overflows at bank 0's lower macro pins
+  (`ROUTE_OVERFLOW_LIMIT` 19), against the rule of starting detailed routing at zero
+  overflow; the detailed router cleared them, in 22 iterations and 2.5 hours.
+* Own checks on the layout judged (run by hand, `runs/route_antenna.rst`): the scan
+  shift simulation passes on all 8 chains (its broken variant fails); the clock report
+  fails at slow, clk and axi_clk 0.551 ns apart at their meeting registers (bound
+  0.25); the floorplan check fails on keepouts, a channel at 2.2 times its density cap
+  (limit 2.0). The four-state reset check was not rerun (RTL unchanged).
 * The block is larger than planned: 67,482 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580. The locked
@@ -115,7 +128,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, and ends with a line `N passed, N failed`. On a clean clone of commit bf76c1f it took 13 min 15 s and ended `4 passed, 0 failed`.
+check, and ends with a line `N passed, N failed`. On a clean clone of commit 49a2487 it took about 17 minutes, beside other runs, and ended `4 passed, 0 failed`.
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks: the scan shift
