@@ -154,5 +154,6 @@ routed wires' violations (324 pins left, whose gate already sees
 diffusion), 44 clock buffers and 33 stronger drivers, repair_timing to
 +0.007 ns setup on its own estimate and 340 hold buffers (margin 0.05 ns);
 1,922 cells changed and 2,864 row-mates, 7,873 wires removed. Its detailed
-route was in its first iteration (25,976 markers at 60%) when the work
+route stood at 59,444 markers after its first iteration and 23,642 after
+its second (about 20 minutes an iteration beside other runs) when the work
 stopped, so no ECO database has been judged.
