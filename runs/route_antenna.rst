@@ -145,15 +145,45 @@ stopped. The round now also clears the wires of each changed cell's
 row-mates within 2 um (commit d12e329); that has not yet been seen to
 avoid DRT-1231.
 
-5 ECO round on route_l1_i (eco_l1_c, not finished)
---------------------------------------------------
+5 ECO round on route_l1_i (eco_l1_c, two attempts, not finished)
+-----------------------------------------------------------------
 
 ``flow/eco.tcl`` of commit d12e329 on ``6_final.odb`` with signoff_l1_c's
-parasitics (8 threads, started while that run went on): 482 diodes on the
-routed wires' violations (324 pins left, whose gate already sees
-diffusion), 44 clock buffers and 33 stronger drivers, repair_timing to
+parasitics. First attempt (8 threads, started while that run went on): 482
+diodes on the routed wires' violations (324 pins left, whose gate already
+sees diffusion), 44 clock buffers and 33 stronger drivers, repair_timing to
 +0.007 ns setup on its own estimate and 340 hold buffers (margin 0.05 ns);
 1,922 cells changed and 2,864 row-mates, 7,873 wires removed. Its detailed
 route stood at 59,444 markers after its first iteration and 23,642 after
 its second (about 20 minutes an iteration beside other runs) when the work
-stopped, so no ECO database has been judged.
+stopped.
+
+Second attempt, the same script and inputs at 14 threads: the same edits
+and the same marker counts (59,444 and 23,642), so the round repeats. In the
+third iteration the route stopped on a pin without access point
+(DRT-1231, u_preamble/history[254]/RESET_B, a register that the round did
+not change; the first probe's pin was history[475]/RESET_B of the same
+array). The retry of ``flow/route_lib.tcl`` routed the cell's four nets
+again, but the route then starts over on the half-repaired wiring:
+97,412 markers after its first iteration, then 72,224, 69,280, 45,432 and
+34,066 (about 20 minutes an iteration), against 61,260, 36,692, 35,374,
+14,483 for the whole route of route_l1_i. At that rate it would not reach
+zero, be judged and land in this session's time, so no ECO database has
+been judged. Two faults in the round follow from it:
+
+* the retry should start from the edited database before the route, not
+  from the wiring of the stopped route;
+* the same register array loses a RESET_B access point in both attempts;
+  the cause in the router was not found.
+
+6 Whole sign-off run again (signoff_l1_e)
+-----------------------------------------
+
+``signoff run signoff/ors.toml`` in both modes at ss, tt and ff, at commit
+55cb7cf (the pending list with the removal row), by hand with -j 3 beside
+the ECO route, on the same layout as signoff_l1_c (route_l1_i's
+``6_final.odb`` and GDS). Verdict **SIGNOFF OPEN**: 25 checks passed;
+antenna, slack, clocks, electrical and goals are open, each failing item on
+the pending list; frozen, rebuilt, levels and faults had nothing to judge.
+Every figure equals signoff_l1_c's (``runs/signoff_l1_e.txt`` holds the
+check lines and the figures). The run took 69 minutes beside the route.

@@ -32,3 +32,5 @@ route_l1_i,route_antenna.rst,1,6_route,-3.153,5.210,8.035,-1296.683,-0.980,19,0,
 signoff_l1_c,route_antenna.rst,1,signoff,-3.259,,,,-0.732,,0,,,whole sign-off of route_l1_i finished by hand; antenna 716 nets; removal miss unlisted; commit d12e329
 eco_l1_b,route_antenna.rst,1,7_eco,,,,,,,,,,ECO probe on route_l1_h's layout; DR stopped on DRT-1231; not judged
 eco_l1_c,route_antenna.rst,1,7_eco,,,,,,,,,,ECO round on route_l1_i with signoff_l1_c parasitics; +0.007 ns setup on its estimate; detailed route not finished; commit d12e329
+eco_l1_c2,route_antenna.rst,1,7_eco,,,,,,,,,,second ECO attempt on route_l1_i; DR stopped on DRT-1231 (history[254]/RESET_B) in its third iteration; retry restarted at 97412 markers; not judged; commit d12e329
+signoff_l1_e,route_antenna.rst,1,signoff,-3.259,,,,-0.732,,0,,,whole sign-off of route_l1_i again with the removal row; SIGNOFF OPEN; commit 55cb7cf

@@ -11,7 +11,7 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database that sign-off run signoff_l1_c judged (detailed route
+The picture shows the routed database that sign-off runs signoff_l1_c and signoff_l1_e judged (detailed route
 of run route_l1_i, commit 7072254, finished with commit d12e329's scripts): the two banks of
 SRAMs at the ends, the hub of logic in the centre, the register column at the west edge
 and the middle channels between the macro rows. It draws cells and macros, not wires;
@@ -24,11 +24,11 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -3.259 ns at sign-off (1,101 endpoints, no repair after the tree); +0.021 ns after the tree | signoff_l1_c, d12e329; cts_l1_d, 118c5c9 |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -3.259 ns at sign-off (1,101 endpoints, no repair after the tree); +0.021 ns after the tree | signoff_l1_e, 55cb7cf; cts_l1_d, 118c5c9 |
 | AXI clock 37.5 MHz | >= 0 | +5.210 ns on global-route estimates of the routed database (sign-off gives one worst slack for all clocks) | route_l1_i, 7072254 |
 | Sample clock 8 MHz | >= 0 | +8.035 ns on global-route estimates of the routed database | route_l1_i, 7072254 |
-| Hold, every corner | >= 0 | -0.732 ns at ss, -0.516 at tt, -0.320 at ff at sign-off (259 to 596 endpoints); removal -0.198 ns (1) | signoff_l1_c, d12e329 |
-| Shift mode | slack >= 0 | recovery -1.351 ns (rst_n to 249 clears) at ss | signoff_l1_c, d12e329 |
+| Hold, every corner | >= 0 | -0.732 ns at ss, -0.516 at tt, -0.320 at ff at sign-off (259 to 596 endpoints); removal -0.198 ns (1) | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
+| Shift mode | slack >= 0 | recovery -1.351 ns (rst_n to 249 clears) at ss | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
 | Throughput, window_cycles | 10,500 at two lanes (locked); about 19,000 at one lane | 18,580 at one lane (pending, see below) | bench_a, 2466a83 |
 | Logic cells | 74,000 ceiling, 37,000 planned | 67,482 | synthesis of place_l1_k, 118c5c9 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
@@ -41,12 +41,12 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Scan chains | 8, one clock each | 8 chains, 8,064 flops; shift simulation of the clock-tree netlist (nets renamed as the finish stage does) passes on every chain | cts_l1_d, 118c5c9 |
 | Four-state reset check | no unknown control output | 511 samples, none unknown; the broken variant fails | `make reset_x` at a6acad2 (RTL of 2a078e1) |
 | Global route | no overflow | 19 one-unit overflows after the diodes and clock repeaters (12 before them) | route_l1_i, 7072254 |
-| Detailed route | no marker | 0 markers after 22 iterations; sign-off routing passes | route_l1_i, signoff_l1_c |
-| DRC, LVS | clean | drc and lvs pass | signoff_l1_c, d12e329 |
-| Antennas | none | 716 nets over the ratio (1,177 diodes at global route; ECO diodes not judged) | signoff_l1_c, d12e329 |
-| IR drop, power | 3% per rail | 0.15% (2.79 mV) at 99.4 mW, fed at the plan's points | signoff_l1_c, d12e329 |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk | 317 ps on 118 clock pins; axi_clk 1.485 ns, clk 0.606 ns at ss | signoff_l1_c, d12e329 |
-| Electrical | no slew or capacitance miss | 1,246 slew and 309 capacitance pins over at ss | signoff_l1_c, d12e329 |
+| Detailed route | no marker | 0 markers after 22 iterations; sign-off routing passes | route_l1_i, signoff_l1_e |
+| DRC, LVS | clean | drc and lvs pass | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
+| Antennas | none | 716 nets over the ratio (1,177 diodes at global route; ECO diodes not judged) | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
+| IR drop, power | 3% per rail | 0.15% (2.79 mV) at 99.4 mW, fed at the plan's points | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk | 317 ps on 118 clock pins; axi_clk 1.485 ns, clk 0.606 ns at ss | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
+| Electrical | no slew or capacitance miss | 1,246 slew and 309 capacitance pins over at ss | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
 | Narrowed outline, pin displacement | zero displacement on N, S, W | not started | none |
 
 ## Status
@@ -56,17 +56,18 @@ change must name, in its commit message, the report, review item or failing test
 calls for it.
 
 The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
-modes, ss, tt and ff) on a routed layout is run signoff_l1_c (commit d12e329,
-`runs/route_antenna.rst`): verdict **SIGNOFF FAIL**: 24 checks passed; slack failed, since one removal miss had no
-pending row; antenna, clocks, electrical and goals are open. Its layout is the detailed route of
-run route_l1_i, which places one antenna diode beside each gate pin that the guides
-put over the ratio with no diffusion, and clock repeaters on long clock leaf wires, at
-global route; it was finished by hand with the committed scripts. That removal miss
-has a pending row now (`signoff/pending`), with every other miss and its figure; the
-run has not been repeated with it. The previous run, signoff_l1_b (commit 9557a5c,
-`runs/route_signoff.rst`), judged route_l1_h's layout: SIGNOFF OPEN. `make signoff` holds
-the whole sequence, from synthesis to the ECO round and the sign-off run with the
-project's own checks; it has not run end to end.
+modes, ss, tt and ff) on a routed layout is run signoff_l1_e (commit 55cb7cf,
+`runs/route_antenna.rst`, check lines in `runs/signoff_l1_e.txt`): verdict
+**SIGNOFF OPEN**: 25 checks passed; antenna, slack, clocks, electrical and goals are
+open, and each failing item stands in `signoff/pending` with its figure. Its layout is
+the detailed route of run route_l1_i, which places one antenna diode beside each gate
+pin that the guides put over the ratio with no diffusion, and clock repeaters on long
+clock leaf wires, at global route; it was finished by hand with the committed scripts.
+Run signoff_l1_c (commit d12e329) judged the same layout with the same figures and
+ended SIGNOFF FAIL, since its removal miss had no pending row yet. The earlier run
+signoff_l1_b (commit 9557a5c, `runs/route_signoff.rst`) judged route_l1_h's layout:
+SIGNOFF OPEN. `make signoff` holds the whole sequence, from synthesis to the ECO round
+and the sign-off run with the project's own checks; it has not run end to end.
 
 Open:
 
@@ -74,11 +75,12 @@ Open:
   3.259 ns at ss, and hold by up to 0.732 ns after the clock repeaters. The ECO round
   (`flow/eco.tcl`) on signoff_l1_c's parasitics reached +0.007 ns setup on its own
   estimate with 340 hold buffers, 482 diodes and a second pass of clock repeaters, but
-  its detailed route had not ended when the work stopped (run eco_l1_c), so no ECO
-  database has been judged. Two ECO probes on route_l1_h's layout stopped on a pin
-  without access point (DRT-1231) on an unchanged register; the round now routes such
-  a cell again and clears the wires of the changed cells' row-mates, not yet seen to
-  work through.
+  no ECO database has been judged: in its second attempt (run eco_l1_c2) the detailed
+  route stopped in its third iteration on a pin without access point (DRT-1231,
+  u_preamble/history[254]/RESET_B, an unchanged register, as in both earlier probes
+  on the same array), and the retry starts over on the half-repaired wiring at 97,412
+  markers, slower than a whole route. The retry should start from the edited database
+  instead; the router's cause was not found.
 * Antennas: 716 nets over the ratio at sign-off (1,063 before the diodes). One diode
   does not serve a pin whose gate already sees a driver's diffusion (limit about
   2,780 to 2,960, ratios up to about 13,700 on long met3 runs such as bank_rd_data into
