@@ -104,7 +104,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.sha
 BACKEND_ENV := FLOW_CORNERS="slow fast"
 TIMING_TCL  := flow/common.tcl flow/report_timing.tcl flow/timing_table.tcl $(FLOW_SDC)
 
-.PHONY: cts global_route route finish gds eco scan_shift reset_x clock_report
+.PHONY: cts global_route route finish gds eco scan_shift reset_x route_overflow clock_report
 cts:    $(BUILD_DIR)/5_cts.odb
 global_route: $(BUILD_DIR)/6_1_global.odb
 route:  $(BUILD_DIR)/6_route.odb
@@ -219,6 +219,10 @@ scan_shift: $(BUILD_DIR)/7_eco.odb
 	tests/scan_shift/run.sh $(BUILD_DIR)/7_eco.odb
 	! tests/scan_shift/run.sh $(BUILD_DIR)/7_eco.odb broken > $(LOGS)/scan_shift_broken.log 2>&1
 
+route_overflow:
+	tests/route_overflow/run.sh
+	! tests/route_overflow/run.sh broken > /dev/null 2>&1
+
 reset_x:
 	tests/reset_x/run.sh
 	! tests/reset_x/run.sh broken > $(LOGS)/reset_x_broken.log 2>&1
@@ -251,7 +255,7 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench place early check
+CI_STEPS := route_overflow bench place early check
 
 .PHONY: ci
 ci:

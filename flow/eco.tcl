@@ -53,6 +53,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The incremental route works with the global route stage's layers and
+# reserved capacity (flow/route_lib.tcl); until commit 0498ed2 the round set
+# the layers only after it and reserved nothing, so its guides for the
+# rerouted nets were made with more capacity than the stage's.
+route_layer_settings
 global_route -start_incremental
 
 # Diodes beside the pins that the routed wires put over the antenna ratio,
@@ -172,12 +177,14 @@ puts "eco: [llength $changed] cells changed, [expr {[dict size $rerouted] - [lle
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/$eco_name.congestion.rpt
+# The edited database before the detailed route, from which a route can
+# start again or a whole global route can measure the edits' congestion.
+write_db $build_dir/${eco_name}_edited.odb
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal met1-met4 -clock met3-met4
 set drc_report $build_dir/reports/$eco_name.drc.rpt
 route_detailed_recovering $block $drc_report 3
 

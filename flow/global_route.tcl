@@ -34,17 +34,8 @@ foreach inst [$block getInsts] {
 # Global route
 # ----------------------------------------------------------------------------
 
-# Signals stay on met1 to met4, since met5 carries the power grid.
-set_routing_layers -signal met1-met4 -clock met3-met4
-
-# Reserved capacity per layer: more on met1 and met2, where pin access and
-# the rails crowd, less on met3 and met4, which carry the long routes through
-# the channels and left 78 gcells over at 0.10 (run route_l1_b). They are set
-# here only, so the placer never reads them.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# Routing layers and reserved capacity (flow/route_lib.tcl).
+route_layer_settings
 
 # One-unit overflows remain where the data pins of bank 0's lower macros
 # meet the gcell row over the macro edge (runs route_l1_d and route_l1_e: 12,
@@ -54,28 +45,12 @@ set_global_routing_layer_adjustment met4 0.05
 # the log.
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 
-proc overflow_count {congestion} {
-  set total 0
-  if {[file exists $congestion]} {
-    set text [exec cat $congestion]
-    foreach direction {Horizontal Vertical} {
-      set cells [regexp -all -inline "$direction congestion\n\[^\n\]*\n\tcomment: \[^\n\]*overflow:(\\d+)" $text]
-      set sum 0
-      foreach {match overflow} $cells {
-        incr sum $overflow
-      }
-      puts [format "route: %-10s %6d gcells over capacity, overflow %6d" $direction [expr {[llength $cells] / 2}] $sum]
-      incr total $sum
-    }
-  }
-  return $total
-}
-
 # One whole global route, its congestion report and the overflow limit.
 proc route_global {congestion overflow_limit label} {
   file delete $congestion
-  global_route -allow_congestion -congestion_report_file $congestion
-  set overflow [overflow_count $congestion]
+  set ::route_log ""
+  tee -variable ::route_log [list global_route -allow_congestion -congestion_report_file $congestion]
+  set overflow [overflow_count $congestion $::route_log]
   if {$overflow > $overflow_limit} {
     puts [exec head -n 40 $congestion]
     write_db $::build_dir/[file rootname [file tail $::env(DB_OUT)]]_overflow.odb

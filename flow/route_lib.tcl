@@ -5,6 +5,46 @@
 
 set diode_master sky130_fd_sc_hd__diode_2
 
+# Routing layers and the global router's reserved capacity, shared by the
+# global route stage and the ECO round's incremental route. Signals stay on
+# met1 to met4, since met5 carries the power grid. More capacity is reserved
+# on met1 and met2, where pin access and the rails crowd, less on met3 and
+# met4, which carry the long routes through the channels and left 78 gcells
+# over at 0.10 (run route_l1_b). They are set only at routing, so the placer
+# never reads them.
+proc route_layer_settings {} {
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.05
+  set_global_routing_layer_adjustment met4 0.05
+}
+
+# The overflow of a global route, summed from its congestion report. The
+# router writes the report only when it ends congested, and says so
+# (GRT-0115) in its log: a log with that warning and no overflow read from
+# the report is an error, never a zero.
+proc overflow_count {congestion route_log} {
+  set congested [regexp {GRT-0115} $route_log]
+  set total 0
+  if {[file exists $congestion]} {
+    set text [exec cat $congestion]
+    foreach direction {Horizontal Vertical} {
+      set cells [regexp -all -inline "$direction congestion\n\[^\n\]*\n\tcomment: \[^\n\]*overflow:(\\d+)" $text]
+      set sum 0
+      foreach {match overflow} $cells {
+        incr sum $overflow
+      }
+      puts [format "route: %-10s %6d gcells over capacity, overflow %6d" $direction [expr {[llength $cells] / 2}] $sum]
+      incr total $sum
+    }
+  }
+  if {$congested && $total == 0} {
+    error "route: the global route ended congested (GRT-0115), but no overflow was read from $congestion"
+  }
+  return $total
+}
+
 proc route_detailed {drc_report} {
   detailed_route \
     -output_drc $drc_report \

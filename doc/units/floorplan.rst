@@ -332,7 +332,11 @@ Routing
 
 Signals route on met1 to met4 and clocks on met3 and met4; met5 carries only the grid.
 The global router reserves 45% of met1, 35% of met2 and 5% of met3 and met4 for pin
-access and the rails. The global route stage (``flow/global_route.tcl``) does no timing
+access and the rails; the global route stage and the ECO round's incremental route take
+these settings from one procedure (``route_layer_settings`` in ``flow/route_lib.tcl``).
+The overflow is summed from the router's congestion report, and a route whose log says it
+ended congested while no overflow is read stops the stage (``make route_overflow`` runs
+that count on a stored report and on a bad input). The global route stage (``flow/global_route.tcl``) does no timing
 repair, since repair buffers legalized in the crowded channel mouths raised the overflow
 from 12 to 193 gcells. After its first global route it reads, before any edit, the clock
 nets whose sinks see more than 0.20 ns of slew at ss and the gate pins that the guides
