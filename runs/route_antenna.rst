@@ -174,7 +174,12 @@ been judged. Two faults in the round follow from it:
 * the retry should start from the edited database before the route, not
   from the wiring of the stopped route;
 * the same register array loses a RESET_B access point in both attempts;
-  the cause in the router was not found.
+  the cause in the router was not found. Both registers
+  (history[254] at 1,549 x 220 um and history[475] at 1,558 x 269 um in
+  ``6_final.odb``) are sdfrtp_1 in MX orientation with filler, that is free
+  sites for the round's new cells, on their left.
+
+The route was stopped after its eleventh iteration, at 26,746 markers.
 
 6 Whole sign-off run again (signoff_l1_e)
 -----------------------------------------
@@ -187,3 +192,40 @@ antenna, slack, clocks, electrical and goals are open, each failing item on
 the pending list; frozen, rebuilt, levels and faults had nothing to judge.
 Every figure equals signoff_l1_c's (``runs/signoff_l1_e.txt`` holds the
 check lines and the figures). The run took 69 minutes beside the route.
+
+7 Congestion of the ECO's edits (eco_l1_d)
+------------------------------------------
+
+Commit 6dff305: the ECO round's incremental global route now takes the
+global route stage's layers and reserved capacity (it ran before the layers
+were set, with nothing reserved), and the round writes its edited database
+before the detailed route. Run by hand on ``6_final.odb`` with
+signoff_l1_c's parasitics, 13 threads: the same edits as eco_l1_c (1,922
+cells changed, 2,864 row-mates, 1,452 cells added, 7,873 wires removed),
+and its detailed route again began at 59,444 markers, so the reserved
+capacity did not change the rerouted nets' guides. The route was stopped
+after that first iteration.
+
+``flow/route_congestion.tcl`` then routed each database whole with the
+stage's settings (2 threads):
+
+================================  ==========  =================
+Database                          Overflow    Gcells over
+================================  ==========  =================
+``6_final.odb`` (route_l1_i)      19          19 (vertical)
+``6_final.odb``, fillers removed  19          19 (vertical)
+``7_eco_edited.odb`` (eco_l1_d)   12,537      9,778
+================================  ==========  =================
+
+The second row is a probe: the same script with ``remove_fillers`` before
+the route (not committed), since the round removes the fillers before its
+edits; the fillers make no difference.
+
+The edited database's overflow lies over the whole hub, x = 750 to
+2,750 um (most between 1,250 and 2,250 um), in both directions. The edits
+as made leave a placement that global routing cannot route, which accounts
+for the detailed route's stall near 27,000 markers in eco_l1_c. What in the
+edits causes it (the 340 hold buffers, the 482 diodes, the resized cells,
+or the legalization round them) was not separated. The round should be
+judged at this whole global route before its detailed route, and its edits
+made smaller or placed where the route has room.

@@ -75,12 +75,14 @@ Open:
   3.259 ns at ss, and hold by up to 0.732 ns after the clock repeaters. The ECO round
   (`flow/eco.tcl`) on signoff_l1_c's parasitics reached +0.007 ns setup on its own
   estimate with 340 hold buffers, 482 diodes and a second pass of clock repeaters, but
-  no ECO database has been judged: in its second attempt (run eco_l1_c2) the detailed
-  route stopped in its third iteration on a pin without access point (DRT-1231,
-  u_preamble/history[254]/RESET_B, an unchanged register, as in both earlier probes
-  on the same array), and the retry starts over on the half-repaired wiring at 97,412
-  markers, slower than a whole route. The retry should start from the edited database
-  instead; the router's cause was not found.
+  no ECO database has been judged. Routed whole, the round's edited database has an
+  overflow of 12,537 over the hub, against 19 for the layout before the edits (run
+  eco_l1_d, `flow/route_congestion.tcl`), so its detailed route stalls near 27,000
+  markers (run eco_l1_c2). That route also stopped once on a pin without access point
+  (DRT-1231, u_preamble/history[254]/RESET_B, an unchanged register, as in both earlier
+  probes on the same array), and the retry starts over on the half-repaired wiring. The
+  round must be judged at a whole global route before its detailed route, with smaller
+  edits; the router's access-point fault was not traced.
 * Antennas: 716 nets over the ratio at sign-off (1,063 before the diodes). One diode
   does not serve a pin whose gate already sees a driver's diffusion (limit about
   2,780 to 2,960, ratios up to about 13,700 on long met3 runs such as bank_rd_data into
