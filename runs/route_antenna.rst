@@ -222,10 +222,16 @@ the route (not committed), since the round removes the fillers before its
 edits; the fillers make no difference.
 
 The edited database's overflow lies over the whole hub, x = 750 to
-2,750 um (most between 1,250 and 2,250 um), in both directions. The edits
-as made leave a placement that global routing cannot route, which accounts
-for the detailed route's stall near 27,000 markers in eco_l1_c. What in the
-edits causes it (the 340 hold buffers, the 482 diodes, the resized cells,
-or the legalization round them) was not separated. The round should be
-judged at this whole global route before its detailed route, and its edits
-made smaller or placed where the route has room.
+2,750 um (most between 1,250 and 2,250 um), in both directions, and it
+accounts for the detailed route's stall near 27,000 markers in eco_l1_c2.
+Its cause was not found. A comparison of the two databases (an uncommitted
+OpenDB script) counts 1,452 cells added (897 dlygate4sd3_1 delay cells,
+482 diodes, 44 clkbuf_8, 29 others), 470 resized and 330 moved (mean
+7.45 um, at most 50.1 um); the nets named most often in the congested
+gcells (net11315, u_jacobi/_07437_) have the same pins and places in both.
+Edits this small would not be expected to raise the overflow from 19 to
+12,537, so the whole route of an edited database may not measure what it
+seems to; that needs a probe of its own (for example the edited database
+with the edits taken out again) before the round is changed. The round
+should in any case be judged at a whole global route before its detailed
+route.

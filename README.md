@@ -77,8 +77,9 @@ Open:
   estimate with 340 hold buffers, 482 diodes and a second pass of clock repeaters, but
   no ECO database has been judged. Routed whole, the round's edited database has an
   overflow of 12,537 over the hub, against 19 for the layout before the edits (run
-  eco_l1_d, `flow/route_congestion.tcl`), so its detailed route stalls near 27,000
-  markers (run eco_l1_c2). That route also stopped once on a pin without access point
+  eco_l1_d, `flow/route_congestion.tcl`), and its detailed route stalls near 27,000
+  markers (run eco_l1_c2); the edits (897 delay cells, 482 diodes, 44 clock buffers,
+  470 resized, 330 moved) seem too small for that, and the cause was not found. That route also stopped once on a pin without access point
   (DRT-1231, u_preamble/history[254]/RESET_B, an unchanged register, as in both earlier
   probes on the same array), and the retry starts over on the half-repaired wiring. The
   round must be judged at a whole global route before its detailed route, with smaller
@@ -132,7 +133,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, and ends with a line `N passed, N failed`. On a clean clone of commit 49a2487 it took about 17 minutes, beside other runs, and ended `4 passed, 0 failed`.
+check, and ends with a line `N passed, N failed`. On a clean clone of commit 6dff305 it ended `5 passed, 0 failed` in about 17 minutes, beside other runs.
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks: the scan shift
