@@ -129,7 +129,7 @@ by hand):
   its density cap (limit 2.0); the other items pass.
 
 4 ECO probes on route_l1_h's layout (eco_l1_b, two attempts, stopped)
------------------------------------------------------------------
+---------------------------------------------------------------------
 
 ``flow/eco.tcl`` with the diodes and clock leaves (commit 7072254 before
 the retry, then with it), by hand on the layout of signoff_l1_b with that
@@ -207,15 +207,16 @@ capacity did not change the rerouted nets' guides. The route was stopped
 after that first iteration.
 
 ``flow/route_congestion.tcl`` then routed each database whole with the
-stage's settings (2 threads):
+stage's settings (2 threads; the third row 4):
 
-================================  ==========  =================
-Database                          Overflow    Gcells over
-================================  ==========  =================
-``6_final.odb`` (route_l1_i)      19          19 (vertical)
-``6_final.odb``, fillers removed  19          19 (vertical)
-``7_eco_edited.odb`` (eco_l1_d)   12,537      9,778
-================================  ==========  =================
+==================================================  ==========  =============
+Database                                            Overflow    Gcells over
+==================================================  ==========  =============
+``6_final.odb`` (route_l1_i)                        19          19 (vertical)
+``6_final.odb``, fillers removed                    19          19 (vertical)
+``6_final.odb``, 7,880 nets' wires destroyed only   10,799      8,549
+``7_eco_edited.odb`` (eco_l1_d)                     12,537      9,778
+==================================================  ==========  =============
 
 The second row is a probe: the same script with ``remove_fillers`` before
 the route (not committed), since the round removes the fillers before its
@@ -224,14 +225,18 @@ edits; the fillers make no difference.
 The edited database's overflow lies over the whole hub, x = 750 to
 2,750 um (most between 1,250 and 2,250 um), in both directions, and it
 accounts for the detailed route's stall near 27,000 markers in eco_l1_c2.
-Its cause was not found. A comparison of the two databases (an uncommitted
-OpenDB script) counts 1,452 cells added (897 dlygate4sd3_1 delay cells,
-482 diodes, 44 clkbuf_8, 29 others), 470 resized and 330 moved (mean
-7.45 um, at most 50.1 um); the nets named most often in the congested
-gcells (net11315, u_jacobi/_07437_) have the same pins and places in both.
-Edits this small would not be expected to raise the overflow from 19 to
-12,537, so the whole route of an edited database may not measure what it
-seems to; that needs a probe of its own (for example the edited database
-with the edits taken out again) before the round is changed. The round
-should in any case be judged at a whole global route before its detailed
-route.
+A comparison of the two databases (an uncommitted OpenDB script) counts
+1,452 cells added (897 dlygate4sd3_1 delay cells, 482 diodes, 44 clkbuf_8,
+29 others), 470 resized and 330 moved (mean 7.45 um, at most 50.1 um);
+the nets named most often in the congested gcells (net11315,
+u_jacobi/_07437_) have the same pins and places in both. The third row is
+a probe (an uncommitted script): ``6_final.odb`` with the wires destroyed
+of the 7,880 nets that the edited database leaves unwired (the round's
+7,873 and 7 more), and no other edit. It overflows by 10,799, so most of
+the overflow comes from removing wires in a layout whose other wires
+stay, not from the new and moved cells (about 1,700 more). The global
+router appears to count the remaining detailed wires as used capacity, and
+the 7,880 nets, many of them the row-mates' (2,864 cells), find no room
+among them. The round should remove far fewer wires (the changed cells'
+nets only, with the row-mates' clearing taken out or narrowed) and be
+judged at this whole global route before its detailed route.
