@@ -207,7 +207,7 @@ capacity did not change the rerouted nets' guides. The route was stopped
 after that first iteration.
 
 ``flow/route_congestion.tcl`` then routed each database whole with the
-stage's settings (2 threads; the third row 4):
+stage's settings (2 threads; the third row 4, the fourth 8):
 
 ==================================================  ==========  =============
 Database                                            Overflow    Gcells over
@@ -215,6 +215,7 @@ Database                                            Overflow    Gcells over
 ``6_final.odb`` (route_l1_i)                        19          19 (vertical)
 ``6_final.odb``, fillers removed                    19          19 (vertical)
 ``6_final.odb``, 7,880 nets' wires destroyed only   10,799      8,549
+``6_final.odb``, 2,501 changed cells' nets only     2,963       2,641
 ``7_eco_edited.odb`` (eco_l1_d)                     12,537      9,778
 ==================================================  ==========  =============
 
@@ -237,6 +238,12 @@ the overflow comes from removing wires in a layout whose other wires
 stay, not from the new and moved cells (about 1,700 more). The global
 router appears to count the remaining detailed wires as used capacity, and
 the 7,880 nets, many of them the row-mates' (2,864 cells), find no room
-among them. The round should remove far fewer wires (the changed cells'
-nets only, with the row-mates' clearing taken out or narrowed) and be
+among them. The fourth row is a second such probe: only the wires of the 2,501 nets
+of the round's new, resized and moved cells that exist in ``6_final.odb``
+destroyed (the round's new nets cannot be), no row-mates. It still
+overflows by 2,963. Clearing the row-mates more than triples the overflow,
+but even the changed cells' own nets do not fit back among the wires that
+stay: an ECO of this size (about 1,900 cells) is too large for this
+layout. Timing has to be nearly met before the detailed route, so that
+the round on the routed database stays small, and the round should be
 judged at this whole global route before its detailed route.

@@ -79,8 +79,9 @@ Open:
   overflow of 12,537 over the hub, against 19 for the layout before the edits (run
   eco_l1_d, `flow/route_congestion.tcl`), and its detailed route stalls near 27,000
   markers (run eco_l1_c2). Destroying the same 7,880 nets' wires on the unedited layout
-  alone gives 10,799: the round removes too many wires (its row-mates' clearing) for
-  the rerouted nets to find room among the wires that stay. That route also stopped once on a pin without access point
+  alone gives 10,799, and those of the changed cells' own 2,501 nets 2,963: an ECO of
+  about 1,900 cells is too large for this layout, so timing has to be nearly met before
+  the detailed route. That route also stopped once on a pin without access point
   (DRT-1231, u_preamble/history[254]/RESET_B, an unchanged register, as in both earlier
   probes on the same array), and the retry starts over on the half-repaired wiring. The
   round must be judged at a whole global route before its detailed route, with smaller
