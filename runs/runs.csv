@@ -35,5 +35,5 @@ eco_l1_c,route_antenna.rst,1,7_eco,,,,,,,,,,ECO round on route_l1_i with signoff
 eco_l1_c2,route_antenna.rst,1,7_eco,,,,,,,,,,second ECO attempt on route_l1_i; DR stopped on DRT-1231 (history[254]/RESET_B) in its third iteration; retry restarted at 97412 markers; not judged; commit d12e329
 signoff_l1_e,route_antenna.rst,1,signoff,-3.259,,,,-0.732,,0,,,whole sign-off of route_l1_i again with the removal row; SIGNOFF OPEN; commit 55cb7cf
 eco_l1_d,route_antenna.rst,1,7_eco,,,,,,12537,,,,ECO edits with the stage's routing layers and reserved capacity; whole global route of the edited database 12537 overflow (6_final 19); DR stopped after iteration 1 at 59444 markers; commit 6dff305
-gr_unwired,route_antenna.rst,1,6_1_global,,,,,,10799,,,,probe: whole global route of route_l1_i's 6_final with the ECO's 7880 rerouted nets' wires destroyed and no other edit; commit a6c1b9a scripts
-gr_changed,route_antenna.rst,1,6_1_global,,,,,,2963,,,,probe: whole global route of route_l1_i's 6_final with only the 2501 nets of the ECO's changed cells unwired; commit a6c1b9a scripts
+gr_unwired,route_antenna.rst,1,6_1_global,,,,,,10799,,,,probe: whole global route of route_l1_i's 6_final with the ECO's 7880 rerouted nets' wires destroyed and no other edit; uncommitted probe script on flow/route_lib.tcl of a6c1b9a
+gr_changed,route_antenna.rst,1,6_1_global,,,,,,2963,,,,probe: whole global route of route_l1_i's 6_final with only the 2501 nets of the ECO's changed cells unwired; uncommitted probe script on flow/route_lib.tcl of a6c1b9a
