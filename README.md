@@ -135,7 +135,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, and ends with a line `N passed, N failed`. On a clean clone of commit 6dff305 it ended `5 passed, 0 failed` in about 17 minutes, beside other runs.
+check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit 6dff305 it ended `5 passed, 0 failed` in about 17 minutes, beside other runs.
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks: the scan shift
@@ -145,7 +145,7 @@ axi_clk and SRAM matching) and the floorplan check on the final database. Each o
 also runs once on a broken input, which must fail.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
-`make global_route`, `make route`, `make finish`, `make gds`, `make eco`, `make sizing` (synthesis at 1, 2 and
+`make global_route`, `make route`, `make finish`, `make gds`, `make eco`, `make route_overflow` (the overflow count on a stored report and on a bad input), `make sizing` (synthesis at 1, 2 and
 4 lanes), `make picture`, `make picture_route`, and `python3 tb/unit/run_units.py` for the
 unit benches.
 
