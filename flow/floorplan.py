@@ -25,6 +25,7 @@ CHANNEL_HALO_MIN  = 5.0
 CHANNEL_HALO_MAX  = 60.0
 TOP_EDGE_PITCH    = 6.9
 TOP_EDGE_OFFSET   = 0.8
+LOWER_PIN_EDGE    = 0.1
 PIN_INSET         = 10.0
 NARROWING         = 1.0 / 8.0
 TAP_DISTANCE      = 14.0
@@ -126,15 +127,23 @@ class Plan:
         self.die_width = grid(ASPECT * self.die_height)
         self.core_width = grid(snap_down(self.die_width - 2 * ox, sx))
 
-        # The upper macros hang from the core's north edge and the lower ones
-        # stand on its south edge, each moved by less than a row so that its
-        # upper edge meets the routing grid rule.
+        # The upper macros hang from the core's north edge, moved by less than
+        # a row so that their upper edge meets the routing grid rule; their
+        # pins lie along their lower edge, which faces the channel. The lower
+        # macros are mirrored, with their pins along their upper edge, and
+        # stand on the core's south edge, lifted by less than a row so that
+        # that edge lies LOWER_PIN_EDGE below a line of the global router's
+        # grid. With the edge 0.8 um above a line, the global route overflowed
+        # by one unit in gcells along it (runs route_l1_d and route_l1_i), and
+        # with it 1.74 um above, by 28; 0.1 um above, on the line, and 0.1 or
+        # 0.4 um below it gave none (placement probes gr_edge_a to gr_edge_f,
+        # runs/route_repair.rst).
         self.top_gap = edge_gap(oy + self.core_height, sy)
-        lift = grid((TOP_EDGE_OFFSET - oy - h) % TOP_EDGE_PITCH)
-        self.bottom_rule = lift < sy
-        self.lift = lift if self.bottom_rule else 0.0
         self.top_rule = self.top_gap is not None
         top_gap = self.top_gap or 0.0
+        lift = grid((-LOWER_PIN_EDGE - oy - h) % TOP_EDGE_PITCH)
+        self.bottom_rule = lift < sy
+        self.lift = lift if self.bottom_rule else 0.0
 
         west_outer = snap_up(WEST_COLUMN, sx)
         west_inner = snap_up(west_outer + w + INNER_CHANNEL, sx)

@@ -37,3 +37,9 @@ signoff_l1_e,route_antenna.rst,1,signoff,-3.259,,,,-0.732,,0,,,whole sign-off of
 eco_l1_d,route_antenna.rst,1,7_eco,,,,,,12537,,,,ECO edits with the stage's routing layers and reserved capacity; whole global route of the edited database 12537 overflow (6_final 19); DR stopped after iteration 1 at 59444 markers; commit 6dff305
 gr_unwired,route_antenna.rst,1,6_1_global,,,,,,10799,,,,probe: whole global route of route_l1_i's 6_final with the ECO's 7880 rerouted nets' wires destroyed and no other edit; uncommitted probe script on flow/route_lib.tcl of a6c1b9a
 gr_changed,route_antenna.rst,1,6_1_global,,,,,,2963,,,,probe: whole global route of route_l1_i's 6_final with only the 2501 nets of the ECO's changed cells unwired; uncommitted probe script on flow/route_lib.tcl of a6c1b9a
+gr_edge_a,route_repair.rst,1,6_1_global,,,,,,2,,,,probe: whole global route of the rebuilt placement (commit 72917ee); lower macros' pin edge 0.8 um above a gcell line; uncommitted probe script
+gr_edge_b,route_repair.rst,1,6_1_global,,,,,,28,,,,probe: placement with the lower macros' pin edge 1.74 um above a gcell line; uncommitted probe script
+gr_edge_c,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: as gr_edge_a with the lower macros moved to 0.1 um above a line; uncommitted probe script
+gr_edge_d,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: as gr_edge_a with the lower macros' pin edge on a line; uncommitted probe script
+gr_edge_e,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: as gr_edge_a with the pin edge 0.1 um below a line; uncommitted probe script
+gr_edge_f,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: as gr_edge_a with the pin edge 0.4 um below a line; uncommitted probe script

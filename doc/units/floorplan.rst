@@ -50,7 +50,9 @@ The outline follows from the inputs below, which are set in ``flow/floorplan.py`
    Inner channel                60 um        Control pins and clock of a bank
    Side halo                    10 um        West and east sides of every macro
    Channel halo                 5 to 60 um   Solved, see below
-   SRAM upper edge              0.8 mod 6.9  Routing grid rule for the SRAM's upper edge (um)
+   SRAM upper edge              0.8 mod 6.9  Routing grid rule for the upper macros' top edge (um)
+   Lower SRAM pin edge          6.8 mod 6.9  0.1 um below a gcell line, for the lower macros'
+                                             pins (um)
    ===========================  ===========  ==================================================
 
 Here A is the standard cell area of the scan-inserted netlist without taps or fill, and F
@@ -64,8 +66,15 @@ The core holds two macro rows and the middle channel, so its height is H = 2h + 
 up to whole rows of 2.72 um. The die is H + 2m_y high and four times that wide, and the core
 width W is the die width less 2m_x, rounded down to whole sites. The upper macros hang from
 the core's north edge and the lower macros stand on its south edge. Each is moved by less
-than one row height (0.66 um down and 1.18 um up here) so that its upper edge meets the
-6.9 um rule. No row fits in such a gap, so no row is left without taps.
+than one row height (0.66 um down and 0.28 um up here). The upper macros' top edge lies
+0.8 um above a multiple of 6.9 um, the global router's gcell pitch; their pins run along
+their lower edge, which faces the channel. The lower macros are mirrored, so their pins run
+along their upper edge, and that edge lies 0.1 um below a gcell line. With it 0.8 um above
+a line, as before, every global route overflowed by one unit in the gcells along it (12 to
+19, runs route_l1_d and route_l1_i), and whole global routes of placed databases with the
+lower macros moved gave 28 at 1.74 um above a line and none from 0.1 um above to 0.4 um
+below (probes gr_edge_a to gr_edge_f, runs/route_repair.rst). No row fits in such a gap,
+so no row is left without taps.
 
 The free area falls linearly with the channel halo h_c:
 
@@ -83,7 +92,7 @@ The global router gives about 2.2 horizontal tracks per um of channel on met1 an
 its layer adjustments, and with the 107.86 um channel that an 84 um minimum produced it left
 5,383 gcells of overflow over the west bank (run place_l1_f). The minimum is therefore
 140 um. The smallest core that holds it and meets the upper edge rule has 360 rows, and
-the channel is 142.36 um. Utilization 0.42 then needs a channel halo of 55.89 um, so the
+the channel is 143.26 um. Utilization 0.42 then needs a channel halo of 56.34 um, so the
 channel keeps a band of 30.58 um for cells between its halos and is otherwise a routing
 channel. Should a later netlist be small enough that h_c exceeds 60 um, the halo stays at
 60 um and the utilization falls below 0.42, which the floorplan check reports.
@@ -93,7 +102,7 @@ Result
 
 The stage prints its result in one line, for example::
 
-   FLOORPLAN die=4003.840x1000.960 core=3983.600x979.200 channel=142.360 channel_halo=55.89
+   FLOORPLAN die=4003.840x1000.960 core=3983.600x979.200 channel=143.260 channel_halo=56.34
    halo_state=solved cell_area=521784.2 free_area=1242328.4 utilization=0.4200
    hub=1526.74:2557.14 strip=158.59 ns_pins=1556.86:2388.67
 
@@ -104,8 +113,8 @@ The stage prints its result in one line, for example::
    ============================  ======================
    Die                           4,003.84 x 1,000.96 um
    Core                          3,983.60 x 979.20 um
-   Middle channel                142.36 um
-   Channel halo                  55.89 um
+   Middle channel                143.26 um
+   Channel halo                  56.34 um
    Cell area A                   521,784 um2
    Free area F                   1,242,328 um2
    Utilization A / F             0.4200
@@ -158,7 +167,7 @@ outer west and inner east columns as listed in the region table, and confirms th
 Keep-outs
 =========
 
-Each macro has a halo of 10 um on its west and east sides and the channel halo (55.89 um)
+Each macro has a halo of 10 um on its west and east sides and the channel halo (56.34 um)
 above and below. OpenDB stores a halo as a box with sorted corners, so it is kept
 symmetric; the part on the boundary side lies outside the core. Rows are cut around every
 macro and its halo by ``tapcell``, so no cell can be placed in a halo.
