@@ -122,11 +122,11 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	DB_IN=$(BUILD_DIR)/5_1_cts_tree.odb DB_OUT=$@ $(BACKEND_ENV) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
-# Global routing leaves one-unit overflows at bank 0's lower macro pins (12
-# in runs route_l1_d and route_l1_e; 19 once the diodes and clock repeaters
-# are in, run route_l1_i). The detailed router is left to resolve them, and
-# its markers decide (flow/global_route.tcl).
-export ROUTE_OVERFLOW_LIMIT ?= 19
+# Global routing must end without overflow before the detailed route. The
+# one-unit overflows along bank 0's lower macros (12 to 19 in runs route_l1_d
+# to route_l1_i) went once their pin edge was moved under a gcell line
+# (flow/floorplan.py).
+export ROUTE_OVERFLOW_LIMIT ?= 0
 
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call stamp,$(TIMING_TCL) flow/global_route.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/antenna_lib.tcl flow/clock_leaf_lib.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))

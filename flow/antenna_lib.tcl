@@ -85,39 +85,18 @@ proc place_antenna_diodes {block report diode_master no_diffusion_limit prefix} 
 }
 
 # One round on a routed database: diodes beside the pins still over the
-# ratio, placed in free sites while every other cell is locked, then the
-# diodes' nets routed again. Returns the number of diodes placed.
+# ratio, placed in free sites while every other cell is locked
+# (flow/legalize_lib.tcl), then the diodes' nets routed again. Returns the
+# number of diodes placed.
 proc antenna_diode_round {block report prefix drc_report} {
   check_antennas -report_file $report
+  set before [placement_snapshot $block]
   set diodes [place_antenna_diodes $block $report $::diode_master 500 $prefix]
   if {![llength $diodes]} {
     return 0
   }
   global_route -start_incremental
-  set new [dict create]
-  foreach diode $diodes {
-    dict set new [$diode getName] 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  # One free site on each side of a diode, as for the ECO's cells
-  # (flow/eco.tcl), so that none takes a locked cell's pin access.
-  foreach diode $diodes {
-    dpl::set_padding_inst $diode 1 1
-  }
-  move_off_macros $block $diodes
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach diode $diodes {
-    dpl::set_padding_inst $diode 0 0
-  }
+  legalize_changed $block $before $::tie_master
   global_connect
   foreach diode $diodes {
     set net [[$diode findITerm DIODE] getNet]

@@ -47,11 +47,8 @@ file rename -force $build_dir/reports/$eco_name.clocks.txt $build_dir/reports/$e
 
 remove_fillers
 
-# Every instance's master and place before the edits, to find what moved.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Every instance's master and place before the edits, to find what changed.
+set before [placement_snapshot $block]
 
 # The incremental route works with the global route stage's layers and
 # reserved capacity (flow/route_lib.tcl); until commit 0498ed2 the round set
@@ -79,92 +76,20 @@ clock_leaf_apply $block [clock_leaf_plan $block $clock_slew_limit_ss] 300 sky130
 repair_design
 repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -verbose
 
-# Only new and resized cells may move: the others are locked while the
-# placement is legalized, and placed again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
-    dpl::set_padding_inst $inst 1 1
-  }
-}
-# New cells keep one site free on each side while they are legalized, so
-# that none abuts a locked cell's pins: in the ECO probe on the first routed
-# layout, new cells beside locked ones left a register's RESET_B without an
-# access point (DRT-1231).
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-    dpl::set_padding_inst $inst 1 1
-  }
-}
-puts "eco: [move_off_macros $block $added] new cells moved off the macros"
-if {[catch {detailed_placement} message]} {
-  puts "eco: $message, legalizing again with a wider search"
-  detailed_placement -max_displacement {2000 400}
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# The padding served the legalization only: diodes and fill, which have no
-# poly or npc, may abut a tie cell (flow/detail_route.tcl).
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
-    dpl::set_padding_inst $inst 0 0
-  }
-}
-foreach inst $added {
-  dpl::set_padding_inst $inst 0 0
-}
+# Only new and resized cells move (flow/legalize_lib.tcl).
+legalize_changed $block $before $tie_master
 
 # Nets on a new, resized or moved cell lose their wires and are routed
-# again, and so do those of the cells beside it in its row (within 2 um):
-# in two ECO probes on the first routed layout the router stopped in its
-# third iteration on a pin without access (DRT-1231) of an unchanged
-# register, u_preamble/history[475], whose row had free sites on both sides
-# for new cells, and it routed that pin once the cell's nets had lost their
-# wires (flow/route_lib.tcl). Whether a new cell lay beside it was not read.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  lappend changed $inst
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set rerouted [dict create]
-foreach inst $changed {
-  dict set rerouted [$inst getName] $inst
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach other [dict get $rows [$box yMin]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-      dict set rerouted [$other getName] $other
-    }
-  }
-}
+# again. Until commit 6dff305 the nets of the unchanged cells beside them in
+# their rows (within 2 um) were cleared too, against a pin without access
+# (DRT-1231) in earlier probes; a whole global route of that round's edited
+# database overflowed by 12,537, against 2,963 with the changed cells' own
+# nets alone (runs eco_l1_d and gr_changed), so only these are cleared now,
+# and the detailed route's own recovery (flow/route_lib.tcl) clears a
+# stopped pin's cell.
+set changed [changed_cells $block $before]
 set touched 0
-dict for {name inst} $rerouted {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -173,8 +98,7 @@ dict for {name inst} $rerouted {
     }
   }
 }
-puts "eco: [llength $changed] cells changed, [expr {[dict size $rerouted] - [llength $changed]}] row-mates beside them"
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed"
+puts "eco: [llength $changed] cells changed, [llength [added_cells $block $before]] of them added, $touched wires removed"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/$eco_name.congestion.rpt
 # The edited database before the detailed route, from which a route can

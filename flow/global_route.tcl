@@ -37,27 +37,30 @@ foreach inst [$block getInsts] {
 # Routing layers and reserved capacity (flow/route_lib.tcl).
 route_layer_settings
 
-# One-unit overflows remain where the data pins of bank 0's lower macros
-# meet the gcell row over the macro edge (runs route_l1_d and route_l1_e: 12,
-# all there; route_l1_i: 19 after the diodes and clock repeaters, all in the
-# same gcell rows). Up to the limit below the stage goes on to detailed routing,
-# which has the reserved capacity to resolve them, and each one is listed in
-# the log.
+# The global route must end without overflow before the detailed route
+# (ROUTE_OVERFLOW_LIMIT, 0 in the Makefile); over the limit the stage writes
+# its database with the guides for inspection and stops.
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 
-# One whole global route, its congestion report and the overflow limit.
-proc route_global {congestion overflow_limit label} {
+# A global route, whole or the end of an incremental one, its congestion
+# report and the overflow limit.
+proc route_global {congestion overflow_limit label {mode whole}} {
   file delete $congestion
   set ::route_log ""
-  tee -variable ::route_log [list global_route -allow_congestion -congestion_report_file $congestion]
+  if {$mode eq "whole"} {
+    set command [list global_route -allow_congestion -congestion_report_file $congestion]
+  } else {
+    set command [list global_route -end_incremental -allow_congestion -congestion_report_file $congestion]
+  }
+  tee -variable ::route_log $command
   set overflow [overflow_count $congestion $::route_log]
   if {$overflow > $overflow_limit} {
     puts [exec head -n 40 $congestion]
     write_db $::build_dir/[file rootname [file tail $::env(DB_OUT)]]_overflow.odb
     error "route: global route overflow $overflow $label, over the limit $overflow_limit, see $congestion"
   }
+  puts "route: global route overflow $overflow $label"
   if {$overflow} {
-    puts "route: global route overflow $overflow $label, within the limit $overflow_limit:"
     puts [exec grep -E "comment|bbox" $congestion]
   }
 }
@@ -76,40 +79,72 @@ route_global $congestion $overflow_limit "before the diodes"
 # extraction. Each gate pin that the guides put over the antenna ratio with
 # no diffusion on its layer gets one diode beside it (flow/antenna_lib.tcl).
 # Both are read before any edit: after insert_buffer the antenna checker
-# found no global route (ANT-0008). The new cells are legalized with the
-# others, then the whole global route runs again: repair_antennas' own
-# incremental route after its diodes had not ended after 14 minutes
-# (route_l1_f) and over an hour (route_l1_e). Its jumpers, tried alone on
-# these guides, mended 117 of 1,163 nets. The detailed route's wires are
-# checked again in flow/detail_route.tcl.
+# found no global route (ANT-0008). Every other cell stays where it is while
+# the new cells are legalized (flow/legalize_lib.tcl), and only the nets that
+# they touch are routed again, incrementally. Until commit 68b4fa0 the new
+# cells were legalized with all the others and the whole global route ran
+# again: on the moved lower macros' placement that took the overflow from 0
+# to 41 (run route_l1_l), mostly where bank 0's channel meets the hub.
+# repair_antennas' own incremental route after its 5,000 diodes had not
+# ended after 14 minutes (route_l1_f) and over an hour (route_l1_e); its
+# jumpers, tried alone on these guides, mended 117 of 1,163 nets. The
+# detailed route's wires are checked again in flow/detail_route.tcl.
 estimate_parasitics -global_routing
 set clock_plan [clock_leaf_plan $block 0.20]
 set antenna_report $build_dir/reports/$route_name.antenna_guides.rpt
 check_antennas -report_file $antenna_report
 
+global_route -start_incremental
+set before [placement_snapshot $block]
 set diodes [place_antenna_diodes $block $antenna_report $diode_master 500 antenna_diode]
 estimate_parasitics -placement
 set clock_cells [clock_leaf_apply $block $clock_plan 300 sky130_fd_sc_hd__clkbuf_8]
-puts "route: [move_off_macros $block [concat $clock_cells $diodes]] cells moved off the macros"
-detailed_placement
+legalize_changed $block $before $tie_master
 check_placement -verbose
 global_connect
-
-route_global $congestion $overflow_limit "after the diodes"
+route_global $congestion $overflow_limit "after the diodes" incremental
 check_antennas -report_file $build_dir/reports/$route_name.antenna_diodes.rpt
 
 # ----------------------------------------------------------------------------
-# No repair on global-route parasitics
+# Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Timing is repaired after the tree (flow/cts.tcl) and again in the ECO round
-# on sign-off's extracted parasitics (flow/eco.tcl), not here. In run
-# route_l1_e repair on global-route parasitics brought clk from -2.187 to
-# -0.114 ns, but legalizing its 407 new buffers and 335 resized cells in the
-# crowded mouth of bank 0's channel and the hub centre raised the overflow
-# from 12 to 193, and the incremental route that followed detoured nets round
-# them: clk fell to -3.372 ns, and antenna repair then stalled in the
-# incremental maze route.
+# Setup read about 3 ns worse on the guides' parasitics than after the tree
+# (route_l1_i: -3.153 ns against +0.021), since the router detours nets round
+# the hub's centre; the clock repeaters above leave hold misses. Repair runs
+# here on the guides, so that the detailed route starts with timing nearly
+# met and the ECO round stays small. In run route_l1_e such a repair raised
+# the overflow from 12 to 193, because legalizing its cells moved their
+# neighbours in the crowded mouth of bank 0's channel: here every unchanged
+# cell is locked while the new and resized cells are legalized
+# (flow/legalize_lib.tcl), and only their nets are routed again, by an
+# incremental global route.
+set repair_margin_setup 0.10
+set repair_margin_hold  0.10
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
+    break
+  }
+  global_route -start_incremental
+  set before [placement_snapshot $block]
+  repair_design
+  repair_timing -setup -setup_margin $repair_margin_setup -repair_tns 100
+  # Hold is repaired on placement parasitics: on the guides' parasitics the
+  # resizer routes each new buffer's nets again in the congested grid, and
+  # the hold repair of run route_l1_n had not ended after 25 minutes. Hold
+  # paths are short, and their misses here come from the clock arrivals.
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $repair_margin_hold
+  legalize_changed $block $before $tie_master
+  puts "route: repair round $round changed [llength [changed_cells $block $before]] cells,\
+    [llength [added_cells $block $before]] of them added"
+  route_global $build_dir/reports/$route_name.congestion_repair$round.rpt $overflow_limit \
+    "after repair round $round" incremental
+}
+global_connect
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/$route_name.antenna_repair.rpt
 
 # ----------------------------------------------------------------------------
 # Global-route reports

@@ -92,3 +92,79 @@ proc move_off_macros {block insts} {
   }
   return $moved
 }
+
+# Each cell's master and location, to find afterwards what a repair changed.
+proc placement_snapshot {block} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $before
+}
+
+# The cells added since the snapshot.
+proc added_cells {block before} {
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
+# Legalizes the cells that a repair added or resized while every other
+# placed cell is locked, so that only those move; the others are placed
+# again afterwards. New cells keep one site free on each side while they are
+# legalized (an ECO probe on the first routed layout left a register's pin
+# without an access point, DRT-1231, beside new cells), and tie cells keep
+# theirs against npc.2. All padding is taken off again: diodes and fill,
+# which have no poly or npc, may abut a tie cell.
+proc legalize_changed {block before tie_master} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
+      dpl::set_padding_inst $inst 1 1
+      lappend ties $inst
+    }
+  }
+  set added [added_cells $block $before]
+  foreach inst $added {
+    dpl::set_padding_inst $inst 1 1
+  }
+  puts "legalize: [move_off_macros $block $added] new cells moved off the macros"
+  if {[catch {detailed_placement} message]} {
+    puts "legalize: $message, legalizing again with a wider search"
+    detailed_placement -max_displacement {2000 400}
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [concat $ties $added] {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
+
+# The cells whose master or location differs from the snapshot, new ones
+# included.
+proc changed_cells {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    lappend changed $inst
+  }
+  return $changed
+}

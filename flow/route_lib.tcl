@@ -11,11 +11,16 @@ set diode_master sky130_fd_sc_hd__diode_2
 # on met1 and met2, where pin access and the rails crowd, less on met3 and
 # met4, which carry the long routes through the channels and left 78 gcells
 # over at 0.10 (run route_l1_b). They are set only at routing, so the placer
-# never reads them.
+# never reads them. met1 reserved 0.45 and met2 0.35 until the lower macros'
+# pin edge moved (flow/floorplan.py). That placement's tree then left 16
+# one-unit overflows over the hub at those values (run route_l1_j); with met2
+# at 0.30, 2 horizontal ones in bank 0's middle channel, which holds few
+# cells (run route_l1_k), and with met1 at 0.40 too none (probe gr_adjust_b,
+# runs/route_repair.rst).
 proc route_layer_settings {} {
   set_routing_layers -signal met1-met4 -clock met3-met4
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met1 0.40
+  set_global_routing_layer_adjustment met2 0.30
   set_global_routing_layer_adjustment met3 0.05
   set_global_routing_layer_adjustment met4 0.05
 }

@@ -48,3 +48,93 @@ macros so that their pin edge lies 0.1 um below a gcell line (427.7 um; the
 lift above the core's south edge is 0.28 um, under a row, so no untapped
 row fits below). The middle channel grows from 142.36 to 143.26 um and the
 channel halo from 55.89 to 56.34 um.
+
+2 Reserved capacity on the new placement (route_l1_j, route_l1_k, gr_adjust_*)
+------------------------------------------------------------------------------
+
+With the lower macros moved (commit 68b4fa0), placement and tree were
+rebuilt (clk +0.111 ns placed, +0.082 after the tree, hold +0.039). The
+global route stage (``make global_route``, 8 threads, overflow limit now 0)
+stopped at its first whole route:
+
+* route_l1_j, the stage's reserved capacity (met1 0.45, met2 0.35, met3 and
+  met4 0.05): 16 one-unit overflows (4 horizontal, 12 vertical), none along
+  the lower macros' edge; they lay over the hub's west part and bank 1's
+  upper pin row (x 1,497 to 2,546 um), with capacities of 12 to 20, and one
+  net (u_vote/net11249, from a nand2 at the hub's south edge to a buffer in
+  bank 0's channel) crossed two gcells at the east edge of bank 0's lower
+  inner macro with capacity 0.
+
+Probes on that tree database (uncommitted probe script: the stage's layers,
+pin access, one whole global route, 3 threads, slow corner only):
+
+===========  ===============================================  ========
+probe        change                                           overflow
+===========  ===============================================  ========
+gr_adjust_a  ``-congestion_iterations 150`` (default 50)             4
+gr_adjust_b  met1 0.40, met2 0.30                                    0
+gr_adjust_c  met2 0.30                                               0
+gr_adjust_d  signals also on met5 (reserved 0.5)                     5
+===========  ===============================================  ========
+
+* route_l1_k, the stage with met2 at 0.30: 2 horizontal one-unit
+  overflows (capacity 20) in bank 0's middle channel near its east mouth
+  (x 1,511 um, y 469 and 531 um), where gr_adjust_c at 3 threads had none:
+  the route differs with the thread count, and the margin was one unit.
+
+The channel holds few cells (its halos leave a band of 30.58 um), so met1
+there is not crowded by pin access; the stage now reserves 0.40 on met1 and
+0.30 on met2 (``flow/route_lib.tcl``), as gr_adjust_b.
+
+3 Diodes and clock repeaters without moving the rest (route_l1_l, route_l1_m)
+---------------------------------------------------------------------------
+
+* route_l1_l, the stage with met1 0.40 and met2 0.30: its first whole
+  global route ended with no overflow. The antenna check on the guides then
+  placed 1,129 diodes (230 pins left whose gate already sees diffusion),
+  the clock-leaf plan added its repeaters, 74 new cells were moved off the
+  macros, and the stage legalized the new cells together with all the
+  others and routed everything again: 41 overflows (13 horizontal, 28
+  vertical), most where bank 0's channel meets the hub (x 1,511 to 1,621
+  um, y 400 to 441 um). Nets between bank 0's inner channel and the
+  registers east of its lower inner macro (such as net14046, from a buffer
+  at x 836 um to u_preamble/history[192] at x 1,549 um, both below the
+  channel) crossed that macro's east end through gcells of capacity 0.
+
+The stage now places the diodes and clock repeaters with every other cell
+locked (``legalize_changed`` in ``flow/legalize_lib.tcl``) and routes only
+the nets they touch, by an incremental global route, as the repair after it
+does.
+
+* route_l1_m, the same stage with the new cells legalized alone and an
+  incremental route: 0 before the diodes, 46 after them (15 horizontal, 31
+  vertical). 22 lay in the 100 x 50 um box at x 1,500 um, y 400 um: the hub
+  beside the north-east corner of bank 0's lower inner macro, below the
+  channel's mouth. Only 12 diodes and no clock repeater stood in that box,
+  which holds 556 cells (157 of them registers) in about 150 x 80 um; the
+  soft blockage at the mouth covered only the channel's height, so the
+  placer packed the corner below it.
+
+4 Wider mouth band (route_l1_o) and repair on the guides (route_l1_n)
+--------------------------------------------------------------------
+
+* route_l1_o: the mouth's soft blockage (35% density) extended 40 um
+  beyond the channel's upper and lower edges, placement and tree rebuilt
+  in a separate build folder (clk +0.132 ns after the tree): its first
+  global route, before any diode, overflowed by 26 (7 horizontal, 19
+  vertical), against none for route_l1_l's placement. The change was
+  dropped and is not committed.
+* route_l1_n: route_l1_m's stage with the overflow limit raised to 60 by
+  hand, to read the repair: 0 before the diodes, 46 after them, as
+  route_l1_m. The first repair round on the guides' parasitics
+  (``repair_design``: 130 buffers in 181 nets; ``repair_timing -setup
+  -hold``, setup margin 0.10 ns) took setup from -2.534 ns (1,169
+  endpoints, worst u_jacobi/g_rotation[1].twice_r[23]) to +0.066 ns on its
+  own estimate with 546 cells sized up, 49 buffers, 29 pin swaps and one
+  clone. Its hold repair (576 endpoints, worst -0.982 ns at
+  u_bank1/capture[42]/SCD, a scan path) printed its first iteration, then
+  a failed detailed placement of six of repair_design's wire buffers
+  (DPL-0036), and nothing more in 25 minutes; the run was stopped. On the
+  guides' parasitics the resizer routes every changed net again in the
+  congested grid, so hold is now repaired on placement parasitics, after
+  the setup repair on the guides'.

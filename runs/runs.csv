@@ -43,3 +43,13 @@ gr_edge_c,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: as gr_edge_a with the l
 gr_edge_d,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: as gr_edge_a with the lower macros' pin edge on a line; uncommitted probe script
 gr_edge_e,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: as gr_edge_a with the pin edge 0.1 um below a line; uncommitted probe script
 gr_edge_f,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: as gr_edge_a with the pin edge 0.4 um below a line; uncommitted probe script
+route_l1_j,route_repair.rst,1,6_1_global,,,,,,16,,,,global route stage on the new placement (commit 68b4fa0; clk +0.082 after the tree); stopped at the overflow limit 0
+gr_adjust_a,route_repair.rst,1,6_1_global,,,,,,4,,,,probe: route_l1_j's tree database with -congestion_iterations 150; uncommitted probe script
+gr_adjust_b,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: route_l1_j's tree database with met1 0.40 and met2 0.30 reserved; uncommitted probe script
+gr_adjust_c,route_repair.rst,1,6_1_global,,,,,,0,,,,probe: route_l1_j's tree database with met2 0.30 reserved; uncommitted probe script
+gr_adjust_d,route_repair.rst,1,6_1_global,,,,,,5,,,,probe: route_l1_j's tree database with signals on met5 too; uncommitted probe script
+route_l1_k,route_repair.rst,1,6_1_global,,,,,,2,,,,global route stage with met2 0.30 reserved; 2 horizontal overflows in bank 0's channel; stopped
+route_l1_l,route_repair.rst,1,6_1_global,,,,,,41,,,,global route stage with met1 0.40 and met2 0.30: 0 before the diodes; 41 after 1129 diodes and the clock repeaters legalized with all cells and a whole second route; stopped
+route_l1_m,route_repair.rst,1,6_1_global,,,,,,46,,,,as route_l1_l with the diodes and clock repeaters legalized alone and routed incrementally: 0 before them and 46 after; stopped
+route_l1_n,route_repair.rst,1,6_1_global,0.066,,,,-0.982,46,,,,as route_l1_m with the limit raised to 60 by hand: setup repair on the guides -2.534 to +0.066 ns (its own estimate); hold repair stalled; stopped
+route_l1_o,route_repair.rst,1,6_1_global,,,,,,26,,,,mouth soft blockage extended 40 um beyond the channel (clk +0.132 after the tree); 26 before the diodes; dropped
