@@ -43,8 +43,12 @@ route_layer_settings
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 
 # A global route, whole or the end of an incremental one, its congestion
-# report and the overflow limit.
-proc route_global {congestion overflow_limit label {mode whole}} {
+# report and the overflow limit. The router writes an incremental route's
+# report to the file named in the session's first global_route call, not to
+# one named at -end_incremental (run route_l1_p wrote its repair round's
+# report over the first one), so every call names the same file, and each
+# report is kept under its own name afterwards.
+proc route_global {congestion overflow_limit label kept {mode whole}} {
   file delete $congestion
   set ::route_log ""
   if {$mode eq "whole"} {
@@ -54,10 +58,14 @@ proc route_global {congestion overflow_limit label {mode whole}} {
   }
   tee -variable ::route_log $command
   set overflow [overflow_count $congestion $::route_log]
+  file delete $kept
+  if {[file exists $congestion]} {
+    file copy $congestion $kept
+  }
   if {$overflow > $overflow_limit} {
     puts [exec head -n 40 $congestion]
     write_db $::build_dir/[file rootname [file tail $::env(DB_OUT)]]_overflow.odb
-    error "route: global route overflow $overflow $label, over the limit $overflow_limit, see $congestion"
+    error "route: global route overflow $overflow $label, over the limit $overflow_limit, see $kept"
   }
   puts "route: global route overflow $overflow $label"
   if {$overflow} {
@@ -67,7 +75,8 @@ proc route_global {congestion overflow_limit label {mode whole}} {
 
 pin_access
 set congestion $build_dir/reports/$route_name.congestion.rpt
-route_global $congestion $overflow_limit "before the diodes"
+set reports $build_dir/reports/$route_name
+route_global $congestion $overflow_limit "before the diodes" $reports.congestion_first.rpt
 
 # ----------------------------------------------------------------------------
 # Long clock wires and antenna diodes
@@ -102,7 +111,7 @@ set clock_cells [clock_leaf_apply $block $clock_plan 300 sky130_fd_sc_hd__clkbuf
 legalize_changed $block $before $tie_master
 check_placement -verbose
 global_connect
-route_global $congestion $overflow_limit "after the diodes" incremental
+route_global $congestion $overflow_limit "after the diodes" $reports.congestion_diodes.rpt incremental
 check_antennas -report_file $build_dir/reports/$route_name.antenna_diodes.rpt
 
 # ----------------------------------------------------------------------------
@@ -139,8 +148,8 @@ for {set round 1} {$round <= 2} {incr round} {
   legalize_changed $block $before $tie_master
   puts "route: repair round $round changed [llength [changed_cells $block $before]] cells,\
     [llength [added_cells $block $before]] of them added"
-  route_global $build_dir/reports/$route_name.congestion_repair$round.rpt $overflow_limit \
-    "after repair round $round" incremental
+  route_global $congestion $overflow_limit "after repair round $round" \
+    $reports.congestion_repair$round.rpt incremental
 }
 global_connect
 check_placement -verbose
