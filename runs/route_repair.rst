@@ -138,3 +138,53 @@ does.
   guides' parasitics the resizer routes every changed net again in the
   congested grid, so hold is now repaired on placement parasitics, after
   the setup repair on the guides'.
+
+5 The stage with both repair rounds (route_l1_p)
+------------------------------------------------
+
+``make global_route`` of commit cec2c73 with ``ROUTE_OVERFLOW_LIMIT=60``
+set by hand (12 threads; its first attempt at commit 02eee7c stopped at the
+first repair round's overflow count, see that commit). Log
+``build/ors2/logs/6_1_global.log``; the congestion reports are kept per
+route under ``reports/6_1_global.congestion_*.rpt``.
+
+========================  ========  ==============================================
+route                     overflow  edits before it
+========================  ========  ==============================================
+first, whole                     0  none
+after the diodes                46  1,129 diodes, clock-leaf repeaters and
+                                    drivers (74 new cells moved off the macros)
+after repair round 1             6  repair_design 130 buffers and 142 resizes;
+                                    setup -2.534 to +0.066 ns (1,169 endpoints;
+                                    546 resized, 49 buffers); hold on placement
+                                    parasitics, 608 endpoints, 573 buffers;
+                                    1,337 cells changed, 753 of them new
+after repair round 2             1  setup from -0.963 ns (253 endpoints) to
+                                    +0.012; 1 hold buffer; 170 cells changed
+========================  ========  ==============================================
+
+Each round's incremental route detoured some of the repaired nets again, so
+setup read -0.963 ns after round 1's route and -1.950 ns after round 2's.
+The one overflow left is vertical, at the hub's edge beside bank 0. Timing
+of the written database on the guides' parasitics:
+
+::
+
+   clock    corner     wns_ns       tns_ns    hold_ns
+   clk      slow       -1.950       -7.801     -0.424
+   axi_clk  slow        3.174        0.000      0.475
+   smp_clk  slow        7.123        0.000      0.544
+   clk      fast        4.845        0.000     -0.267
+   axi_clk  fast        9.034        0.000      0.146
+   smp_clk  fast       10.980        0.000      0.115
+
+Against route_l1_i (the layout that sign-off judged): setup -1.950 ns with
+a TNS of -7.8 ns, against -3.153 and -1,296.7; hold -0.424 and -0.267,
+against -0.980 and -0.497. The worst setup path (-1.950 ns, into
+u_jacobi/g_rotation[1].twice_rho[23]) launches 1.891 ns later than it
+captures (clock network delay 6.348 against 4.457 ns) and crosses one
+nor4_4 driving 0.106 pF at 2.246 ns of slew: clock skew between gated
+branches and one detoured net. Hold is repaired on placement parasitics,
+and reads -0.424 ns on the guides'. The stage stops at an overflow above
+the limit of 0, so with the Makefile as committed it stops after the
+diodes; this run went on by hand to read the repair.

@@ -53,3 +53,4 @@ route_l1_l,route_repair.rst,1,6_1_global,,,,,,41,,,,global route stage with met1
 route_l1_m,route_repair.rst,1,6_1_global,,,,,,46,,,,as route_l1_l with the diodes and clock repeaters legalized alone and routed incrementally: 0 before them and 46 after; stopped
 route_l1_n,route_repair.rst,1,6_1_global,0.066,,,,-0.982,46,,,,as route_l1_m with the limit raised to 60 by hand: setup repair on the guides -2.534 to +0.066 ns (its own estimate); hold repair stalled; stopped
 route_l1_o,route_repair.rst,1,6_1_global,,,,,,26,,,,mouth soft blockage extended 40 um beyond the channel (clk +0.132 after the tree); 26 before the diodes; dropped
+route_l1_p,route_repair.rst,1,6_1_global,-1.950,3.174,7.123,-7.801,-0.424,1,,,,global route stage with both repair rounds on the guides (commit cec2c73; limit 60 by hand): overflow 0 first; 46 after the diodes; 6 and 1 after the repair rounds

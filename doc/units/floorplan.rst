@@ -340,26 +340,33 @@ Routing
 =======
 
 Signals route on met1 to met4 and clocks on met3 and met4; met5 carries only the grid.
-The global router reserves 45% of met1, 35% of met2 and 5% of met3 and met4 for pin
+The global router reserves 40% of met1, 30% of met2 and 5% of met3 and met4 for pin
 access and the rails; the global route stage and the ECO round's incremental route take
 these settings from one procedure (``route_layer_settings`` in ``flow/route_lib.tcl``).
 The overflow is summed from the router's congestion report, and a route whose log says it
 ended congested while no overflow is read stops the stage (``make route_overflow`` runs
-that count on a stored report and on a bad input). The global route stage (``flow/global_route.tcl``) does no timing
-repair, since repair buffers legalized in the crowded channel mouths raised the overflow
-from 12 to 193 gcells. After its first global route it reads, before any edit, the clock
-nets whose sinks see more than 0.20 ns of slew at ss and the gate pins that the guides
-put over the antenna ratio. Long clock leaf wires get clock buffers every 300 um and
-short ones a stronger driver (``flow/clock_leaf_lib.tcl``); each gate pin whose
-violation sees no diffusion gets one diode beside it (``flow/antenna_lib.tcl``). The
-new cells are legalized with the rest and the whole block is routed again; the stage
-stops above ``ROUTE_OVERFLOW_LIMIT`` (19, the one-unit overflows at bank 0's lower macro
-pin row). The detailed route stage (``flow/detail_route.tcl``) routes the guides and
-reports the antenna ratios of the wires. Timing is repaired after the tree and in the
-ECO round (``flow/eco.tcl``) on sign-off's extracted parasitics, where only new and
-resized cells may move; that round also mends the clock leaves again, places diodes
-for the routed wires' violations, and routes again the nets of a cell whose pin the
-detailed router finds without access (DRT-1231).
+that count on a stored report and on a bad input). Every route of the stage names one
+report file, since the router writes an incremental route's report to the file of the
+session's first route, and each report is then kept under its own name.
+
+The global route stage (``flow/global_route.tcl``) routes the whole block once. It then
+reads, before any edit, the clock nets whose sinks see more than 0.20 ns of slew at ss
+and the gate pins that the guides put over the antenna ratio. Long clock leaf wires get
+clock buffers every 300 um and short ones a stronger driver (``flow/clock_leaf_lib.tcl``);
+each gate pin whose violation sees no diffusion gets one diode beside it
+(``flow/antenna_lib.tcl``). Up to two repair rounds follow: ``repair_design`` and setup
+repair on the guides' parasitics with a margin of 0.10 ns, then hold repair on placement
+parasitics with a margin of 0.10 ns (on the guides' parasitics the resizer reroutes every
+changed net in the congested grid, and one such hold repair had not ended after 25
+minutes). The diodes, clock repeaters and each round's cells are legalized with every
+other cell locked (``legalize_changed`` in ``flow/legalize_lib.tcl``), and only the nets
+they touch are routed again, incrementally. Each route is held to
+``ROUTE_OVERFLOW_LIMIT`` (0). The detailed route stage (``flow/detail_route.tcl``)
+routes the guides and reports the antenna ratios of the wires. The ECO round
+(``flow/eco.tcl``) repairs again on sign-off's extracted parasitics, where only new and
+resized cells may move and only their nets are rerouted; that round also mends the clock
+leaves again, places diodes for the routed wires' violations, and routes again the nets of
+a cell whose pin the detailed router finds without access (DRT-1231).
 
 Floorplan check
 ===============
