@@ -188,3 +188,36 @@ branches and one detoured net. Hold is repaired on placement parasitics,
 and reads -0.424 ns on the guides'. The stage stops at an overflow above
 the limit of 0, so with the Makefile as committed it stops after the
 diodes; this run went on by hand to read the repair.
+
+6 Detailed route, finish and the project's own checks (route_l1_p)
+-----------------------------------------------------------------
+
+``make route`` then ``make gds`` on route_l1_p's guides (commit cec2c73
+scripts, 14 threads, the stage's overflow limit passed as 60 so that make
+kept the global route): 0 markers after 32 iterations in 1 h 48 min
+(markers after each: 49,602, 38,190, 35,721, 14,078, 6,905, 3,920, 2,635,
+1,959, 1,539, 1,180, 469, 238, 204, 149, 94, 61, 56, 53, 42, 21, 20, 20,
+4, 4, 3, then 2 for five iterations, 0 at the 32nd). The wires' antenna
+check: 521 nets, 581 pins over the ratio (route_l1_i: 716 nets, 806 pins).
+Timing on global-route estimates of the routed database equals the stage's
+for clk (-1.950 ns setup, -0.424 and -0.267 ns hold). The finish stage
+placed 107,821 fill cells; design area 2,929,964 um2, 75% utilization;
+``flow/gds.py`` wrote the GDS. ``route.png`` is the picture of this
+database.
+
+The project's own checks on ``6_final.odb`` (by hand, uncommitted chain
+script, with the committed scripts):
+
+* scan shift simulation (``tests/scan_shift/run.sh``): 8 passed, 0 failed;
+  the broken variant exits 1, as it must.
+* clock report (``flow/clock_report.tcl``) at slow: fails, clk and axi_clk
+  -0.630 ns apart at their meeting registers (bound 0.25); the banks'
+  SRAMs 0.284 and 0.019 ns from clk's register mean (bound 0.50); clk's
+  register latency 2.251 to 3.884 ns. At fast it passes.
+* floorplan check (``flow/check_floorplan.py --final``): fails on keepouts,
+  a channel at 2.3 times its density cap; utilization, channel (143.26
+  um), pins, orientation, macro inputs, scan (8 chains, 8,064 flops) and
+  layers pass.
+* four-state reset check (``make reset_x`` at commit f6d0478, RTL of
+  2a078e1): 511 samples, none with an unknown control output; the broken
+  variant fails.

@@ -11,8 +11,8 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database that sign-off runs signoff_l1_c and signoff_l1_e judged (detailed route
-of run route_l1_i, commit 7072254, finished with commit d12e329's scripts): the two banks of
+The picture shows the routed database of run route_l1_p (global route, detailed route
+and finish with the scripts of commit cec2c73, `runs/route_repair.rst`): the two banks of
 SRAMs at the ends, the hub of logic in the centre, the register column at the west edge
 and the middle channels between the macro rows. It draws cells and macros, not wires;
 darker pixels hold more cell area. `runs/place.png` is the clock-tree database of cts_l1_d.
@@ -33,14 +33,14 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Logic cells | 74,000 ceiling, 37,000 planned | 67,482 | synthesis of place_l1_k, 118c5c9 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
 | Hub density before the tree | about 53% (plan) | 0.53 | place_l1_i, 12e85b9 |
-| Middle channel | design input (now >= 140 um) | 142.36 um | place_l1_k, 118c5c9 |
+| Middle channel | design input (now >= 140 um) | 143.26 um (lower macros' pin edge under a gcell line) | route_l1_p's floorplan, 68b4fa0 |
 | Outline | 4:1 | die 4,003.84 x 1,000.96 um, core 3,983.60 x 979.20 um | place_l1_k, 118c5c9 |
 | Clock matching | axi_clk and SRAMs at clk's register latency | axi_clk -0.307 ns, bank 0 -0.060, bank 1 -0.063 (placement parasitics, ss) | cts_l1_d, 118c5c9 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two equivalent survivors) | bench_a, 2466a83 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | bench_a, 2466a83 |
 | Scan chains | 8, one clock each | 8 chains, 8,064 flops; shift simulation of the clock-tree netlist (nets renamed as the finish stage does) passes on every chain | cts_l1_d, 118c5c9 |
-| Four-state reset check | no unknown control output | 511 samples, none unknown; the broken variant fails | `make reset_x` at a6acad2 (RTL of 2a078e1) |
-| Global route | no overflow | 19 one-unit overflows after the diodes and clock repeaters (12 before them) | route_l1_i, 7072254 |
+| Four-state reset check | no unknown control output | 511 samples, none unknown; the broken variant fails | `make reset_x` at f6d0478 (RTL of 2a078e1) |
+| Global route | no overflow | 0 at the first route; 46 after the diodes and clock repeaters, 1 after the two repair rounds (the stage's limit of 0 raised by hand) | route_l1_p, cec2c73 |
 | Detailed route | no marker | 0 markers after 22 iterations; sign-off routing passes | route_l1_i, signoff_l1_e |
 | DRC, LVS | clean | drc and lvs pass | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
 | Antennas | none | 716 nets over the ratio (1,177 diodes at global route; ECO diodes not judged) | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
@@ -94,9 +94,15 @@ Open:
 * Clocks: the clock repeaters took the worst clock-pin slew from 743 to 317 ps, but 118
   pins stay over 150 ps, and the port skew got worse (axi_clk 1.485 ns, clk 0.606 ns at
   ss); the clock tree needs rebuilding rather than mending after routing.
-* Routing starts with 19 one-unit global-route overflows at bank 0's lower macro pins
-  (`ROUTE_OVERFLOW_LIMIT` 19), against the rule of starting detailed routing at zero
-  overflow; the detailed router cleared them, in 22 iterations and 2.5 hours.
+* Global route: the one-unit overflows along bank 0's lower macros came from their pin
+  edge lying 0.8 um above a gcell line; with it 0.1 um below one (commit 68b4fa0) and
+  40% of met1 and 30% of met2 reserved, the first whole route of the global route stage
+  has no overflow (run route_l1_p, `runs/route_repair.rst`). The 1,129 diodes and the
+  clock repeaters placed on its guides raise it to 46, mostly where bank 0's channel
+  meets the hub, and the two repair rounds' incremental routes bring it to 6 and then 1,
+  so the stage, whose limit is now 0 (`ROUTE_OVERFLOW_LIMIT`), stops after the diodes;
+  route_l1_p went on with the limit raised by hand. Detailed routing therefore still
+  starts with one overflow.
 * Own checks on the layout judged (run by hand, `runs/route_antenna.rst`): the scan
   shift simulation passes on all 8 chains (its broken variant fails); the clock report
   fails at slow, clk and axi_clk 0.551 ns apart at their meeting registers (bound
