@@ -573,7 +573,7 @@ def perturb(block, what):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--db", default="build/ors/4_place.odb")
+    parser.add_argument("--db", default=os.path.join(os.environ.get("BUILD_DIR", "build/ors"), "4_place.odb"))
     parser.add_argument("--floorplan", action="store_true",
                         help="the database is the floorplan (chains not yet stitched)")
     parser.add_argument("--final", action="store_true",

@@ -221,3 +221,44 @@ script, with the committed scripts):
 * four-state reset check (``make reset_x`` at commit f6d0478, RTL of
   2a078e1): 511 samples, none with an unknown control output; the broken
   variant fails.
+
+7 Whole sign-off run on route_l1_p's layout (signoff_l1_f)
+---------------------------------------------------------
+
+``signoff run signoff/ors.toml -j 12 --record --out build/signoff/l1f``
+with ``-D synth=build/ors2/1_synth.v -D views=build/ors2/views -D
+odb=build/ors2/6_final.odb -D gds=build/ors2/6_final.gds``, commit f6d0478
+(pending rows of signoff_l1_e), both modes, ss, tt and ff, 26 minutes.
+Check lines: ``signoff_l1_f.txt``; figures: ``signoff.csv``.
+
+Verdict **SIGNOFF FAIL**: 24 checks passed; slack failed only because the
+removal miss of signoff_l1_e is gone and its pending row named nothing
+("remove the row"); antenna, clocks, electrical and goals open. The row is
+removed and the others carry this run's figures; a sign-off run limited to
+slack, antenna, clocks, electrical and goals on the same layout
+(``--only``, ``--out build/signoff/l1f_pending``) reads the new rows (see
+below). Against signoff_l1_e (route_l1_i):
+
+=========== =================================== ===================================
+check       signoff_l1_e (route_l1_i)           signoff_l1_f (route_l1_p)
+=========== =================================== ===================================
+setup       -3.259 ns func ss (1,101)           -1.666 ns func ss (49, 19.3 ns in
+                                                all); shift -0.600 (8)
+hold        -0.732 ss, -0.516 tt, -0.320 ff     -0.640 ss, -0.404 tt, -0.266 ff
+            (259 to 596 endpoints)              (41 to 53 endpoints)
+removal     -0.198 ns (1)                       passes
+recovery    -1.351 ns shift ss (249)            -0.876 ns shift ss (40)
+antenna     716 nets                            521 nets (worst 4,800 for 2,956)
+clock slew  317 ps tt, 118 pins                 335 ps tt, 99 pins
+port skew   axi_clk 1.485 ss; clk 0.606 ss      axi_clk 1.620 ss, 0.908 tt;
+                                                clk 1.334 ss, 0.694 tt
+electrical  1,246 slew, 309 cap (ss)            432 slew, 74 cap (ss)
+drc, lvs    pass                                pass
+IR, power   0.15%, 99.4 mW                      0.155% (2.79 mV), 99.6 mW
+wire        3,904,160 um                        3,795,657 um
+=========== =================================== ===================================
+
+Port skew got worse: clk's one register over the bound
+(u_jacobi/operand_coef[3][6], 6.456 ns against a mean of 5.122 at ss) and
+axi_clk's 27 of 95; the clock report's axi_clk matching fails as before
+(section 6). Neither was traced in this run.

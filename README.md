@@ -24,11 +24,11 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -3.259 ns at sign-off (1,101 endpoints, no repair after the tree); +0.021 ns after the tree | signoff_l1_e, 55cb7cf; cts_l1_d, 118c5c9 |
-| AXI clock 37.5 MHz | >= 0 | +5.210 ns on global-route estimates of the routed database (sign-off gives one worst slack for all clocks) | route_l1_i, 7072254 |
-| Sample clock 8 MHz | >= 0 | +8.035 ns on global-route estimates of the routed database | route_l1_i, 7072254 |
-| Hold, every corner | >= 0 | -0.732 ns at ss, -0.516 at tt, -0.320 at ff at sign-off (259 to 596 endpoints); removal -0.198 ns (1) | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
-| Shift mode | slack >= 0 | recovery -1.351 ns (rst_n to 249 clears) at ss | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -1.666 ns at sign-off (49 endpoints, 19.3 ns in all; repair on the guides at global route, no ECO); +0.082 ns after the tree | signoff_l1_f, f6d0478; route_l1_p's tree, 68b4fa0 |
+| AXI clock 37.5 MHz | >= 0 | +3.174 ns on global-route estimates of the routed database (sign-off gives one worst slack for all clocks) | route_l1_p, cec2c73 |
+| Sample clock 8 MHz | >= 0 | +7.262 ns on global-route estimates of the routed database | route_l1_p, cec2c73 |
+| Hold, every corner | >= 0 | -0.640 ns at ss, -0.404 at tt, -0.266 at ff at sign-off (41 to 53 endpoints); removal passes | signoff_l1_f, f6d0478 |
+| Shift mode | slack >= 0 | recovery -0.876 ns (rst_n to 40 clears) and setup -0.600 ns (8 endpoints) at ss | signoff_l1_f, f6d0478 |
 | Throughput, window_cycles | 10,500 at two lanes (locked); about 19,000 at one lane | 18,580 at one lane (pending, see below) | bench_a, 2466a83 |
 | Logic cells | 74,000 ceiling, 37,000 planned | 67,482 | synthesis of place_l1_k, 118c5c9 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
@@ -41,12 +41,12 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Scan chains | 8, one clock each | 8 chains, 8,064 flops; shift simulation of the clock-tree netlist (nets renamed as the finish stage does) passes on every chain | cts_l1_d, 118c5c9 |
 | Four-state reset check | no unknown control output | 511 samples, none unknown; the broken variant fails | `make reset_x` at f6d0478 (RTL of 2a078e1) |
 | Global route | no overflow | 0 at the first route; 46 after the diodes and clock repeaters, 1 after the two repair rounds (the stage's limit of 0 raised by hand) | route_l1_p, cec2c73 |
-| Detailed route | no marker | 0 markers after 22 iterations; sign-off routing passes | route_l1_i, signoff_l1_e |
-| DRC, LVS | clean | drc and lvs pass | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
-| Antennas | none | 716 nets over the ratio (1,177 diodes at global route; ECO diodes not judged) | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
-| IR drop, power | 3% per rail | 0.15% (2.79 mV) at 99.4 mW, fed at the plan's points | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk | 317 ps on 118 clock pins; axi_clk 1.485 ns, clk 0.606 ns at ss | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
-| Electrical | no slew or capacitance miss | 1,246 slew and 309 capacitance pins over at ss | signoff_l1_e, 55cb7cf (same as signoff_l1_c, d12e329) |
+| Detailed route | no marker | 0 markers after 32 iterations; sign-off routing passes | route_l1_p, signoff_l1_f, f6d0478 |
+| DRC, LVS | clean | drc and lvs pass | signoff_l1_f, f6d0478 |
+| Antennas | none | 521 nets over the ratio (1,129 diodes at global route; ECO diodes not judged) | signoff_l1_f, f6d0478 |
+| IR drop, power | 3% per rail | 0.155% (2.79 mV) at 99.6 mW, fed at the plan's points | signoff_l1_f, f6d0478 |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk | 335 ps on 99 clock pins; axi_clk 1.620 ns, clk 1.334 ns at ss | signoff_l1_f, f6d0478 |
+| Electrical | no slew or capacitance miss | 432 slew and 74 capacitance pins over at ss | signoff_l1_f, f6d0478 |
 | Narrowed outline, pin displacement | zero displacement on N, S, W | not started | none |
 
 ## Status
@@ -56,44 +56,43 @@ change must name, in its commit message, the report, review item or failing test
 calls for it.
 
 The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
-modes, ss, tt and ff) on a routed layout is run signoff_l1_e (commit 55cb7cf,
-`runs/route_antenna.rst`, check lines in `runs/signoff_l1_e.txt`): verdict
-**SIGNOFF OPEN**: 25 checks passed; antenna, slack, clocks, electrical and goals are
-open, and each failing item stands in `signoff/pending` with its figure. Its layout is
-the detailed route of run route_l1_i, which places one antenna diode beside each gate
-pin that the guides put over the ratio with no diffusion, and clock repeaters on long
-clock leaf wires, at global route; it was finished by hand with the committed scripts.
-Run signoff_l1_c (commit d12e329) judged the same layout with the same figures and
-ended SIGNOFF FAIL, since its removal miss had no pending row yet. The earlier run
-signoff_l1_b (commit 9557a5c, `runs/route_signoff.rst`) judged route_l1_h's layout:
-SIGNOFF OPEN. `make signoff` holds the whole sequence, from synthesis to the ECO round
-and the sign-off run with the project's own checks; it has not run end to end.
+modes, ss, tt and ff) on a routed layout is run signoff_l1_f (commit f6d0478,
+`runs/route_repair.rst` section 7, check lines in `runs/signoff_l1_f.txt`): verdict
+**SIGNOFF FAIL**, 24 checks passed; antenna, clocks, electrical and goals open. Slack
+failed only because the removal miss of the earlier layout was gone and its pending row
+named nothing; that row is removed and the other rows carry signoff_l1_f's figures, and a
+sign-off run limited to those checks on the same layout reads them (section 7). The
+layout is run route_l1_p, built on this machine from the committed scripts (the earlier
+build folder was lost): the lower macros' pin edge under a gcell line, diodes and clock
+repeaters at global route, two rounds of repair on the guides' parasitics, detailed
+route, finish and GDS. The earlier layout route_l1_i was judged by signoff_l1_e (commit
+55cb7cf, `runs/route_antenna.rst`): SIGNOFF OPEN, setup -3.259 ns. `make signoff` holds
+the whole sequence, from synthesis to the ECO round and the sign-off run with the
+project's own checks; it has not run end to end, and no ECO database has been judged.
 
 Open:
 
-* Timing: no timing repair after the tree on the layout judged, so setup misses by
-  3.259 ns at ss, and hold by up to 0.732 ns after the clock repeaters. The ECO round
-  (`flow/eco.tcl`) on signoff_l1_c's parasitics reached +0.007 ns setup on its own
-  estimate with 340 hold buffers, 482 diodes and a second pass of clock repeaters, but
-  no ECO database has been judged. Routed whole, the round's edited database has an
-  overflow of 12,537 over the hub, against 19 for the layout before the edits (run
-  eco_l1_d, `flow/route_congestion.tcl`), and its detailed route stalls near 27,000
-  markers (run eco_l1_c2). Destroying the same 7,880 nets' wires on the unedited layout
-  alone gives 10,799, and those of the changed cells' own 2,501 nets 2,963: an ECO of
-  about 1,900 cells is too large for this layout, so timing has to be nearly met before
-  the detailed route. That route also stopped once on a pin without access point
-  (DRT-1231, u_preamble/history[254]/RESET_B, an unchanged register, as in both earlier
-  probes on the same array), and the retry starts over on the half-repaired wiring. The
-  round must be judged at a whole global route before its detailed route, with smaller
-  edits; the router's access-point fault was not traced.
-* Antennas: 716 nets over the ratio at sign-off (1,063 before the diodes). One diode
+* Timing: setup at sign-off misses by 1.666 ns at ss on 49 endpoints (signoff_l1_f),
+  against 3.259 ns on 1,101 before repair at global route. The stage's two repair rounds
+  on the guides' parasitics each met setup on their own estimate (+0.066 and +0.012 ns),
+  but each round's incremental route detoured some repaired nets again (-0.963 ns after
+  the first, -1.950 ns after the second); the worst path also launches 1.9 ns after it
+  captures, a skew between gated branches of clk's tree. Hold misses by up to 0.640 ns
+  on 41 to 53 scan links: it is repaired on placement parasitics, since on the guides'
+  the resizer's hold repair had not ended after 25 minutes, and reads -0.424 ns on the
+  guides. The ECO round (`flow/eco.tcl`, which now reroutes only the changed cells' nets)
+  has not run on this layout; on the earlier layout its 1,900 edits could not be routed
+  (runs eco_l1_c2 and eco_l1_d, `runs/route_antenna.rst`), and the router's
+  access-point fault there (DRT-1231) was not traced.
+* Antennas: 521 nets over the ratio at sign-off (signoff_l1_f; 716 on route_l1_i). One diode
   does not serve a pin whose gate already sees a driver's diffusion (limit about
   2,780 to 2,960, ratios up to about 13,700 on long met3 runs such as bank_rd_data into
   u_mac): those need shorter wires. repair_antennas' jumpers mended 117 of 1,163 nets
   on the guides, and its diodes stalled in its own incremental global route.
-* Clocks: the clock repeaters took the worst clock-pin slew from 743 to 317 ps, but 118
-  pins stay over 150 ps, and the port skew got worse (axi_clk 1.485 ns, clk 0.606 ns at
-  ss); the clock tree needs rebuilding rather than mending after routing.
+* Clocks: 99 register clock pins stay over the 150 ps slew limit (worst 335 ps at tt),
+  and the port skew got worse (axi_clk 1.620 ns, clk 1.334 ns at ss, signoff_l1_f); the
+  clock repeaters placed at global route mend slew but shift arrivals, and the clock
+  tree needs rebuilding rather than mending after routing.
 * Global route: the one-unit overflows along bank 0's lower macros came from their pin
   edge lying 0.8 um above a gcell line; with it 0.1 um below one (commit 68b4fa0) and
   40% of met1 and 30% of met2 reserved, the first whole route of the global route stage
@@ -103,16 +102,17 @@ Open:
   so the stage, whose limit is now 0 (`ROUTE_OVERFLOW_LIMIT`), stops after the diodes;
   route_l1_p went on with the limit raised by hand. Detailed routing therefore still
   starts with one overflow.
-* Own checks on the layout judged (run by hand, `runs/route_antenna.rst`): the scan
-  shift simulation passes on all 8 chains (its broken variant fails); the clock report
-  fails at slow, clk and axi_clk 0.551 ns apart at their meeting registers (bound
-  0.25); the floorplan check fails on keepouts, a channel at 2.2 times its density cap
-  (limit 2.0). The four-state reset check was not rerun (RTL unchanged).
+* Own checks on the layout judged (run by hand on route_l1_p's final database,
+  `runs/route_repair.rst` section 6): the scan shift simulation passes on all 8 chains
+  (its broken variant fails); the clock report fails at slow, clk and axi_clk 0.630 ns
+  apart at their meeting registers (bound 0.25); the floorplan check fails on keepouts,
+  a channel at 2.3 times its density cap (limit 2.0). The four-state reset check passes
+  (rerun at f6d0478, RTL unchanged).
 * The block is larger than planned: 67,482 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580. The locked
   bar of 10,500 is the two-lane goal, so it stands in `signoff/pending`.
-* The middle channel is 142.36 um, not the plan's 84 um minimum, because about 340 nets
+* The middle channel is 143.26 um, not the plan's 84 um minimum, because about 340 nets
   cross bank 0 (runs/route_congestion.rst). The register block is spread by the placer
   over the west column, bank 0's inner channel and the hub, not held in the west column.
 * The clock tree builder balances free registers against gated branches with delay
