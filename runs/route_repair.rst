@@ -236,8 +236,10 @@ removal miss of signoff_l1_e is gone and its pending row named nothing
 ("remove the row"); antenna, clocks, electrical and goals open. The row is
 removed and the others carry this run's figures; a sign-off run limited to
 slack, antenna, clocks, electrical and goals on the same layout
-(``--only``, ``--out build/signoff/l1f_pending``) reads the new rows (see
-below). Against signoff_l1_e (route_l1_i):
+(``--only``, ``-j 12``, ``--out build/signoff/l1f_pending``, commit 0696f85)
+read each of the five as OPEN with the new rows (SIGNOFF PARTIAL, as a
+limited run ends; the whole run was not repeated). Against signoff_l1_e
+(route_l1_i):
 
 =========== =================================== ===================================
 check       signoff_l1_e (route_l1_i)           signoff_l1_f (route_l1_p)
