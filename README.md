@@ -141,7 +141,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit 6dff305 it ended `5 passed, 0 failed` in about 17 minutes, beside other runs.
+check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit e5543ad it ended `5 passed, 0 failed` in about 20 minutes.
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks: the scan shift
