@@ -127,9 +127,12 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 # to route_l1_i) went once their pin edge was moved under a gcell line
 # (flow/floorplan.py).
 export ROUTE_OVERFLOW_LIMIT ?= 0
+# Repair rounds on the guides at global route: off, since their incremental
+# routes left overflow (2 in run route_l1_q); the ECO round repairs timing.
+export ROUTE_REPAIR_ROUNDS ?= 0
 
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$(TIMING_TCL) flow/global_route.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/antenna_lib.tcl flow/clock_leaf_lib.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
+	$(call stamp,$(TIMING_TCL) flow/global_route.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS))
 
 $(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_route.sha
 	DB_IN=$(BUILD_DIR)/5_cts.odb DB_OUT=$@ $(BACKEND_ENV) \

@@ -83,28 +83,3 @@ proc place_antenna_diodes {block report diode_master no_diffusion_limit prefix} 
   puts "antenna: [llength $added] diodes placed, $skipped pins left (their gate already sees diffusion)"
   return $added
 }
-
-# One round on a routed database: diodes beside the pins still over the
-# ratio, placed in free sites while every other cell is locked
-# (flow/legalize_lib.tcl), then the diodes' nets routed again. Returns the
-# number of diodes placed.
-proc antenna_diode_round {block report prefix drc_report} {
-  check_antennas -report_file $report
-  set before [placement_snapshot $block]
-  set diodes [place_antenna_diodes $block $report $::diode_master 500 $prefix]
-  if {![llength $diodes]} {
-    return 0
-  }
-  global_route -start_incremental
-  legalize_changed $block $before $::tie_master
-  global_connect
-  foreach diode $diodes {
-    set net [[$diode findITerm DIODE] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  route_detailed_recovering $block $drc_report 3
-  return [llength $diodes]
-}

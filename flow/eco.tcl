@@ -55,7 +55,12 @@ set before [placement_snapshot $block]
 # the layers only after it and reserved nothing, so its guides for the
 # rerouted nets were made with more capacity than the stage's.
 route_layer_settings
-global_route -start_incremental
+# The router writes an incremental route's congestion report to the file
+# named in the session's first global_route call (flow/global_route.tcl),
+# so the report is named here.
+set congestion $build_dir/reports/$eco_name.congestion.rpt
+file delete $congestion
+global_route -start_incremental -congestion_report_file $congestion
 
 # Diodes beside the pins that the routed wires put over the antenna ratio,
 # read before any edit so that every wire still matches its net
@@ -100,7 +105,11 @@ foreach inst $changed {
 }
 puts "eco: [llength $changed] cells changed, [llength [added_cells $block $before]] of them added, $touched wires removed"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/$eco_name.congestion.rpt
+set ::route_log ""
+tee -variable ::route_log [list global_route -end_incremental -allow_congestion -congestion_report_file $congestion]
+# The overflow is reported, not held to the global route stage's limit: the
+# detailed route below routes every net again on these guides.
+puts "eco: global route overflow [overflow_count $congestion $::route_log] after the edits"
 # The edited database before the detailed route, from which a route can
 # start again or a whole global route can measure the edits' congestion.
 write_db $build_dir/${eco_name}_edited.odb
@@ -112,11 +121,12 @@ write_db $build_dir/${eco_name}_edited.odb
 set drc_report $build_dir/reports/$eco_name.drc.rpt
 route_detailed_recovering $block $drc_report 3
 
-# Rerouted long nets can break the antenna rule again: one more round of
-# diodes with every other cell locked, then the final report.
-set round_diodes [antenna_diode_round $block $build_dir/reports/$eco_name.antenna_rerouted.rpt \
-  eco_diode_round $drc_report]
-puts "eco: [llength $diodes] diodes before the route, $round_diodes after it"
+# The detailed route routes every net again in this build, not only the
+# edited ones (run eco_l1_p), so the wires can differ from those that the
+# diodes above were placed for. A second round of diodes would cost another
+# whole detailed route; the pins still over the ratio are reported, and
+# sign-off judges them.
+puts "eco: [llength $diodes] diodes placed before the route"
 check_antennas -report_file $build_dir/reports/$eco_name.antenna.rpt
 
 filler_placement $fill_masters

@@ -6,7 +6,6 @@
 source flow/common.tcl
 source flow/legalize_lib.tcl
 source flow/route_lib.tcl
-source flow/antenna_lib.tcl
 source flow/clock_leaf_lib.tcl
 file mkdir $build_dir/reports
 
@@ -38,16 +37,19 @@ foreach inst [$block getInsts] {
 route_layer_settings
 
 # The global route must end without overflow before the detailed route
-# (ROUTE_OVERFLOW_LIMIT, 0 in the Makefile); over the limit the stage writes
-# its database with the guides for inspection and stops.
+# (ROUTE_OVERFLOW_LIMIT, 0 in the Makefile). The first whole route and the
+# stage's last route are held to the limit; the incremental routes between
+# them only report theirs. Over the limit the stage writes its database
+# with the guides for inspection and stops.
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 
 # A global route, whole or the end of an incremental one, its congestion
-# report and the overflow limit. The router writes an incremental route's
-# report to the file named in the session's first global_route call, not to
-# one named at -end_incremental (run route_l1_p wrote its repair round's
-# report over the first one), so every call names the same file, and each
-# report is kept under its own name afterwards.
+# report and, unless the limit is "none", the overflow limit. Returns the
+# overflow. The router writes an incremental route's report to the file
+# named in the session's first global_route call, not to one named at
+# -end_incremental (run route_l1_p wrote its repair round's report over the
+# first one), so every call names the same file, and each report is kept
+# under its own name afterwards.
 proc route_global {congestion overflow_limit label kept {mode whole}} {
   file delete $congestion
   set ::route_log ""
@@ -62,7 +64,7 @@ proc route_global {congestion overflow_limit label kept {mode whole}} {
   if {[file exists $congestion]} {
     file copy $congestion $kept
   }
-  if {$overflow > $overflow_limit} {
+  if {$overflow_limit ne "none" && $overflow > $overflow_limit} {
     puts [exec head -n 40 $congestion]
     write_db $::build_dir/[file rootname [file tail $::env(DB_OUT)]]_overflow.odb
     error "route: global route overflow $overflow $label, over the limit $overflow_limit, see $kept"
@@ -71,48 +73,45 @@ proc route_global {congestion overflow_limit label kept {mode whole}} {
   if {$overflow} {
     puts [exec grep -E "comment|bbox" $congestion]
   }
+  return $overflow
 }
 
 pin_access
 set congestion $build_dir/reports/$route_name.congestion.rpt
 set reports $build_dir/reports/$route_name
-route_global $congestion $overflow_limit "before the diodes" $reports.congestion_first.rpt
+set overflow [route_global $congestion $overflow_limit "at the first route" $reports.congestion_first.rpt]
 
 # ----------------------------------------------------------------------------
-# Long clock wires and antenna diodes
+# Long clock wires
 # ----------------------------------------------------------------------------
 
 # Clock nets whose sinks see more than 0.20 ns of slew at the slow corner on
 # the guides' parasitics get repeaters or a stronger driver
 # (flow/clock_leaf_lib.tcl); the ECO round does the same again on sign-off's
-# extraction. Each gate pin that the guides put over the antenna ratio with
-# no diffusion on its layer gets one diode beside it (flow/antenna_lib.tcl).
-# Both are read before any edit: after insert_buffer the antenna checker
-# found no global route (ANT-0008). Every other cell stays where it is while
-# the new cells are legalized (flow/legalize_lib.tcl), and only the nets that
-# they touch are routed again, incrementally. Until commit 68b4fa0 the new
-# cells were legalized with all the others and the whole global route ran
-# again: on the moved lower macros' placement that took the overflow from 0
-# to 41 (run route_l1_l), mostly where bank 0's channel meets the hub.
-# repair_antennas' own incremental route after its 5,000 diodes had not
-# ended after 14 minutes (route_l1_f) and over an hour (route_l1_e); its
-# jumpers, tried alone on these guides, mended 117 of 1,163 nets. The
-# detailed route's wires are checked again in flow/detail_route.tcl.
+# extraction. Every other cell stays where it is while the new cells are
+# legalized (flow/legalize_lib.tcl), and only the nets that they touch are
+# routed again, incrementally.
+#
+# The stage used to put one antenna diode here beside each gate pin that
+# the guides left over the ratio: in run route_l1_p its 1,129 diodes took
+# the overflow from 0 to 46, mostly where bank 0's channel meets the hub,
+# and the repair rounds below left 1. The diodes now go in after the
+# detailed route, on the routed wires (flow/detail_route.tcl).
 estimate_parasitics -global_routing
 set clock_plan [clock_leaf_plan $block 0.20]
-set antenna_report $build_dir/reports/$route_name.antenna_guides.rpt
-check_antennas -report_file $antenna_report
-
 global_route -start_incremental
 set before [placement_snapshot $block]
-set diodes [place_antenna_diodes $block $antenna_report $diode_master 500 antenna_diode]
+# insert_buffer on the guides' parasitics asks the detailed placer for a
+# legal place before any legalization has set up its grid, and the session
+# stopped there with a floating-point exception (dpl::Opendp::pointOffMacro);
+# the repeaters are inserted on placement parasitics, as before that run.
 estimate_parasitics -placement
 set clock_cells [clock_leaf_apply $block $clock_plan 300 sky130_fd_sc_hd__clkbuf_8]
 legalize_changed $block $before $tie_master
 check_placement -verbose
 global_connect
-route_global $congestion $overflow_limit "after the diodes" $reports.congestion_diodes.rpt incremental
-check_antennas -report_file $build_dir/reports/$route_name.antenna_diodes.rpt
+set overflow [route_global $congestion none "after the clock repeaters" \
+  $reports.congestion_clock.rpt incremental]
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -128,9 +127,18 @@ check_antennas -report_file $build_dir/reports/$route_name.antenna_diodes.rpt
 # cell is locked while the new and resized cells are legalized
 # (flow/legalize_lib.tcl), and only their nets are routed again, by an
 # incremental global route.
+#
+# In run route_l1_q (this stage with two repair rounds, without diodes) the
+# first round's incremental route ended at 2, the second's at 2 again, and
+# a whole route of the repaired placement at 44, mostly at bank 0's lower
+# macro's corner, where repair_design's buffer wire16812 left a net from
+# x = 826 to 1,561 um round the macro. The rounds are therefore off unless
+# ROUTE_REPAIR_ROUNDS asks for them (0 in the Makefile); timing is repaired
+# by the ECO round on sign-off's extraction (flow/eco.tcl).
+set repair_rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 0}]
 set repair_margin_setup 0.10
 set repair_margin_hold  0.10
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $repair_rounds} {incr round} {
   estimate_parasitics -global_routing
   if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
     break
@@ -148,12 +156,25 @@ for {set round 1} {$round <= 2} {incr round} {
   legalize_changed $block $before $tie_master
   puts "route: repair round $round changed [llength [changed_cells $block $before]] cells,\
     [llength [added_cells $block $before]] of them added"
-  route_global $congestion $overflow_limit "after repair round $round" \
-    $reports.congestion_repair$round.rpt incremental
+  set overflow [route_global $congestion none "after repair round $round" \
+    $reports.congestion_repair$round.rpt incremental]
 }
 global_connect
 check_placement -verbose
-check_antennas -report_file $build_dir/reports/$route_name.antenna_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Overflow at the end of the stage
+# ----------------------------------------------------------------------------
+
+# The guides that the detailed route reads are those of the last route,
+# which the limit holds. Incremental routes with no edit between them
+# change nothing (a probe on route_l1_q's database: 44 four times over).
+if {$overflow > $overflow_limit} {
+  write_db $build_dir/${route_name}_overflow.odb
+  error "route: global route overflow $overflow at the end of the stage, over the limit $overflow_limit"
+}
+puts "route: global route overflow $overflow at the end of the stage"
+check_antennas -report_file $build_dir/reports/$route_name.antenna_guides.rpt
 
 # ----------------------------------------------------------------------------
 # Global-route reports

@@ -55,4 +55,4 @@ route_l1_n,route_repair.rst,1,6_1_global,0.066,,,,-0.982,46,,,,as route_l1_m wit
 route_l1_o,route_repair.rst,1,6_1_global,,,,,,26,,,,mouth soft blockage extended 40 um beyond the channel (clk +0.132 after the tree); 26 before the diodes; dropped
 route_l1_p,route_repair.rst,1,6_1_global,-1.950,3.174,7.123,-7.801,-0.424,1,,,,global route stage with both repair rounds on the guides (commit cec2c73; limit 60 by hand): overflow 0 first; 46 after the diodes; 6 and 1 after the repair rounds
 route_l1_p,route_repair.rst,1,6_route,-1.950,3.174,7.262,-7.801,-0.424,1,0,,,detailed route of route_l1_p guides: 0 markers after 32 iterations in 1 h 48 min; 521 antenna nets; finish and GDS; commit cec2c73 scripts
-signoff_l1_f,route_repair.rst,1,signoff,-1.666,,,,-0.640,,0,,,whole sign-off of route_l1_p/q layout; SIGNOFF FAIL on a stale removal pending row only; antenna 521 nets; commit f6d0478
+signoff_l1_f,route_repair.rst,1,signoff,-1.666,,,,-0.640,,0,,,whole sign-off of route_l1_p layout; SIGNOFF FAIL on a stale removal pending row only; antenna 521 nets; commit f6d0478
