@@ -118,13 +118,27 @@ write_db $build_dir/${eco_name}_edited.odb
 # Routing
 # ----------------------------------------------------------------------------
 
+# The detailed route routes every net again in this build, not only the
+# edited ones (run eco_l1_p). On route_l1_r's layout it stopped with no
+# access point (DRT-1231) on two registers' RESET_B pins that the edits did
+# not touch, and the router then failed to write its markers (ODB-0269),
+# which ended the stage (run eco_l1_r). Every signal wire is removed here,
+# and the nets keep their guides, so that the route starts from the guides
+# with no old wire beside any pin.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets removed before the detailed route"
+
 set drc_report $build_dir/reports/$eco_name.drc.rpt
 route_detailed_recovering $block $drc_report 3
 
-# The detailed route routes every net again in this build, not only the
-# edited ones (run eco_l1_p), so the wires can differ from those that the
-# diodes above were placed for. A second round of diodes would cost another
-# whole detailed route; the pins still over the ratio are reported, and
+# The wires can differ from those that the diodes above were placed for. A
+# second round of diodes would cost another whole detailed route; the pins still over the ratio are reported, and
 # sign-off judges them.
 puts "eco: [llength $diodes] diodes placed before the route"
 check_antennas -report_file $build_dir/reports/$eco_name.antenna.rpt

@@ -56,3 +56,12 @@ route_l1_o,route_repair.rst,1,6_1_global,,,,,,26,,,,mouth soft blockage extended
 route_l1_p,route_repair.rst,1,6_1_global,-1.950,3.174,7.123,-7.801,-0.424,1,,,,global route stage with both repair rounds on the guides (commit cec2c73; limit 60 by hand): overflow 0 first; 46 after the diodes; 6 and 1 after the repair rounds
 route_l1_p,route_repair.rst,1,6_route,-1.950,3.174,7.262,-7.801,-0.424,1,0,,,detailed route of route_l1_p guides: 0 markers after 32 iterations in 1 h 48 min; 521 antenna nets; finish and GDS; commit cec2c73 scripts
 signoff_l1_f,route_repair.rst,1,signoff,-1.666,,,,-0.640,,0,,,whole sign-off of route_l1_p layout; SIGNOFF FAIL on a stale removal pending row only; antenna 521 nets; commit f6d0478
+route_l1_q,route_eco.rst,1,6_1_global,,,,,,44,,,,no diodes; two repair rounds: 0 first; 0 after clock repeaters; 2 and 2 after the rounds; 44 at a whole route of the repaired placement; stopped
+gr_incr,route_eco.rst,1,6_1_global,,,,,,44,,,,probe: four incremental routes with no edit on route_l1_q's last database; 44 each
+gr_adj_c,route_eco.rst,1,6_1_global,,,,,,44,,,,probe: whole route of route_l1_q's repaired placement with met1 0.35 and met2 0.25 reserved
+gr_adj_d,route_eco.rst,1,6_1_global,,,,,,44,,,,probe: as gr_adj_c with met1 0.30
+route_l1_r,route_eco.rst,1,6_1_global,-5.050,4.938,7.353,-2223.442,-0.568,0,,,,no diodes and no repair rounds (commit af3d606); 0 first; 0 after clock repeaters; 0 at the end
+eco_l1_p,route_eco.rst,1,7_eco,0.011,,,,,,,,,ECO round on route_l1_p with signoff_l1_f parasitics: 940 changed; 810 added; detailed route reroutes every net (43553 violations at 80% of its first iteration); stopped
+route_l1_r,route_eco.rst,1,6_route,,,,,,0,0,,,detailed route of route_l1_r guides: 0 markers after 18 iterations in 2 h 17 min; 1082 antenna nets; finish and GDS; commit af3d606
+route_timing_l1_r,route_eco.rst,1,signoff_timing,-5.918,,,,-0.823,,,,,signoff run --only timing on route_l1_r's finished database before the ECO round; 1050 setup endpoints miss at ss
+eco_l1_r,route_eco.rst,1,7_eco,0.003,,,,,12453,,,,ECO round on route_l1_r with route_timing_l1_r parasitics: 1851 changed; 1443 added (1043 diodes; 336 hold buffers); overflow after the edits; detailed route stopped on DRT-1231 then ODB-0269

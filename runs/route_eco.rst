@@ -1,0 +1,161 @@
+Global route without overflow, ECO round, whole sign-off
+========================================================
+
+Runs on the placement and clock tree of commit 68b4fa0 (the lower macros'
+pin edge under a gcell line, runs/route_repair.rst), rebuilt earlier on
+this machine and unchanged since (content stamps). Global route at 7
+threads, detailed route and the ECO round at 14, sign-off at ``-j 12``.
+Probe scripts are uncommitted; each is described where it is used.
+
+1 Diodes out of the global route stage, repair rounds kept (route_l1_q)
+-----------------------------------------------------------------------
+
+The stage no longer places antenna diodes on its guides (in route_l1_p
+its 1,129 diodes took the overflow from 0 to 46). Its first attempt
+stopped with a floating-point exception in ``dpl::Opendp::pointOffMacro``,
+called by ``insert_buffer`` for the first clock repeater: on the guides'
+parasitics the resizer asks the detailed placer for a legal place, whose
+grid no legalization had yet set up (in route_l1_p the diodes' placement
+parasitics came first). The repeaters are now inserted on placement
+parasitics. The second attempt, with the two repair rounds and a last
+whole route whenever the incremental routes left overflow:
+
+=====================================  ========
+step                                   overflow
+=====================================  ========
+first whole route                             0
+clock repeaters (incremental)                 0
+repair round 1: 1,169 cells changed,          2
+657 added (502 hold buffers)
+repair round 2: 99 changed, 36 added          2
+whole route of the repaired placement        44
+=====================================  ========
+
+The stage stopped on the last. Most of the 44 lie where bank 0's channel
+meets the hub (x = 1,500 to 1,660 um, y = 400 to 450 um), several in
+gcells of capacity 0 inside the corner of bank 0's lower right macro. The
+guides there belong to net16811, from repair_design's buffer wire16812
+(buf_16 at x = 827, y = 446 um) round the macro to u_axi/req_wdata[10]
+(x = 1,561, y = 354 um). Probes on that database (an uncommitted script):
+
+* four incremental routes with no edit between them: 44 each time, in
+  under a second (gr_incr);
+* whole routes with less reserved capacity, met1 0.35 and met2 0.25
+  (gr_adj_c), or met1 0.30 and met2 0.25 (gr_adj_d): 44 each, in the same
+  gcells.
+
+2 Global route stage without repair rounds (route_l1_r)
+-------------------------------------------------------
+
+Commit af3d606: the repair rounds are off unless ``ROUTE_REPAIR_ROUNDS``
+asks for them (0 in the Makefile), and the limit holds the stage's last
+route. ``make global_route`` at 7 threads: overflow 0 at the first route,
+0 after the clock leaf repair (130 clock nets over 0.20 ns of slew:
+48 repeaters inserted, 25 drivers resized), 0 at the end. Timing on
+the guides' parasitics (``6_1_global.timing.txt``):
+
+=======  ========  ==========  ========
+clock    setup ns  TNS ns      hold ns
+=======  ========  ==========  ========
+clk      -5.050    -2,223.4    -0.568
+axi_clk  +4.938                +0.105
+smp_clk  +7.353                +0.352
+=======  ========  ==========  ========
+
+The worst path starts at u_jacobi/product[3][16], an sdfxtp_1 driving
+0.399 pF at 5.8 ns of slew: a detoured net that repair_design buffers.
+Timing is left to the ECO round on sign-off's extraction.
+
+3 The ECO round on route_l1_p's layout (eco_l1_p, stopped)
+---------------------------------------------------------
+
+``flow/eco.tcl`` of commit cee1128 by hand on route_l1_p's ``6_final.odb``
+with signoff_l1_f's parasitics, 7 threads: repair_design and repair_timing
+changed 940 cells and added 810 (220 hold buffers; setup on the round's
+estimate +0.011 ns), and 1,040 wires were removed. The detailed route
+stopped at once on DRT-1231 (u_preamble/history[74]'s RESET_B without an
+access point); the round's recovery cleared that cell's 6 nets and started
+again. That route read the same shapes and did the same track assignment
+as the whole route of route_l1_p (316,353 and 205,283 wires against
+309,329 and 198,942) and stood at 43,553 violations at 80% of its first
+iteration: in this build a detailed route on a routed database routes
+every net again. It was stopped there. A second round of diodes after the
+route, as the ECO round had, would therefore cost another whole detailed
+route, and was removed (commit af3d606); the round's diodes now go in
+with its repair's cells, before its one detailed route.
+
+Probes on route_l1_p's final database (an uncommitted script): an
+incremental global route with no edit reads overflow 1, route_l1_p's last,
+in 3 s with the wires kept and in 1 s with every signal wire destroyed
+first, so the incremental route starts from the stored guides, not from
+the wires.
+
+4 Detailed route, finish and timing of route_l1_r
+--------------------------------------------------
+
+``make signoff`` at 14 threads (scripts of commit af3d606) went on from the
+global route stage. The detailed route started from guides with no
+overflow and ended with 0 markers after 18 iterations in 2 h 17 min
+(57,488 violations after the first iteration, 37,822, 35,403, 13,684,
+6,027, 2,979, ... 3, 0; a CI run shared the machine for part of it):
+3,736,464 um of wire, 600,588 vias. ``check_antennas`` on the routed
+wires: 1,082 nets and 1,275 pins over the ratio, against 521 nets in
+route_l1_p, whose global route placed 1,129 diodes on the guides. The
+finish stage and the GDS followed.
+
+The stage ``route_timing`` (``signoff run --only timing`` on the finished
+database, run route_timing_l1_r) judges the layout before the ECO round:
+
+=====================  ===========================================================
+item                   route_l1_r, before the ECO round
+=====================  ===========================================================
+setup, func, ss        -5.918 ns, 1,050 of 16,613 endpoints, 2,585 ns in all
+                       (u_jacobi/product[3][16] to v_im[182])
+hold, ss / tt / ff     -0.823 / -0.546 / -0.360 ns (37 / 63 / 71 endpoints;
+                       worst u_regs ack_error to counter[285] SCD)
+removal, func, ss      -0.557 ns, 2 endpoints (u_rst_core stage2 to u_regs
+                       counter[116] RESET_B)
+recovery, shift, ss    -0.355 ns, 40 endpoints (rst_n to u_jacobi in_round)
+clock slew, tt         344 ps on 98 of 8,064 register clock pins (limit 150)
+port skew, axi_clk     1.464 ns at ss (limit 0.800; 27 of 95 over)
+electrical, ss         784 pins over slew (worst 7.345 ns), 224 over
+                       capacitance (worst 1,063 fF); 10 scan ports with no
+                       buffer between port and logic
+=====================  ===========================================================
+
+Without the repair rounds on the guides, setup before the ECO round is
+4.25 ns worse than signoff_l1_f's -1.666 ns on route_l1_p, and the
+repair is left to the ECO round on this extraction.
+
+5 The ECO round on route_l1_r (eco_l1_r)
+----------------------------------------
+
+``flow/eco.tcl`` of commit af3d606 with route_timing_l1_r's parasitics, 14
+threads. Its timing table on those parasitics before any edit reads clk
+-5.918 ns at slow, sign-off's figure. The edits:
+
+* 1,043 antenna diodes on the routed wires; 232 pins left whose gate
+  already sees a driver's diffusion;
+* clock leaf repair: 44 repeaters, 17 drivers resized;
+* repair_design: 200 cells resized, 14 buffers (263 slew and 38
+  capacitance misses on its estimate);
+* repair_timing: setup from 797 failing endpoints to +0.003 ns on the
+  round's estimate (220 resized, 17 pin swaps, 2 clones, 1 buffer); hold
+  to its 0.05 ns margin with 336 hold buffers.
+
+In all 1,851 cells changed and 1,443 were added, and 2,216 wires were
+removed. The incremental global route then read an overflow of 12,453
+(5,989 horizontal and 4,427 vertical gcells over capacity). The detailed
+route stopped in its first iteration with no access point (DRT-1231) on
+the RESET_B pins of u_preamble/history[376] and window_peak[11], cells
+that the edits had not touched, and the router then failed to write its
+markers (ODB-0269, "Unable to open . to write markers"), an error that
+the round's recovery did not catch, so the stage ended. Both this route
+and route_l1_r's own had reported 4 standard-cell pins with no access
+point before routing.
+
+The round now removes every signal wire after the incremental global
+route and keeps the guides, so that its detailed route (which routes every
+net again in this build) starts with no old wire beside any pin. The
+repair is unchanged, so the second attempt (eco_l1_r2) made the same
+edits and read the same overflow of 12,453 before its route.
