@@ -50,18 +50,6 @@ remove_fillers
 # Every instance's master and place before the edits, to find what changed.
 set before [placement_snapshot $block]
 
-# The incremental route works with the global route stage's layers and
-# reserved capacity (flow/route_lib.tcl); until commit 0498ed2 the round set
-# the layers only after it and reserved nothing, so its guides for the
-# rerouted nets were made with more capacity than the stage's.
-route_layer_settings
-# The router writes an incremental route's congestion report to the file
-# named in the session's first global_route call (flow/global_route.tcl),
-# so the report is named here.
-set congestion $build_dir/reports/$eco_name.congestion.rpt
-file delete $congestion
-global_route -start_incremental -congestion_report_file $congestion
-
 # Diodes beside the pins that the routed wires put over the antenna ratio,
 # read before any edit so that every wire still matches its net
 # (flow/antenna_lib.tcl). They are legalized and routed with the repair's
@@ -84,47 +72,23 @@ repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -verbose
 # Only new and resized cells move (flow/legalize_lib.tcl).
 legalize_changed $block $before $tie_master
 
-# Nets on a new, resized or moved cell lose their wires and are routed
-# again. Until commit 6dff305 the nets of the unchanged cells beside them in
-# their rows (within 2 um) were cleared too, against a pin without access
-# (DRT-1231) in earlier probes; a whole global route of that round's edited
-# database overflowed by 12,537, against 2,963 with the changed cells' own
-# nets alone (runs eco_l1_d and gr_changed), so only these are cleared now,
-# and the detailed route's own recovery (flow/route_lib.tcl) clears a
-# stopped pin's cell.
 set changed [changed_cells $block $before]
-set touched 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-}
-puts "eco: [llength $changed] cells changed, [llength [added_cells $block $before]] of them added, $touched wires removed"
+puts "eco: [llength $changed] cells changed, [llength [added_cells $block $before]] of them added"
 
-set ::route_log ""
-tee -variable ::route_log [list global_route -end_incremental -allow_congestion -congestion_report_file $congestion]
-# The overflow is reported, not held to the global route stage's limit: the
-# detailed route below routes every net again on these guides.
-puts "eco: global route overflow [overflow_count $congestion $::route_log] after the edits"
-# The edited database before the detailed route, from which a route can
-# start again or a whole global route can measure the edits' congestion.
-write_db $build_dir/${eco_name}_edited.odb
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# The detailed route routes every net again in this build, not only the
-# edited ones (run eco_l1_p). On route_l1_r's layout it stopped with no
-# access point (DRT-1231) on two registers' RESET_B pins that the edits did
-# not touch, and the router then failed to write its markers (ODB-0269),
-# which ended the stage (run eco_l1_r). Every signal wire is removed here,
-# and the nets keep their guides, so that the route starts from the guides
-# with no old wire beside any pin.
+# Every signal wire is removed and the edited placement is routed whole,
+# globally and then in detail; the nets' old guides are replaced.
+#
+# Until commit 23648fa only the changed cells' nets lost their wires and an
+# incremental global route gave them guides. On route_l1_r's layout that
+# route read an overflow of 12,453 after the round's 1,443 new cells, while
+# a whole global route of the same kind of edited database (probe
+# eco_whole, on route_l1_p's) read 60. The detailed route routes every net
+# again in any case in this build (run eco_l1_p): on the incremental guides
+# it stopped with no access point (DRT-1231) on two registers' RESET_B pins
+# that the edits had not touched, and the router then failed to write its
+# markers (ODB-0269), which ended the stage (run eco_l1_r); with every wire
+# removed and those guides kept, it still had 3,403 violations after 12
+# iterations and 1 h 35 min, and was stopped (run eco_l1_r2).
 set cleared 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -132,14 +96,34 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-puts "eco: wires of $cleared nets removed before the detailed route"
+puts "eco: wires of $cleared nets removed"
+
+# The global route stage's layers and reserved capacity (flow/route_lib.tcl).
+route_layer_settings
+pin_access
+set congestion $build_dir/reports/$eco_name.congestion.rpt
+file delete $congestion
+set ::route_log ""
+tee -variable ::route_log [list global_route -allow_congestion -congestion_report_file $congestion]
+# The overflow is reported, not held to the global route stage's limit.
+puts "eco: global route overflow [overflow_count $congestion $::route_log] after the edits"
+if {[file exists $congestion]} {
+  puts [exec sh -c "grep -E 'comment|bbox' [list $congestion] | head -n 40"]
+}
+# The edited and globally routed database, from which the detailed route
+# can start again.
+write_db $build_dir/${eco_name}_edited.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
 
 set drc_report $build_dir/reports/$eco_name.drc.rpt
 route_detailed_recovering $block $drc_report 3
 
 # The wires can differ from those that the diodes above were placed for. A
-# second round of diodes would cost another whole detailed route; the pins still over the ratio are reported, and
-# sign-off judges them.
+# second round of diodes would cost another whole detailed route; the pins
+# still over the ratio are reported, and sign-off judges them.
 puts "eco: [llength $diodes] diodes placed before the route"
 check_antennas -report_file $build_dir/reports/$eco_name.antenna.rpt
 

@@ -154,8 +154,54 @@ the round's recovery did not catch, so the stage ended. Both this route
 and route_l1_r's own had reported 4 standard-cell pins with no access
 point before routing.
 
-The round now removes every signal wire after the incremental global
-route and keeps the guides, so that its detailed route (which routes every
-net again in this build) starts with no old wire beside any pin. The
-repair is unchanged, so the second attempt (eco_l1_r2) made the same
-edits and read the same overflow of 12,453 before its route.
+Commit 23648fa then removed every signal wire after the incremental
+global route and kept the guides, so that the detailed route (which routes
+every net again in this build) started with no old wire beside any pin.
+The repair is deterministic at a fixed thread count: the second attempt
+(eco_l1_r2) made the same edits and read the same overflow of 12,453. Its
+detailed route passed the point where the first stopped, but converged
+slowly: 68,078 violations after the first iteration, then 44,877, 41,338,
+19,251, 11,006, 8,039, 6,836, 5,839, 5,183, 4,633, 4,089 and 3,403 after
+the twelfth, against 272 after the twelfth in route_l1_r's route from
+guides with no overflow; the last three iterations took 5, 17 and 9
+minutes. It was stopped after 1 h 35 min.
+
+The round now routes the edited placement whole, as the global route stage
+does: every signal wire is removed, ``pin_access`` and a whole global route
+with the stage's layers and reserved capacity give every net new guides,
+and the detailed route starts from those (eco_l1_r3, next section).
+
+6 Whole sign-off of route_l1_r before the ECO round (signoff_l1_r)
+------------------------------------------------------------------
+
+While the ECO round ran, the whole ``signoff run signoff/ors.toml -j 4
+--record`` (both modes, ss, tt and ff) judged route_l1_r's finished
+database and GDS at nice 19, started at commit af3d606 (flow/eco.tcl was
+being edited, which the run does not read), in 63 minutes of wall time.
+Check lines: ``runs/signoff_l1_r.txt``; figures: ``runs/signoff.csv``.
+
+Verdict **SIGNOFF FAIL**: 24 checks passed (among them drc, lvs, routing,
+ir, power, crossings, equiv, coverage, bench and rtl); antenna, clocks,
+electrical and goals open against their pending rows; slack failed on the
+removal misses, which had no pending row. The failing items by class:
+
+===========  =================================================================
+class        items (pending rows now carry these figures)
+===========  =================================================================
+slack        setup -5.918 ns at ss in func (1,050 endpoints); hold -0.823 /
+             -0.546 / -0.360 ns at ss / tt / ff in both modes; removal
+             -0.557 / -0.340 / -0.150 ns in func (2 endpoints, no row until
+             now); recovery -0.355 ns at ss in shift (40 endpoints)
+antenna      1,082 nets over the ratio
+clocks       clock slew 344 ps at tt on 98 pins; axi_clk port skew 1.464 ns
+             at ss, 0.820 ns at tt
+electrical   slew 784 / 189 / 90 pins and capacitance 224 / 68 / 23 pins over
+             at ss / tt / ff; port_buffers: 10 scan ports with no buffer
+goals        window_cycles 18,580 (locked bar 10,500)
+===========  =================================================================
+
+IR drop 0.155% (2.786 mV) at 99.26 mW; wire length 3,736,465 um; cell
+area 617,194 um2 at 74.7% utilization. Against signoff_l1_f on route_l1_p
+(repair rounds on the guides, diodes at global route): setup 4.25 ns
+worse, antenna nets 1,082 against 521, slew pins 784 against 432; clk's
+port skew no longer fails.

@@ -1,15 +1,15 @@
 name,figure,value
 ors,bench_window_cycles,18580
-ors,cell_area_um2,633088
+ors,cell_area_um2,617194
 ors,core_area_um2,3.90074e+06
 ors,die_area_um2,4.00768e+06
-ors,excepted_endpoints,7836
+ors,excepted_endpoints,7814
 ors,exceptions,16
-ors,hold_slack_ns,-0.640114
+ors,hold_slack_ns,-0.822629
 ors,max_delays_ns,13.333
 ors,period_ns,13.333
-ors,power_mw,99.6362
-ors,setup_slack_ns,-1.66629
+ors,power_mw,99.2576
+ors,setup_slack_ns,-5.91809
 ors,synth_cells,68187
-ors,timed_endpoints,38256
-ors,wire_length_um,3.79566e+06
+ors,timed_endpoints,38245
+ors,wire_length_um,3.73646e+06
