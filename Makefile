@@ -201,14 +201,17 @@ eco: $(BUILD_DIR)/7_eco.gds
 
 # The whole sign-off run on the ECO's database, then the project's own
 # checks. Every step runs, and the target fails if any of them failed; a
-# SIGNOFF OPEN verdict (every miss pending) counts as passed.
-SIGNOFF_OUT := build/signoff/ors
+# SIGNOFF OPEN verdict (every miss pending) counts as passed. The run's
+# figures are compared with runs/signoff.csv (its record check); with
+# SIGNOFF_RECORD=--record they are written there instead.
+SIGNOFF_OUT    := build/signoff/ors
+SIGNOFF_RECORD ?=
 OWN_CHECKS  := scan_shift reset_x clock_report check_final
 
 .PHONY: signoff check_final
 signoff: $(BUILD_DIR)/7_eco.gds
 	@failed=0; \
-	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FILES) \
+	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) $(SIGNOFF_FILES) \
 	  -D odb=$(BUILD_DIR)/7_eco.odb -D gds=$(BUILD_DIR)/7_eco.gds \
 	  2>&1 | tee $(LOGS)/signoff.log || failed=$$((failed + 1)); \
 	for step in $(OWN_CHECKS); do \
