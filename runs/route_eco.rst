@@ -205,3 +205,29 @@ area 617,194 um2 at 74.7% utilization. Against signoff_l1_f on route_l1_p
 (repair rounds on the guides, diodes at global route): setup 4.25 ns
 worse, antenna nets 1,082 against 521, slew pins 784 against 432; clk's
 port skew no longer fails.
+
+7 Own checks on route_l1_r's final database
+--------------------------------------------
+
+Run by hand on ``6_final.odb`` (the commands of ``make signoff``'s own
+checks with the database named; logs uncommitted):
+
+* scan shift simulation (``tests/scan_shift/run.sh``): 8 passed, 0 failed
+  (chain lengths 604, 102, 1,226, 1,226, 1,227, 1,226, 1,226, 1,227); its
+  broken variant: 7 passed, 1 failed, as it must;
+* clock report (``flow/clock_report.tcl``) on extracted parasitics:
+
+  =====  ===================  ==========  ===========  ===========
+  corner clk skew / mean ns   axi_clk ns  clk-axi_clk  SRAM banks
+  =====  ===================  ==========  ===========  ===========
+  slow   1.630 / 3.096        0.591 skew  -0.632 FAIL  0.281, 0.018
+  fast   0.603 / 1.177        0.220 skew  -0.224       0.118, 0.016
+  =====  ===================  ==========  ===========  ===========
+
+  The slow corner fails its bound of 0.25 ns between clk and axi_clk at
+  the registers where they meet, as on route_l1_p (-0.630 ns);
+* floorplan check (``flow/check_floorplan.py --final``): 1 failed,
+  keepouts (a channel holds 2.3 times its density cap), as on route_l1_p;
+  utilization 0.4968 of the free area, channel 143.26 um, pins, macro
+  orientation and inputs, 8 scan chains with 8,064 of 8,064 flops and the
+  layers pass.

@@ -106,12 +106,12 @@ Open:
   68b4fa0) and 40% of met1 and 30% of met2 reserved, the stage's routes have no
   overflow (route_l1_r). The repaired placement of route_l1_q overflowed by 44 where
   bank 0's channel meets the hub, in gcells of capacity 0 inside a macro's corner.
-* Own checks on a routed layout were run by hand on route_l1_p's final database
-  (`runs/route_repair.rst` section 6): the scan shift simulation passes on all 8 chains
-  (its broken variant fails); the clock report fails at slow, clk and axi_clk 0.630 ns
-  apart at their meeting registers (bound 0.25); the floorplan check fails on keepouts,
-  a channel at 2.3 times its density cap (limit 2.0). The four-state reset check passes
-  (rerun at f6d0478, RTL unchanged). They have not run on route_l1_r.
+* Own checks on a routed layout were run by hand on route_l1_r's final database
+  (`runs/route_eco.rst` section 7): the scan shift simulation passes on all 8 chains
+  (its broken variant fails); the clock report fails at slow, clk and axi_clk 0.632 ns
+  apart at their meeting registers (bound 0.25), and passes at fast (0.224 ns); the
+  floorplan check fails on keepouts, a channel at 2.3 times its density cap (limit
+  2.0). The four-state reset check passes (rerun at f6d0478, RTL unchanged).
 * The block is larger than planned: 67,482 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580. The locked
