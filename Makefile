@@ -285,7 +285,7 @@ ci:
 picture: $(BUILD_DIR)/4_place.odb
 	PICTURE_DB=$< PICTURE_PNG=runs/place.png openroad -python -no_splash -exit flow/layout_png.py
 
-picture_route: $(BUILD_DIR)/6_final.odb
+picture_route: $(BUILD_DIR)/7_eco.odb
 	PICTURE_DB=$< PICTURE_PNG=runs/route.png openroad -python -no_splash -exit flow/layout_png.py
 
 # ----------------------------------------------------------------------------

@@ -169,7 +169,7 @@ minutes. It was stopped after 1 h 35 min.
 The round now routes the edited placement whole, as the global route stage
 does: every signal wire is removed, ``pin_access`` and a whole global route
 with the stage's layers and reserved capacity give every net new guides,
-and the detailed route starts from those (eco_l1_r3, next section).
+and the detailed route starts from those (eco_l1_r3, section 8).
 
 6 Whole sign-off of route_l1_r before the ECO round (signoff_l1_r)
 ------------------------------------------------------------------
@@ -231,3 +231,86 @@ checks with the database named; logs uncommitted):
   utilization 0.4968 of the free area, channel 143.26 um, pins, macro
   orientation and inputs, 8 scan chains with 8,064 of 8,064 flops and the
   layers pass.
+
+8 The ECO round routed whole (eco_l1_r3)
+----------------------------------------
+
+``make signoff`` at 14 threads with the round of commit dc34f1b, on
+route_l1_r's final database and route_timing_l1_r's parasitics. The edits
+were those of eco_l1_r (1,851 cells changed, 1,443 added). After every
+signal wire (75,781 nets) was removed, the whole global route read an
+overflow of 54 (16 horizontal in 15 gcells, 38 vertical in 33), against
+12,453 for the incremental route of the same edits. The detailed route
+ended with 0 violations after 33 iterations in 1 h 45 min (54,280 after
+the first, 35,637, 31,882, 12,084, 5,387, ... 2, 2, 0), a curve close to
+route_l1_r's own. ``check_antennas`` then read 690 nets and 800 pins over
+the ratio (1,082 and 1,275 before the round). Fill, ``7_eco.odb``, DEF,
+netlist and ``7_eco.gds`` followed.
+
+Timing on the guides' parasitics after the route (``7_eco.timing.txt``):
+clk setup -4.742 ns (TNS -1,753.5), hold -0.240 ns; axi_clk +0.387 ns
+(rst_n to u_axi s_axi_arready); smp_clk +3.983 ns. The round's repair had
+reached +0.003 ns on sign-off's extraction of route_l1_r; the whole route
+detours the long nets of u_jacobi's product registers again (worst path
+from product[3][17]).
+
+9 Whole sign-off of the ECO round's layout (signoff_l1_r3)
+----------------------------------------------------------
+
+The whole ``signoff run signoff/ors.toml -j 14 --record`` that ``make
+signoff SIGNOFF_RECORD=--record`` runs, at commit fe04051, on
+``7_eco.odb`` and ``7_eco.gds``: 21 minutes. Check lines:
+``runs/signoff_l1_r3.txt``; figures: ``runs/signoff.csv``.
+
+Verdict **SIGNOFF OPEN**: 24 checks passed (drc, lvs, routing, ir, power,
+crossings, equiv, gatesim, mutants, coverage, bench and rtl among them),
+and every failing item stood against a pending row: antenna, slack,
+clocks, electrical and goals open.
+
+===========  ======================================  ======================
+class        signoff_l1_r3 (after the ECO round)     signoff_l1_r (before)
+===========  ======================================  ======================
+setup, ss    -4.510 ns, 517 endpoints, 1,653 ns      -5.918 ns, 1,050,
+                                                     2,585 ns
+shift setup  -0.368 ns, 1 endpoint (rst_n)           passes
+hold         -0.393 / -0.284 / -0.168 ns             -0.823 / -0.546 /
+             (17 / 131 / 207 endpoints)              -0.360 ns
+removal      -0.088 ns at tt, 1 endpoint             -0.557 ns at ss, 2
+recovery     -0.148 ns in shift, 62 endpoints        -0.355 ns, 40
+antenna      690 nets                                1,082 nets
+clock slew   326 ps at tt, 80 pins                   344 ps, 98 pins
+port skew    axi_clk 1.600 ns, clk 0.800 ns at ss    axi_clk 1.464 ns
+electrical   508 slew, 121 capacitance pins at ss;   784 and 224; 10
+             8 scan ports unbuffered                 ports
+IR drop      0.155% (2.793 mV) at 99.68 mW           0.155% at 99.26 mW
+wire         3,768,619 um                            3,736,465 um
+===========  ======================================  ======================
+
+The pending rows now carry signoff_l1_r3's figures. A sign-off run limited
+to antenna, slack, clocks, electrical and goals (``--only``, -j 12) on the
+same database with the new rows reads all five OPEN (verdict SIGNOFF
+PARTIAL, as for any limited run); the whole run was not repeated.
+
+10 The project's own checks in make signoff
+-------------------------------------------
+
+After the sign-off run, ``make signoff`` ran its own checks on
+``7_eco.odb``:
+
+* scan shift simulation: 8 passed, 0 failed; its broken variant failed,
+  as it must;
+* four-state reset simulation: 1 passed, 0 failed; its broken variant
+  failed, as it must;
+* clock report: passes at both corners. Slow: clk skew 2.597 ns (mean
+  3.673 ns), axi_clk 0.787 ns, smp_clk 0.114 ns; clk to axi_clk at their
+  meeting registers 0.123 ns (bound 0.25; -0.632 before the round's clock
+  leaf repair), banks 0 and 1 against clk's registers -0.360 and 0.359 ns
+  (bound 0.50). Fast: 0.049 ns, -0.112 and 0.134 ns. Its perturbed run
+  failed, as it must;
+* floorplan check: fails on keepouts, a channel at 2.4 times its density
+  cap (limit 2.0); the other eight items pass.
+
+``make signoff`` therefore ended with "signoff: 1 failed steps" (exit 2).
+Every stage before the ECO round was skipped by its content stamp: those
+results were built by the same targets from the committed scripts earlier
+on this machine (section 4 and ``runs/route_repair.rst``).

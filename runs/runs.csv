@@ -65,3 +65,7 @@ eco_l1_p,route_eco.rst,1,7_eco,0.011,,,,,,,,,ECO round on route_l1_p with signof
 route_l1_r,route_eco.rst,1,6_route,,,,,,0,0,,,detailed route of route_l1_r guides: 0 markers after 18 iterations in 2 h 17 min; 1082 antenna nets; finish and GDS; commit af3d606
 route_timing_l1_r,route_eco.rst,1,signoff_timing,-5.918,,,,-0.823,,,,,signoff run --only timing on route_l1_r's finished database before the ECO round; 1050 setup endpoints miss at ss
 eco_l1_r,route_eco.rst,1,7_eco,0.003,,,,,12453,,,,ECO round on route_l1_r with route_timing_l1_r parasitics: 1851 changed; 1443 added (1043 diodes; 336 hold buffers); overflow after the edits; detailed route stopped on DRT-1231 then ODB-0269
+eco_l1_r2,route_eco.rst,1,7_eco,,,,,,12453,3403,,,ECO round with every wire removed and the incremental guides kept (commit 23648fa); 3403 violations after 12 iterations in 1 h 35 min; stopped
+eco_l1_r3,route_eco.rst,1,7_eco,-4.742,0.387,3.983,-1753.488,-0.240,54,0,,,ECO round routed whole (commit dc34f1b): whole global route overflow 54; detailed route 0 violations after 33 iterations in 1 h 45 min; 690 antenna nets; timing on the guides after the route
+signoff_l1_r,route_eco.rst,1,signoff,-5.918,,,,-0.823,,0,,,whole sign-off of route_l1_r before the ECO round; SIGNOFF FAIL on removal (no pending row); antenna 1082 nets; commit af3d606
+signoff_l1_r3,route_eco.rst,1,signoff,-4.510,,,,-0.393,,0,,,whole sign-off of eco_l1_r3 by make signoff; SIGNOFF OPEN; antenna 690 nets; own checks: floorplan check fails on keepouts; commit fe04051
