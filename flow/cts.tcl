@@ -53,6 +53,17 @@ if {$west_buffer eq "NULL" || $west_net eq "NULL"} {
   error "cts: no clk_west buffer; run flow/cts_tree.tcl first"
 }
 
+# The west column's and the banks' long branches leave the port through a
+# buffer of their own, so that the hub's trunk carries none of their wire
+# buffers (run cts_h_trunk: clk's mean latency 0.31 ns lower at ss).
+set long_net [odb::dbNet_create $block clk_branches]
+$long_net setSigType CLOCK
+set long_buffer [odb::dbInst_create $block $branch_master clk_branches]
+[$long_buffer findITerm A] connect $clk_net
+[$long_buffer findITerm X] connect $long_net
+$long_buffer setLocation {*}[[[$clk_net getFirstOutput] getInst] getLocation]
+$long_buffer setPlacementStatus PLACED
+
 # The SRAM clock pins that flow/cts_tree.tcl left open, by bank.
 set sram_clock_pins [dict create 0 {} 1 {}]
 foreach inst [$block getInsts] {
@@ -78,7 +89,7 @@ set cts_options {
 }
 
 # The west column's tree, with the clock gates' nets behind it, is built
-# once its buffer hangs on the clk port.
+# once its buffer hangs on the long branches' net.
 set west_nets [list clk_west]
 foreach iterm [$west_net getITerms] {
   set inst [$iterm getInst]
@@ -86,14 +97,16 @@ foreach iterm [$west_net getITerms] {
     lappend west_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-[$west_buffer findITerm A] connect $clk_net
+[$west_buffer findITerm A] connect $long_net
 clock_tree_synthesis {*}$cts_options -dont_use_dummy_load -clk_nets [join $west_nets " "]
 
-# Each bank's branch starts at the clk port with one buffer between the
-# bank's clock pins, in its inner channel at mid-height. repair_clock_nets
+# Each bank's branch starts at the long branches' net with one buffer between
+# the bank's clock pins, in its inner channel at mid-height. repair_clock_nets
 # then buffers the long wires from the port to these buffers and to the west
 # column's: its default length (3,160 um here) left them bare, with 8.9 ns
-# of delay at ss.
+# of delay at ss. 800 um of met3 adds about 11 ps of wire delay, against
+# some 0.3 ns for each buffer that 400 um placed (run cts_h_trunk800: clk's
+# mean latency 0.20 ns lower than at 400 um).
 foreach bank {0 1} {
   set branch_net [odb::dbNet_create $block sram_clock_bank$bank]
   $branch_net setSigType CLOCK
@@ -103,13 +116,13 @@ foreach bank {0 1} {
     incr x_sum [[$iterm getBBox] xCenter]
   }
   set branch [odb::dbInst_create $block $branch_master sram_clock_bank$bank]
-  [$branch findITerm A] connect $clk_net
+  [$branch findITerm A] connect $long_net
   [$branch findITerm X] connect $branch_net
   $branch setLocation [expr {$x_sum / 4}] [expr {([$core yMin] + [$core yMax]) / 2}]
   $branch setPlacementStatus PLACED
 }
 global_connect
-repair_clock_nets -max_wire_length 400
+repair_clock_nets -max_wire_length 800
 
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -148,12 +161,14 @@ proc gap_at {meeting} {
 
 # Delay cells first, then plain clock buffers for the rest. A cell is added
 # while the gap exceeds half of what the previous one of its kind added (the
-# first delay cell only above 0.3 ns).
+# first delay cell only above 0.5 ns, half of the 0.9 to 1.3 ns it adds at
+# ss: at 0.3 ns it took axi_clk's gap of 0.48 ns to -0.42 in run
+# cts_h_trunk800).
 set matching [open $build_dir/reports/5_cts.clock_matching.txt w]
 puts $matching [format "%-36s %12s %12s %10s" cell clk_ns axi_clk_ns gap_ns]
 puts $matching [format "%-36s %12.3f %12.3f %10.3f" - [mean_latency [dict get $meeting clk]] \
   [mean_latency [dict get $meeting axi_clk]] [gap_at $meeting]]
-foreach {delay_cell first_step} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.6 sky130_fd_sc_hd__clkbuf_4 0.2} {
+foreach {delay_cell first_step} {sky130_fd_sc_hd__clkdlybuf4s50_2 1.0 sky130_fd_sc_hd__clkbuf_4 0.2} {
   set step $first_step
   for {set count 0} {$count < 20} {incr count} {
     set gap [gap_at $meeting]
@@ -195,7 +210,7 @@ foreach bank {0 1} {
   set box [$branch getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 5.0}]]
-  foreach {delay_cell first_step} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.6 sky130_fd_sc_hd__clkbuf_4 0.2} {
+  foreach {delay_cell first_step} {sky130_fd_sc_hd__clkdlybuf4s50_2 1.0 sky130_fd_sc_hd__clkbuf_4 0.2} {
     set step $first_step
     for {set count 0} {$count < 20} {incr count} {
       set gap [expr {$register_mean - [mean_latency $macros]}]

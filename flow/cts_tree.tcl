@@ -91,6 +91,10 @@ puts "cts: $west_sinks clk sinks in the west column moved to clk_west"
 
 # The tree builder's non-default rules stop repair_timing (ODB-0445) and
 # global routing during repair (GRT-0183), so the tree gets none.
+# Its latency balancing stays, with its chains of delaybuf_* cells: without
+# it (-no_insertion_delay) gated registers sit four stages below free ones,
+# 3.07 ns of skew at ss against 1.73 ns (run cts_h_noins). This build ignores
+# -delay_buffer_derate and -balance_levels (88 delay buffers either way).
 set cts_options {
   -root_buf   sky130_fd_sc_hd__clkbuf_16
   -buf_list   {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -50,9 +50,10 @@ larger register clusters (30 sinks, 150 um) were worse at the tree step
 
 The last row is the best: 0.5 ns less insertion and 0.23 ns less skew, and
 the only variant whose axi_clk matching passes the clock report's bound
-(-0.025 ns against 0.25). It costs 0.05 ns of setup at this stage. It is
-not yet in the flow, because the routed databases of this round were built
-on the committed tree and it has not been through a route.
+(-0.025 ns against 0.25). It costs 0.05 ns of setup at this stage. It went
+into the flow (flow/cts.tcl, flow/cts_tree.tcl) after these probes; the
+routed databases built before that (route_l1_r, route_l1_s) carry the
+earlier tree.
 
 3 Open
 ------
