@@ -58,6 +58,11 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 
+# FROM_PDN=1 starts the stages at an existing 3_pdn.odb and its views: the
+# narrowed revision (flow/narrow.mk) builds its own floorplan and grid from
+# the base's, then runs the stages below with its own BUILD_DIR.
+FROM_PDN ?=
+ifeq ($(FROM_PDN),)
 $(STAMPS)/views.sha: FORCE
 	$(call stamp,flow/sram_views.py,)
 
@@ -87,14 +92,15 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.sha
 	@mkdir -p $(LOGS)
 	DB_IN=$(BUILD_DIR)/2_floorplan.odb DB_OUT=$@ \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+endif
 
 $(STAMPS)/place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call stamp,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
-	  $(FLOW_SDC) $(BUILD_DIR)/3_pdn.odb,PLACE_THREADS=$(PLACE_THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
+	  $(FLOW_SDC) $(BUILD_DIR)/3_pdn.odb,PLACE_THREADS=$(PLACE_THREADS) PLACE_DENSITY=$(PLACE_DENSITY)$(if $(SCAN_STITCHED), SCAN_STITCHED=$(SCAN_STITCHED)))
 
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.sha
 	@mkdir -p $(LOGS)
-	DB_IN=$(BUILD_DIR)/3_pdn.odb DB_OUT=$@ FLOW_THREADS=$(PLACE_THREADS) \
+	DB_IN=$(BUILD_DIR)/3_pdn.odb DB_OUT=$@ FLOW_THREADS=$(PLACE_THREADS) $(if $(SCAN_STITCHED),SCAN_STITCHED=$(SCAN_STITCHED)) \
 	  openroad -exit -no_init -threads $(PLACE_THREADS) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
 # ----------------------------------------------------------------------------
@@ -131,13 +137,25 @@ export ROUTE_OVERFLOW_LIMIT ?= 0
 # -5.9 ns at sign-off, with them route_l1_p -1.7 ns; their incremental routes
 # left overflow only while the reserved capacity sent nets round the banks.
 export ROUTE_REPAIR_ROUNDS ?= 2
+# Antenna repair iterations on the guides at the end of the stage
+export ROUTE_ANTENNA_ITERATIONS ?= 5
+
+ROUTE_TCL := $(TIMING_TCL) flow/route_session.tcl flow/route_reports.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl
 
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$(TIMING_TCL) flow/global_route.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS))
+	$(call stamp,$(ROUTE_TCL) flow/global_route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ROUTE_ANTENNA_ITERATIONS=$(ROUTE_ANTENNA_ITERATIONS))
 
-$(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_route.sha
+$(BUILD_DIR)/6_0_global.odb: $(STAMPS)/global_route.sha
 	DB_IN=$(BUILD_DIR)/5_cts.odb DB_OUT=$@ $(BACKEND_ENV) \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_1_global.log
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_0_global.log
+
+# The repair of the diodes' load, in a session of its own (flow/global_repair.tcl)
+$(STAMPS)/global_repair.sha: $(BUILD_DIR)/6_0_global.odb FORCE
+	$(call stamp,$(ROUTE_TCL) flow/global_repair.tcl $(BUILD_DIR)/6_0_global.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
+
+$(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_repair.sha
+	DB_IN=$(BUILD_DIR)/6_0_global.odb DB_OUT=$@ $(BACKEND_ENV) \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_repair.tcl 2>&1 | tee $(LOGS)/6_1_global.log
 
 $(STAMPS)/route.sha: $(BUILD_DIR)/6_1_global.odb FORCE
 	$(call stamp,$(TIMING_TCL) flow/detail_route.tcl flow/route_lib.tcl $(BUILD_DIR)/6_1_global.odb,)
@@ -181,7 +199,7 @@ $(ROUTE_SIGNOFF)/report.json: $(STAMPS)/route_timing.sha
 	test -f $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef
 
 $(STAMPS)/eco.sha: $(ROUTE_SIGNOFF)/report.json FORCE
-	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl $(BUILD_DIR)/6_final.odb \
+	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/route_session.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl $(BUILD_DIR)/6_final.odb \
 	  $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef,)
 
 $(BUILD_DIR)/7_eco_routed.odb: $(STAMPS)/eco.sha
@@ -338,7 +356,9 @@ clean:
 # Narrowed outline and hand-off views
 # ----------------------------------------------------------------------------
 
+ifeq ($(FROM_PDN),)
 include flow/narrow.mk
+endif
 include flow/views.mk
 
 .PHONY: views

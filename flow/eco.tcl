@@ -3,26 +3,8 @@
 # Incremental timing ECO round on the routed database
 # ----------------------------------------------------------------------------
 
-source flow/common.tcl
-source flow/legalize_lib.tcl
-source flow/route_lib.tcl
-source flow/clock_leaf_lib.tcl
-file mkdir $build_dir/reports
-
-if {$flow_corners ne "slow fast"} {
-  error "eco: set FLOW_CORNERS to \"slow fast\" for setup and hold repair"
-}
-
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-# The round repairs shift mode too: with the test pins free, the scan paths
-# are timed at the func clocks, which are faster than shift's.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
-set block [ord::get_db_block]
-set eco_name [file rootname [file tail $::env(DB_OUT)]]
+source flow/route_session.tcl
+set eco_name $route_name
 
 # ----------------------------------------------------------------------------
 # Sign-off parasitics

@@ -3,31 +3,7 @@
 # Global route and its timing
 # ----------------------------------------------------------------------------
 
-source flow/common.tcl
-source flow/legalize_lib.tcl
-source flow/route_lib.tcl
-source flow/clock_leaf_lib.tcl
-file mkdir $build_dir/reports
-
-if {$flow_corners ne "slow fast"} {
-  error "route: set FLOW_CORNERS to \"slow fast\" for setup and hold repair"
-}
-
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-set route_name [file rootname [file tail $::env(DB_OUT)]]
-set block [ord::get_db_block]
-
-# conb_1 beside some cells breaks npc.2 in the GDS. The SRAM port 1 ties are
-# placed and fixed by the floorplan with free sites beside them, so only the
-# others get padding.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tie_master && ![$inst isFixed]} {
-    dpl::set_padding_inst $inst 1 1
-  }
-}
+source flow/route_session.tcl
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -37,44 +13,12 @@ foreach inst [$block getInsts] {
 route_layer_settings
 
 # The global route must end without overflow before the detailed route
-# (ROUTE_OVERFLOW_LIMIT, 0 in the Makefile). The first whole route and the
-# stage's last route are held to the limit; the incremental routes between
-# them only report theirs. Over the limit the stage writes its database
-# with the guides for inspection and stops.
+# (ROUTE_OVERFLOW_LIMIT, 0 in the Makefile). The first whole route is held
+# to the limit here, and the last route of the repair session that follows
+# (flow/global_repair.tcl); the incremental routes between them only report
+# theirs. Over the limit a session writes its database with the guides for
+# inspection and stops.
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
-
-# A global route, whole or the end of an incremental one, its congestion
-# report and, unless the limit is "none", the overflow limit. Returns the
-# overflow. The router writes an incremental route's report to the file
-# named in the session's first global_route call, not to one named at
-# -end_incremental (run route_l1_p wrote its repair round's report over the
-# first one), so every call names the same file, and each report is kept
-# under its own name afterwards.
-proc route_global {congestion overflow_limit label kept {mode whole}} {
-  file delete $congestion
-  set ::route_log ""
-  if {$mode eq "whole"} {
-    set command [list global_route -allow_congestion -congestion_report_file $congestion]
-  } else {
-    set command [list global_route -end_incremental -allow_congestion -congestion_report_file $congestion]
-  }
-  tee -variable ::route_log $command
-  set overflow [overflow_count $congestion $::route_log]
-  file delete $kept
-  if {[file exists $congestion]} {
-    file copy $congestion $kept
-  }
-  if {$overflow_limit ne "none" && $overflow > $overflow_limit} {
-    puts [exec head -n 40 $congestion]
-    write_db $::build_dir/[file rootname [file tail $::env(DB_OUT)]]_overflow.odb
-    error "route: global route overflow $overflow $label, over the limit $overflow_limit, see $kept"
-  }
-  puts "route: global route overflow $overflow $label"
-  if {$overflow} {
-    puts [exec grep -E "comment|bbox" $congestion]
-  }
-  return $overflow
-}
 
 pin_access
 set congestion $build_dir/reports/$route_name.congestion.rpt
@@ -91,12 +35,6 @@ set overflow [route_global $congestion $overflow_limit "at the first route" $rep
 # extraction. Every other cell stays where it is while the new cells are
 # legalized (flow/legalize_lib.tcl), and only the nets that they touch are
 # routed again, incrementally.
-#
-# The stage used to put one antenna diode here beside each gate pin that
-# the guides left over the ratio: in run route_l1_p its 1,129 diodes took
-# the overflow from 0 to 46, mostly where bank 0's channel meets the hub,
-# and the repair rounds below left 1. The diodes now go in after the
-# detailed route, on the routed wires (flow/detail_route.tcl).
 estimate_parasitics -global_routing
 set clock_plan [clock_leaf_plan $block 0.20]
 global_route -start_incremental
@@ -132,47 +70,65 @@ set overflow [route_global $congestion none "after the clock repeaters" \
 # first round's incremental route ended at 2, the second's at 2 again, and
 # a whole route of the repaired placement at 44, mostly at bank 0's lower
 # macro's corner, where repair_design's buffer wire16812 left a net from
-# x = 826 to 1,561 um round the macro. The rounds are therefore off unless
-# ROUTE_REPAIR_ROUNDS asks for them (0 in the Makefile); timing is repaired
-# by the ECO round on sign-off's extraction (flow/eco.tcl).
+# x = 826 to 1,561 um round the macro. Those loops came from the capacity
+# reserved on met1 and met2 (runs/route_detour.rst); with the present
+# reservation the rounds run again (ROUTE_REPAIR_ROUNDS, 2 in the Makefile),
+# and route_l1_s ended them at +0.015 ns with no overflow.
 set repair_rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 0}]
-set repair_margin_setup 0.10
-set repair_margin_hold  0.10
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   estimate_parasitics -global_routing
   if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
     break
   }
-  global_route -start_incremental
-  set before [placement_snapshot $block]
-  repair_design
-  repair_timing -setup -setup_margin $repair_margin_setup -repair_tns 100
-  # Hold is repaired on placement parasitics: on the guides' parasitics the
-  # resizer routes each new buffer's nets again in the congested grid, and
-  # the hold repair of run route_l1_n had not ended after 25 minutes. Hold
-  # paths are short, and their misses here come from the clock arrivals.
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $repair_margin_hold
-  legalize_changed $block $before $tie_master
-  puts "route: repair round $round changed [llength [changed_cells $block $before]] cells,\
-    [llength [added_cells $block $before]] of them added"
-  set overflow [route_global $congestion none "after repair round $round" \
-    $reports.congestion_repair$round.rpt incremental]
+  set overflow [repair_round $block $tie_master $congestion "repair round $round" \
+    $reports.congestion_repair$round.rpt]
 }
 global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Antennas on the guides
+# ----------------------------------------------------------------------------
+
+# Every detailed route in this build draws every net again, so a round of
+# diodes after it costs a second whole route (2 to 4 hours). The diodes go in
+# here, on the guides, with a margin of 30% on the ratio so that the detailed
+# route's longer wires stay within it; the router places and routes them
+# incrementally. In run route_l1_p, with met1 and met2 reserved at 0.40 and
+# 0.30, this took the overflow from 0 to 46 (1,129 diodes); the reservation
+# is now 0.30 and 0.20. On route_l1_s's guides, 12,025 diodes took 1,025
+# nets over the ratio to 21 with no overflow, but setup from +0.015 to
+# -0.765 ns (an a21o_1 in u_jacobi driving 118 fF at 1.5 ns of slew): their
+# load is repaired in a session of its own (flow/global_repair.tcl), since
+# the resizer stops on the incremental parasitics of the cells that
+# repair_antennas added in this one (EST-0104). Put ahead of the repair
+# rounds instead, the diodes left no legal site for a repeater of
+# repair_design (DPL-0036, wire16713 in route_l1_s's placement).
+# ROUTE_ANTENNA_ITERATIONS = 0 turns the step off.
+set antenna_iterations [expr {[info exists ::env(ROUTE_ANTENNA_ITERATIONS)] ? $::env(ROUTE_ANTENNA_ITERATIONS) : 0}]
+if {$antenna_iterations > 0} {
+  check_antennas -report_file $build_dir/reports/$route_name.antenna_guides_before.rpt
+  set before [llength [$block getInsts]]
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin 30
+  puts "route: antenna repair on the guides added [expr {[llength [$block getInsts]] - $before}] cells"
+  check_placement -verbose
+  global_connect
+  # An incremental route with no edit reroutes nothing and reports the
+  # overflow of the guides as they stand.
+  global_route -start_incremental
+  set overflow [route_global $congestion none "after the antenna repair" \
+    $reports.congestion_antenna.rpt incremental]
+}
+
+# ----------------------------------------------------------------------------
 # Overflow at the end of the stage
 # ----------------------------------------------------------------------------
 
-# The guides that the detailed route reads are those of the last route,
-# which the limit holds. Incremental routes with no edit between them
-# change nothing (a probe on route_l1_q's database: 44 four times over).
-if {$overflow > $overflow_limit} {
-  write_db $build_dir/${route_name}_overflow.odb
-  error "route: global route overflow $overflow at the end of the stage, over the limit $overflow_limit"
-}
+# The guides that the detailed route reads are those of the repair session
+# (flow/global_repair.tcl), whose last route the limit holds; this stage's
+# last route only reports its overflow. In run route_l1_u the repair rounds
+# left 1 (one gcell in the hub, 19 tracks used of 18) and the diodes kept it;
+# the repair session's incremental route ended at 0.
 puts "route: global route overflow $overflow at the end of the stage"
 check_antennas -report_file $build_dir/reports/$route_name.antenna_guides.rpt
 
@@ -180,9 +136,6 @@ check_antennas -report_file $build_dir/reports/$route_name.antenna_guides.rpt
 # Global-route reports
 # ----------------------------------------------------------------------------
 
-# The database keeps the route guides, which the detailed route stage reads.
-estimate_parasitics -global_routing
-source flow/report_timing.tcl
-source flow/timing_table.tcl
-write_db $::env(DB_OUT)
-write_guides $build_dir/$route_name.guide
+# The database keeps the route guides; the repair session reads it
+# (flow/global_repair.tcl).
+source flow/route_reports.tcl

@@ -29,7 +29,7 @@ SCAN_NETLIST      := $(BUILD_DIR)/4_scan.v
 # buffers and flow/scan_stitch.tcl. Sign-off reads signoff/ors_narrow.toml.
 
 .PHONY: narrow narrow_floorplan narrow_pdn
-narrow: narrow_pdn
+narrow: narrow_gds
 
 narrow_floorplan: $(BUILD_DIR_NARROW)/2_floorplan.odb
 narrow_pdn:       $(BUILD_DIR_NARROW)/3_pdn.odb
@@ -63,6 +63,21 @@ $(BUILD_DIR_NARROW)/3_pdn.odb: $(NARROW_STAMPS)/pdn.sha
 	@mkdir -p $(NARROW_LOGS) $(BUILD_DIR_NARROW)/reports
 	DB_IN=$(BUILD_DIR_NARROW)/2_floorplan.odb BUILD_DIR=$(BUILD_DIR_NARROW) DB_OUT=$@ \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/pdn.tcl 2>&1 | tee $(NARROW_LOGS)/3_pdn.log
+
+# Place to GDS: the base stages in a make of their own, started at the
+# revision's grid with the revision's BUILD_DIR. The views were copied above,
+# and the place stage skips buffering and stitching (SCAN_STITCHED=1).
+NARROW_MAKE := $(MAKE) --no-print-directory FROM_PDN=1 SCAN_STITCHED=1 BUILD_DIR=$(BUILD_DIR_NARROW)
+
+.PHONY: narrow_place narrow_cts narrow_global_route narrow_gds
+narrow_place: $(BUILD_DIR_NARROW)/3_pdn.odb
+	+$(NARROW_MAKE) place
+narrow_cts: narrow_place
+	+$(NARROW_MAKE) cts
+narrow_global_route: narrow_cts
+	+$(NARROW_MAKE) global_route
+narrow_gds: narrow_global_route
+	+$(NARROW_MAKE) gds
 
 # ----------------------------------------------------------------------------
 # Pin displacement

@@ -88,3 +88,58 @@ proc route_detailed_recovering {block drc_report attempts} {
     puts "route: no access point on $pin; $cleared nets of its cell routed again (attempt [expr {$attempt + 1}])"
   }
 }
+
+# A global route, whole or the end of an incremental one, its congestion
+# report and, unless the limit is "none", the overflow limit. Returns the
+# overflow. The router writes an incremental route's report to the file
+# named in the session's first global_route call, not to one named at
+# -end_incremental (run route_l1_p wrote its repair round's report over the
+# first one), so every call names the same file, and each report is kept
+# under its own name afterwards.
+proc route_global {congestion overflow_limit label kept {mode whole}} {
+  file delete $congestion
+  set ::route_log ""
+  if {$mode eq "whole"} {
+    set command [list global_route -allow_congestion -congestion_report_file $congestion]
+  } else {
+    set command [list global_route -end_incremental -allow_congestion -congestion_report_file $congestion]
+  }
+  tee -variable ::route_log $command
+  set overflow [overflow_count $congestion $::route_log]
+  file delete $kept
+  if {[file exists $congestion]} {
+    file copy $congestion $kept
+  }
+  if {$overflow_limit ne "none" && $overflow > $overflow_limit} {
+    puts [exec head -n 40 $congestion]
+    write_db $::build_dir/[file rootname [file tail $::env(DB_OUT)]]_overflow.odb
+    error "route: global route overflow $overflow $label, over the limit $overflow_limit, see $kept"
+  }
+  puts "route: global route overflow $overflow $label"
+  if {$overflow} {
+    puts [exec grep -E "comment|bbox" $congestion]
+  }
+  return $overflow
+}
+
+# One repair round on the guides' parasitics: repair_design, setup repair
+# with a margin of 0.10 ns, hold repair with the same margin on placement
+# parasitics, legalization of the changed cells with every other cell locked
+# (flow/legalize_lib.tcl), and an incremental route of their nets. Hold is
+# repaired on placement parasitics: on the guides' parasitics the resizer
+# routes each new buffer's nets again in the congested grid, and the hold
+# repair of run route_l1_n had not ended after 25 minutes; hold paths are
+# short, and their misses here come from the clock arrivals. Returns the
+# overflow of the incremental route.
+proc repair_round {block tie_master congestion label kept} {
+  global_route -start_incremental
+  set before [placement_snapshot $block]
+  repair_design
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 0.10
+  legalize_changed $block $before $tie_master
+  puts "route: $label changed [llength [changed_cells $block $before]] cells,\
+    [llength [added_cells $block $before]] of them added"
+  return [route_global $congestion none "after $label" $kept incremental]
+}
