@@ -67,3 +67,27 @@ counter gates and u_bank1's capture gates), which a compact placement of
 those registers would shorten. Clock slew over 150 ps comes from those
 spread leaf nets and from buf_6 and buf_8 that repair_clock_nets puts into
 leaf nets.
+
+4 In the flow (cts_l1_e)
+------------------------
+
+Run cts_l1_e is ``make cts`` at commit 83d15cd (4 threads) on place_l1_m,
+the committed place stage's database (8 threads; its timing equals
+place_l1_k's, -0.313 ns, with the scan ports now buffered after
+stitching). ``flow/clock_report.tcl`` at slow on each tree's database
+(placement estimates; one thread):
+
+=====================  ======  ======  ======  ======  ========  ==========  =================
+tree                   min     mean    max     skew    macros    port dev    clk - axi_clk
+=====================  ======  ======  ======  ======  ========  ==========  =================
+cts_l1_d (clk)         3.367   4.189   5.094   1.727   4.148     0.397       -0.319 (fails 0.25)
+cts_l1_e (clk)         2.746   3.681   4.243   1.497   3.778     0.243       -0.025
+cts_l1_d (axi_clk)     3.963   4.546   5.318   1.355   -         0.771
+cts_l1_e (axi_clk)     3.323   3.498   4.024   0.700   -         0.525
+=====================  ======  ======  ======  ======  ========  ==========  =================
+
+Times in ns; "port dev" is the largest deviation of a port register's
+latency from its clock's mean, "clk - axi_clk" the gap at their meeting
+registers. Banks against clk's registers: -0.160 and -0.045 ns (cts_l1_e).
+Setup after the tree +0.034 ns, hold +0.034 ns (cts_l1_e), against +0.082
+and +0.039 (cts_l1_d).

@@ -247,3 +247,66 @@ stay: an ECO of this size (about 1,900 cells) is too large for this
 layout. Timing has to be nearly met before the detailed route, so that
 the round on the routed database stays small, and the round should be
 judged at this whole global route before its detailed route.
+
+8 Diodes on the guides after the repair rounds (route_l1_t, route_l1_u)
+-----------------------------------------------------------------------
+
+Every detailed route in this build draws every net again (section 5 and
+``runs/route_eco.rst``), so a round of diodes after the route costs a
+second whole route. The diodes therefore go back to the global route
+stage, now that met1 and met2 are reserved at 0.30 and 0.20 instead of
+0.40 and 0.30 (``runs/route_detour.rst``). Each run below used
+``repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30``
+unless said otherwise, and froze the test pins' case analysis in none of
+its sessions (``unset_case_analysis`` on scan_en and test_mode), so that
+shift paths were repaired too.
+
+On route_l1_s's tree (cts_l1_d), build folder ``ors5``, 6 threads:
+
+* Diodes after the two repair rounds: 1,025 nets (1,217 pins) over the
+  ratio on the guides before, 21 nets (24 pins) after; 5,397, 3,056,
+  1,725, 1,038 and 809 diodes in the five iterations (12,025 in all);
+  overflow 0. Setup on the guides fell from +0.015 to -0.765 ns (23.6 ns
+  in all): u_jacobi/_46535_, an a21o_1 on the path at_slot[42] to
+  operand_data[3][17], drives 118 fF at 1.548 ns of slew. Hold +0.022 ns.
+* Diodes ahead of the repair rounds (4 threads): 1,022 nets, 11,944
+  diodes, overflow 0; then the first round's repair_design stopped on
+  DPL-0036, no legal site for its repeater wire16713 among the diodes with
+  every other cell locked.
+
+Probes from route_l1_s's database in a fresh session (3 threads each;
+setup +0.015 ns and, with the test pins free, hold -1.359 ns on shift
+links at the start):
+
+* ``-jumper_only``: 399 jumpers on 352 nets, 1,025 nets over the ratio to
+  842, setup unchanged (260 s). A repair round after it: setup +0.033,
+  hold +0.057 ns.
+* ``-iterations 1 -ratio_margin 10``: 235 jumpers, 3,975 diodes, 252 nets
+  left, setup -0.064 ns; the repair round in the same session stopped on
+  EST-0104 (inconsistent parasitics state) in repair_timing.
+
+The repair of the diodes' load therefore runs in a session of its own,
+read back from the database with its guides
+(``flow/global_repair.tcl``). On the first bullet's database (4 threads):
+setup -0.765 to +0.017 ns, hold -0.115 to +0.010 ns (both corners, test
+pins free); repair_design found 53 slew and 29 capacitance misses,
+repair_timing 298 setup and 93 hold endpoints; 316 cells changed, 146
+added; overflow 0; 27 nets over the ratio on the guides. Its detailed
+route (run route_l1_t, 7 threads, build folder ``ors6``) had 88,557
+violations after the first iteration and 70,825 after the second, against
+72,173 and 54,260 for route_l1_s without diodes; it was stopped there to
+give its threads to route_l1_u.
+
+Run route_l1_u is the whole stage from the committed scripts (commit
+a2e998f, 4 threads), on the tree of cts_l1_e and the placement of
+place_l1_m, build folder ``ors``: overflow 0 at the first route and after
+the clock repeaters; repair round 1 (877 setup endpoints; 1,390 cells
+changed, 1,066 added) and round 2 (107 endpoints; 83 changed, 13 added)
+each left 1 (one gcell in the hub at x = 1,877 um, 19 vertical tracks
+used of 18); 1,047 nets over the ratio, 11,803 diodes and 593 jumpers,
+overflow still 1. The stage then held its own last route to the limit of
+0 and stopped; since this commit only the repair session's last route is
+held to it. The repair session, run by hand on the stage's database with
+the limit at 1 and no other change: setup -1.117 to +0.049 ns, hold -0.088
+to +0.016 ns, 289 cells changed and 160 added, overflow 0, 28 nets (29
+pins) over the ratio on the guides. Its detailed route runs at 12 threads.

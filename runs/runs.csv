@@ -78,3 +78,7 @@ gr_probe_adj_b,route_detour.rst,1,6_1_global,-1.675,,,-197.248,0.002,0,,,,probe:
 route_l1_s,route_detour.rst,1,6_1_global,0.015,3.781,7.397,0.000,0.054,0,,,,global route stage on cts_l1_d's tree with met1 0.30 and met2 0.20 reserved and two repair rounds (commit dc84c5e's scripts); overflow 0 at every route; 5 threads
 eco_l1_r4,route_eco.rst,1,7_eco,0.041,,,0.000,0.050,,383,,,ECO round on route_l1_r with signoff_l1_r parasitics (commit ff4f499): 714 changed; 274 added; incremental guides ended congested; slack after repair on sign-off's extraction; detailed route 383 violations after 17 iterations in 4 h 10 min at 8 threads; not finished
 route_l1_s,route_eco.rst,1,6_route,,,,,,0,1253,,,detailed route of route_l1_s's guides at 6 threads: 1253 violations after 13 iterations; not finished
+place_l1_m,cts_study.rst,1,4_place,-0.313,6.603,11.690,-2.703,0.311,,,,45.71,make place at a90087a's place stage (8 threads): scan ports buffered after stitching; timing equals place_l1_k
+cts_l1_e,cts_study.rst,1,5_cts,0.034,5.784,7.927,0.000,0.034,,,,,make cts at 83d15cd on place_l1_m (4 threads): clk mean latency 3.681 ns and skew 1.497 ns at slow on placement estimates
+route_l1_t,route_antenna.rst,1,6_1_global,0.017,,,0.000,0.010,0,,,,route_l1_s's stage with the test pins free and 12,025 diodes after the repair rounds (-0.765 ns) then a repair session; 27 nets over the antenna ratio on the guides; detailed route stopped after 2 iterations (70,825 violations)
+route_l1_u,route_antenna.rst,1,6_1_global,0.049,1.382,4.870,0.000,0.016,0,,,,a2e998f's global route on cts_l1_e (4 threads): overflow 1 after the repair rounds and 11,803 diodes; the repair session (by hand with limit 1) ended at 0; 28 nets over the antenna ratio on the guides
