@@ -183,6 +183,13 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 
 # Sign-off's timing of the finished database gives the parasitics that the
 # ECO round repairs on. The round writes 7_eco, which sign-off then judges.
+# Each ECO route here is a whole route (2 to 4 hours): with ECO_ROUND=0
+# sign-off, the own checks, the pictures and the views take the finished
+# route (6_final) instead.
+ECO_ROUND  ?= 1
+FINAL_NAME := $(if $(filter 0,$(ECO_ROUND)),6_final,7_eco)
+FINAL_DB   := $(BUILD_DIR)/$(FINAL_NAME).odb
+FINAL_GDS  := $(BUILD_DIR)/$(FINAL_NAME).gds
 SIGNOFF_THREADS ?= 8
 ROUTE_SIGNOFF   := build/signoff-route
 SIGNOFF_FILES   := -D synth=$(BUILD_DIR)/1_synth.v -D views=$(BUILD_DIR)/views
@@ -228,7 +235,8 @@ eco: $(BUILD_DIR)/7_eco.gds
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run on the ECO's database, then the project's own
+# The whole sign-off run on the final database (the ECO round's, or with
+# ECO_ROUND=0 the route's), then the project's own
 # checks. Every step runs, and the target fails if any of them failed; a
 # SIGNOFF OPEN verdict (every miss pending) counts as passed. The run's
 # figures are compared with runs/signoff.csv (its record check); with
@@ -238,10 +246,10 @@ SIGNOFF_RECORD ?=
 OWN_CHECKS  := scan_shift reset_x clock_report check_final
 
 .PHONY: signoff check_final
-signoff: $(BUILD_DIR)/7_eco.gds
+signoff: $(FINAL_GDS)
 	@failed=0; \
 	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) $(SIGNOFF_FILES) \
-	  -D odb=$(BUILD_DIR)/7_eco.odb -D gds=$(BUILD_DIR)/7_eco.gds \
+	  -D odb=$(FINAL_DB) -D gds=$(FINAL_GDS) \
 	  2>&1 | tee $(LOGS)/signoff.log || failed=$$((failed + 1)); \
 	for step in $(OWN_CHECKS); do \
 	  echo "==== $$step"; \
@@ -250,9 +258,9 @@ signoff: $(BUILD_DIR)/7_eco.gds
 	echo "signoff: $$failed failed steps"; \
 	test $$failed -eq 0
 
-scan_shift: $(BUILD_DIR)/7_eco.odb
-	tests/scan_shift/run.sh $(BUILD_DIR)/7_eco.odb
-	! tests/scan_shift/run.sh $(BUILD_DIR)/7_eco.odb broken > $(LOGS)/scan_shift_broken.log 2>&1
+scan_shift: $(FINAL_DB)
+	tests/scan_shift/run.sh $(FINAL_DB)
+	! tests/scan_shift/run.sh $(FINAL_DB) broken > $(LOGS)/scan_shift_broken.log 2>&1
 
 route_overflow:
 	tests/route_overflow/run.sh
@@ -262,7 +270,7 @@ reset_x:
 	tests/reset_x/run.sh
 	! tests/reset_x/run.sh broken > $(LOGS)/reset_x_broken.log 2>&1
 
-clock_report: $(BUILD_DIR)/7_eco.odb
+clock_report: $(FINAL_DB)
 	for corner in slow fast; do \
 	  DB_IN=$< FLOW_CORNERS=$$corner openroad -exit -no_init -threads $(FLOW_THREADS) flow/clock_report.tcl || exit 1; \
 	done
@@ -280,8 +288,8 @@ early: $(BUILD_DIR)/4_place.odb
 check: $(BUILD_DIR)/4_place.odb
 	openroad -python -no_splash -exit flow/check_floorplan.py
 
-check_final: $(BUILD_DIR)/7_eco.odb
-	openroad -python -no_splash -exit flow/check_floorplan.py --db $(BUILD_DIR)/7_eco.odb --final
+check_final: $(FINAL_DB)
+	openroad -python -no_splash -exit flow/check_floorplan.py --db $(FINAL_DB) --final
 
 bench:
 	signoff run signoff/ors.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-bench
@@ -314,7 +322,7 @@ ci:
 picture: $(BUILD_DIR)/4_place.odb
 	PICTURE_DB=$< PICTURE_PNG=runs/place.png openroad -python -no_splash -exit flow/layout_png.py
 
-picture_route: $(BUILD_DIR)/7_eco.odb
+picture_route: $(FINAL_DB)
 	PICTURE_DB=$< PICTURE_PNG=runs/route.png openroad -python -no_splash -exit flow/layout_png.py
 
 # u_jacobi's cells with the worst clk path of the last sign-off run, cell by
@@ -322,7 +330,7 @@ picture_route: $(BUILD_DIR)/7_eco.odb
 SIGNOFF_SETUP := $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/setup.rpt
 
 .PHONY: picture_unit
-picture_unit: $(BUILD_DIR)/7_eco.odb
+picture_unit: $(FINAL_DB)
 	@mkdir -p $(LOGS)
 	awk '/Path Group: clk/ { group = 1 } group && /\/CLK \(/ && !launched { launched = 1 } \
 	  launched && /data arrival time/ { exit } launched && /\(sky130/ { cell = $$(NF - 1); \

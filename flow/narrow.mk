@@ -85,8 +85,8 @@ narrow_gds: narrow_global_route
 
 # The final databases of both revisions, then the check's own test on a
 # shifted and a broken copy of the base floorplan.
-PIN_CHECK_BASE   ?= $(BUILD_DIR)/7_eco.odb
-PIN_CHECK_NARROW ?= $(BUILD_DIR_NARROW)/7_eco.odb
+PIN_CHECK_BASE   ?= $(FINAL_DB)
+PIN_CHECK_NARROW ?= $(BUILD_DIR_NARROW)/$(FINAL_NAME).odb
 
 .PHONY: pin_check
 pin_check: $(PIN_CHECK_BASE)

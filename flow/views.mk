@@ -7,8 +7,8 @@
 # variables, the stamp macro and FORCE as they are parsed.
 
 HANDOFF    := $(BUILD_DIR)/handoff
-ROUTED_DB  := $(BUILD_DIR)/7_eco.odb
-ROUTED_GDS := $(BUILD_DIR)/7_eco.gds
+ROUTED_DB  := $(FINAL_DB)
+ROUTED_GDS := $(FINAL_GDS)
 
 SPEF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
