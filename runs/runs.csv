@@ -82,3 +82,6 @@ place_l1_m,cts_study.rst,1,4_place,-0.313,6.603,11.690,-2.703,0.311,,,,45.71,mak
 cts_l1_e,cts_study.rst,1,5_cts,0.034,5.784,7.927,0.000,0.034,,,,,make cts at 83d15cd on place_l1_m (4 threads): clk mean latency 3.681 ns and skew 1.497 ns at slow on placement estimates
 route_l1_t,route_antenna.rst,1,6_1_global,0.017,,,0.000,0.010,0,,,,route_l1_s's stage with the test pins free and 12,025 diodes after the repair rounds (-0.765 ns) then a repair session; 27 nets over the antenna ratio on the guides; detailed route stopped after 2 iterations (70,825 violations)
 route_l1_u,route_antenna.rst,1,6_1_global,0.049,1.382,4.870,0.000,0.016,0,,,,a2e998f's global route on cts_l1_e (4 threads): overflow 1 after the repair rounds and 11,803 diodes; the repair session (by hand with limit 1) ended at 0; 28 nets over the antenna ratio on the guides
+place_n_a,narrow.rst,1,4_place,-0.704,6.258,10.580,-1.994,0.313,,,,53.42,make narrow_place at a2e998f (8 threads) from place_l1_m's 4_scan.v; placed utilization over the check's ceiling of 0.52; west column holds 29,814 um2 against the base's 8,646
+cts_n_a,narrow.rst,1,5_cts,-0.055,5.183,6.980,-0.110,0.034,,,,,make narrow_cts (4 threads)
+route_n_a,narrow.rst,1,6_0_global,,,,,,13170,,,,make narrow_global_route (4 threads): first whole route overflowed by 13170 (10649 horizontal) over bank 0 and the west column; stage stopped
