@@ -67,7 +67,15 @@ $(BUILD_DIR_NARROW)/3_pdn.odb: $(NARROW_STAMPS)/pdn.sha
 # Place to GDS: the base stages in a make of their own, started at the
 # revision's grid with the revision's BUILD_DIR. The views were copied above,
 # and the place stage skips buffering and stitching (SCAN_STITCHED=1).
-NARROW_MAKE := $(MAKE) --no-print-directory FROM_PDN=1 SCAN_STITCHED=1 BUILD_DIR=$(BUILD_DIR_NARROW)
+#
+# The placement target is 0.80 here: at the base's 0.68 the placer found the
+# smaller hub full (it raised the target to 0.69), spilled its logic into the
+# west column, and the first global route overflowed by 13,170 over bank 0
+# (run route_n_a); at 0.80 it overflowed by 89, all in the hub (route_n_b,
+# runs/narrow.rst).
+NARROW_PLACE_DENSITY ?= 0.80
+NARROW_MAKE := $(MAKE) --no-print-directory FROM_PDN=1 SCAN_STITCHED=1 BUILD_DIR=$(BUILD_DIR_NARROW) \
+  PLACE_DENSITY=$(NARROW_PLACE_DENSITY)
 
 .PHONY: narrow_place narrow_cts narrow_global_route narrow_gds
 narrow_place: $(BUILD_DIR_NARROW)/3_pdn.odb

@@ -76,13 +76,39 @@ hub: the logic that the smaller hub pushed into the west column reaches
 the hub across bank 0, whose middle channel (143.26 um) already carried
 about 340 crossing nets in the base (``runs/route_congestion.rst``).
 
-3 Open
+3 Placement target 0.80 (place_n_b, cts_n_b, route_n_b)
+-------------------------------------------------------
+
+The same stages with ``PLACE_DENSITY=0.80`` in a scratch folder (the
+sub-make of ``make narrow_place`` run directly with ``FROM_PDN=1``, place
+and tree at 3 threads, global route at 3):
+
+===========================  ==============  ==============
+figure                       place_n_a       place_n_b
+===========================  ==============  ==============
+placed utilization           0.5342          0.5255
+cell area                    580,588 um2     571,173 um2
+cells in the channels        59,142 um2      27,885 um2
+channels against their cap   1.77            1.29
+west column's first bin      29,814 um2      5,364 um2
+clk setup (placement)        -0.704 ns       +0.042 ns
+clk setup (tree)             -0.055 ns       -0.020 ns
+hold (tree)                  +0.034 ns       +0.033 ns
+first global route overflow  13,170          89
+===========================  ==============  ==============
+
+Route_n_b's overflow (79 horizontal on 72 gcells, 10 vertical on 10) lies
+in the hub, 65 of it between x = 2,000 and 2,250 um and y = 500 and
+1,000 um, the hub's east end beside bank 1's moved column; 3 units lie
+over bank 0. The stage stopped on its limit at the first route, so no
+repair or diodes ran. ``flow/narrow.mk`` now places the revision at 0.80.
+
+4 Open
 ------
 
-The revision is not routed. The floorplan has to keep the hub's logic out
-of the west column and away from bank 0's channels (the west column's
-density cap, the placement target, or a register-block region that also
-serves the base), and the placed utilization exceeds the check's ceiling
-of 0.52. Removing the base placement's repair buffers from the start
+The revision is not routed. At a target of 0.80 the hub's logic stays out
+of the west column, and the first global route still overflows by 89 at
+the hub's east end; the placed utilization (0.5255) still exceeds the
+check's ceiling of 0.52. Removing the base placement's repair buffers from the start
 netlist before the narrowed placement (buffering may change in this
 revision) would give back part of the added area; it was not tried.

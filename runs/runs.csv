@@ -85,3 +85,6 @@ route_l1_u,route_antenna.rst,1,6_1_global,0.049,1.382,4.870,0.000,0.016,0,,,,a2e
 place_n_a,narrow.rst,1,4_place,-0.704,6.258,10.580,-1.994,0.313,,,,53.42,make narrow_place at a2e998f (8 threads) from place_l1_m's 4_scan.v; placed utilization over the check's ceiling of 0.52; west column holds 29,814 um2 against the base's 8,646
 cts_n_a,narrow.rst,1,5_cts,-0.055,5.183,6.980,-0.110,0.034,,,,,make narrow_cts (4 threads)
 route_n_a,narrow.rst,1,6_0_global,,,,,,13170,,,,make narrow_global_route (4 threads): first whole route overflowed by 13170 (10649 horizontal) over bank 0 and the west column; stage stopped
+place_n_b,narrow.rst,1,4_place,0.042,6.964,11.348,0.000,0.322,,,,52.55,as place_n_a with PLACE_DENSITY=0.80 (3 threads); west column 5,364 um2
+cts_n_b,narrow.rst,1,5_cts,-0.020,6.911,7.956,-0.020,0.033,,,,,tree on place_n_b (3 threads)
+route_n_b,narrow.rst,1,6_0_global,,,,,,89,,,,first whole route on cts_n_b (3 threads): overflow 89 in the hub's east end; stage stopped on its limit
