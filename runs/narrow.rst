@@ -98,17 +98,16 @@ first global route overflow  13,170          89
 ===========================  ==============  ==============
 
 Route_n_b's overflow (79 horizontal on 72 gcells, 10 vertical on 10) lies
-in the hub, 65 of it between x = 2,000 and 2,250 um and y = 500 and
-1,000 um, the hub's east end beside bank 1's moved column; 3 units lie
-over bank 0. The stage stopped on its limit at the first route, so no
+in the hub, 74 of it between x = 2,000 and 2,250 um and y = 500 and
+1,000 um, in the hub's eastern half; 3 units lie over bank 0. The stage stopped on its limit at the first route, so no
 repair or diodes ran. ``flow/narrow.mk`` now places the revision at 0.80.
 
 4 Open
 ------
 
 The revision is not routed. At a target of 0.80 the hub's logic stays out
-of the west column, and the first global route still overflows by 89 at
-the hub's east end; the placed utilization (0.5255) still exceeds the
+of the west column, and the first global route still overflows by 89 in
+the hub's eastern half; the placed utilization (0.5255) still exceeds the
 check's ceiling of 0.52. Removing the base placement's repair buffers from the start
 netlist before the narrowed placement (buffering may change in this
 revision) would give back part of the added area; it was not tried.
