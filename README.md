@@ -165,7 +165,9 @@ through placement, the early sign-off run on the placed database and the floorpl
 check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes.
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
-whole `signoff run signoff/ors.toml` and the project's own checks: the scan shift
+whole `signoff run signoff/ors.toml` and the project's own checks; with `ECO_ROUND=0` it
+takes the finished route (`6_final`) instead of the ECO round's database, since each ECO
+route in this build is a whole detailed route of two to four hours. The own checks are: the scan shift
 simulation (`tests/scan_shift`), the four-state reset simulation (`tests/reset_x`), the
 clock report (`flow/clock_report.tcl`, insertion delay and skew per clock, and the
 axi_clk and SRAM matching) and the floorplan check on the final database. Each own check
@@ -174,7 +176,8 @@ compares its figures with `runs/signoff.csv`; `make signoff SIGNOFF_RECORD=--rec
 writes them there instead.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
-`make global_route`, `make route`, `make finish`, `make gds`, `make eco`, `make route_overflow` (the overflow count on a stored report and on a bad input), `make sizing` (synthesis at 1, 2 and
+`make global_route` (the route, its repair rounds and the antenna diodes in one session,
+`6_0_global`, then the repair of the diodes' load in a second, `6_1_global`), `make route`, `make finish`, `make gds`, `make eco`, `make route_overflow` (the overflow count on a stored report and on a bad input), `make sizing` (synthesis at 1, 2 and
 4 lanes), `make picture`, `make picture_route`, `make picture_unit` (u_jacobi's cells and
 the last sign-off run's worst path, `runs/jacobi.png`), and `python3 tb/unit/run_units.py`
 for the unit benches.
@@ -186,7 +189,9 @@ SDC of each mode, in `$(BUILD_DIR)/handoff/`, each read back in OpenROAD or Yosy
 `doc/integration.rst` is the datasheet for the chip team.
 
 The narrowed outline starts from the base's scan-stitched netlist (`4_scan.v`, written by
-the place stage): `make narrow` builds its floorplan and power grid in `build/narrow`,
+the place stage): `make narrow_pdn` builds its floorplan and power grid in `build/narrow`,
+`make narrow_place`, `make narrow_cts`, `make narrow_global_route` and `make narrow`
+(to GDS) run the base stages there at a placement target of 0.80,
 `make narrow_check` holds that database to the revision's floorplan targets (and fails on
 three bad inputs), and `make pin_check` compares the final databases of both revisions
 (zero displacement on the north, south and west edges, the east pins shifted by the
