@@ -41,14 +41,15 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Scan chains | 8, one clock each | 8 chains, 8,064 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | make signoff on eco_l1_r3, fe04051 |
 | Four-state reset check | no unknown control output | none unknown; the broken variant fails | make signoff, fe04051 (RTL of 2a078e1) |
 | Global route | no overflow | 0 at the first route, 0 after the clock repeaters, 0 at the stage's end (no diodes and no repair rounds in the stage) | route_l1_r, af3d606 |
-| Global route with repair, met1 and met2 reserved at 0.30 and 0.20 | no overflow, setup on the guides near 0 | overflow 0 at every route; +0.015 ns setup, +0.054 ns hold on the guides | route_l1_s, dc84c5e |
+| Global route of the present flow: repair rounds, antenna diodes, repair of their load | no overflow, setup on the guides near 0 | overflow 0 at the end (1 after the repair rounds and the diodes); +0.049 ns setup, +0.016 ns hold on the guides (test pins free, both corners); 1,047 nets over the antenna ratio before the diodes, 28 after | route_l1_u, a2e998f (end-of-stage limit as in b7b8785) |
 | Detailed route | no marker | 0 markers after 18 iterations; after the ECO round's whole route, 0 after 33; sign-off routing passes | route_l1_r, eco_l1_r3, signoff_l1_r3, fe04051 |
 | DRC, LVS | clean | drc and lvs pass | signoff_l1_r3, fe04051 |
 | Antennas | none | 690 nets over the ratio after the ECO round's 1,043 diodes (1,082 before) | signoff_l1_r3, fe04051 |
 | IR drop, power | 3% per rail | 0.155% (2.793 mV) at 99.68 mW, fed at the plan's points | signoff_l1_r3, fe04051 |
 | Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 326 ps on 80 clock pins; axi_clk 1.600 ns, clk 0.800 ns at ss | signoff_l1_r3, fe04051 |
 | Electrical | no slew or capacitance miss; a buffer at each port | 508 slew and 121 capacitance pins over at ss; 8 scan ports with no buffer | signoff_l1_r3, fe04051 |
-| Narrowed outline, pin displacement | zero displacement on N, S, W; east pins shifted in order | floorplan and power grid built; the check passes on them (0.000 um on N, S and W; east shifted by 158.590 um) and fails on a pin moved by one track; not yet placed or routed | scratch build of the scripts of dc84c5e |
+| Narrowed outline, pin displacement | zero displacement on N, S, W; east pins shifted in order | floorplan and power grid built; the check passes on them (0.000 um on N, S and W; east shifted by 158.590 um) and fails on a pin moved by one track; not yet routed | scratch build of the scripts of dc84c5e |
+| Narrowed outline, placement and global route | placed utilization within the check's 0.52; no overflow | at a placement target of 0.68: 0.534, first global route overflow 13,170 (logic spilled into the west column); at 0.80: 0.5255, overflow 89 in the hub | place_n_a/route_n_a, a2e998f; place_n_b/route_n_b, scripts of b7b8785 with the target set by hand (the default since 2247f52) |
 
 ## Status
 
@@ -85,25 +86,37 @@ Work since that run (not yet through sign-off):
   paths (`runs/route_detour.rst`, `runs/jacobi.png`). Critical-net priority and CUGR did
   not remove the loops; 30% and 20% reserved did (29 loops, -1.7 ns on the guides, still
   no overflow). With that and the repair rounds on the guides back on, the global route
-  stage reads +0.015 ns setup and +0.054 ns hold at overflow 0 (route_l1_s, on
-  route_l1_r's tree). Its detailed route, at 6 threads, had 1,253 violations left
-  after 13 iterations when the session ended (`runs/route_eco.rst` section 11).
-* ECO round: it now repairs on sign-off's extraction and gives new guides only to the
-  nets that it changed, so the other nets keep their routes' guides
-  (`runs/route_eco.rst` section 11). On route_l1_r it repaired setup from -5.918 to
-  +0.041 ns and hold (with removal and the shift paths) from -1.310 to +0.050 ns. The
-  detailed router of this build draws every net again from its guides, so the round's
-  route takes as long as the stage's; that route (eco_l1_r4) had 383 violations left
-  after 17 iterations (4 h 10 min at 8 threads) when the session ended.
-  Antenna repair follows the route in a stage of its own (`flow/eco_antenna.tcl`).
-* Scan ports: the place stage now buffers the scan ports after stitching and writes the
-  scan-stitched netlist (`4_scan.v`) that the narrowed outline starts from. The routed
-  databases above were placed before that change, so their 8 scan ports are still
-  unbuffered.
-* Clock tree: probes at the tree stage (`runs/cts_study.rst`) traced the depth to the tree
-  builder's latency pads and a twelve-stage gated path; the best variant took 0.5 ns off
-  clk's insertion and 0.23 ns off its skew, short of the 2.5 ns and 0.5 ns aimed at, and
-  is not yet in the flow.
+  stage read +0.015 ns setup and +0.054 ns hold at overflow 0 (route_l1_s, on
+  route_l1_r's tree).
+* Antennas: every detailed route in this build draws every net again, so the diodes now
+  go in at the global route stage, after its repair rounds, and their load is repaired in
+  a second session (`flow/global_repair.tcl`; in the diodes' own session the resizer
+  stops on EST-0104). On route_l1_s's guides 12,025 diodes took 1,025 nets over the
+  ratio to 21 and setup to -0.765 ns; the repair session brought setup back to
+  +0.017 ns with no overflow (`runs/route_antenna.rst` section 8).
+* Shift mode: the global route stage, like the ECO round, now frees the test pins' case
+  analysis, so scan links and the reset bypass paths get repaired at both corners (hold on
+  route_l1_s's guides read -1.359 ns on shift links before that repair).
+* The present flow end to end (route_l1_u): place_l1_m (the place stage that buffers the
+  scan ports after stitching), cts_l1_e (the tree below), then the global route stage:
+  overflow 0, +0.049 ns setup and +0.016 ns hold on the guides, 28 nets over the antenna
+  ratio. Its detailed route (12 threads) went from 88,433 violations after the first
+  iteration to 9,883 after the eighth, about 20 minutes an iteration by then; without
+  diodes (route_l1_s, 6 threads) the first iteration left 72,173. It was still running
+  when this was written, so the present flow has no sign-off run yet.
+* ECO round: it repairs on sign-off's extraction and gives new guides only to the nets
+  that it changed (`runs/route_eco.rst` section 11). On route_l1_r it repaired setup from
+  -5.918 to +0.041 ns and hold from -1.310 to +0.050 ns before its route, which, being a
+  whole route here, had 383 violations left after 17 iterations when that session ended.
+  `make signoff ECO_ROUND=0` judges the finished route without the round.
+* Clock tree: the best probe of `runs/cts_study.rst` is in the flow (cts_l1_e): clk's
+  mean latency 3.681 ns against 4.189, skew 1.497 against 1.727 ns, axi_clk's port
+  registers within 0.525 ns of their mean against 0.771, at slow on placement estimates;
+  still short of the 2.5 ns and 0.5 ns aimed at.
+* Narrowed outline: placed, tree built and globally routed once (`runs/narrow.rst`). At the
+  base's placement target (0.68) the smaller hub spilled logic into the west column and
+  the first global route overflowed by 13,170 over bank 0; at 0.80 (now the revision's
+  setting) by 89, in the hub. Not yet routed.
 
 Open:
 
@@ -131,15 +144,21 @@ Open:
   cross bank 0 (runs/route_congestion.rst). The register block is spread by the placer
   over the west column, bank 0's inner channel and the hub, not held in the west column.
 * The clock tree builder balances free registers against gated branches with delay
-  buffers, so clk's insertion is about 4.5 ns at ss; the extremes of the register
-  latency are 2 ns apart (runs/cts_tree.rst).
-* The narrowed outline: its floorplan and power grid build from a scan-stitched base
+  buffers, so clk's insertion was about 4.5 ns at ss in signoff_l1_r3; the tree now in
+  the flow reads 3.681 ns mean and 1.497 ns skew at the tree stage (runs/cts_tree.rst,
+  runs/cts_study.rst).
+* The narrowed outline: its floorplan and power grid build from the base's scan-stitched
   netlist (die 3,845.25 x 1,000.96 um, utilization 0.480, bank 1 moved west by
   158.70 um, whole sites), and the pin displacement check passes between the base
   floorplan and that power grid (85 north, 164 south and 100 west pins unmoved, 32 east
-  pins shifted by 158.59 um in order) and fails on a pin moved by one track. These were
-  run in scratch folders on a scan-stitched netlist from the committed place stage cut
-  after stitching; the revision has not been placed or routed, and has no sign-off run.
+  pins shifted by 158.59 um in order) and fails on a pin moved by one track. Placed at
+  0.80 it is 0.5255 utilized, over the check's ceiling of 0.52, partly because its start
+  netlist still holds the base placement's repair buffers, and its first global route
+  overflows by 89 in the hub. It is not routed and has no sign-off run; the views and
+  `make signoff` cover the base only.
+* Only one detailed route fits in a session here (three to five hours at 6 to 12
+  threads, more with the diodes), and the router keeps no routed wire, so every ECO round
+  and every antenna round after the route costs a whole route.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
   in 60 to 68% of cases; replies below about 10 LSB per channel are detected but not
