@@ -15,7 +15,7 @@ The picture shows the routed database of the ECO round eco_l1_r3 on route_l1_r (
 of commit dc34f1b, `runs/route_eco.rst` section 8), the layout that signoff_l1_r3 judged: the two banks of
 SRAMs at the ends, the hub of logic in the centre, the register column at the west edge
 and the middle channels between the macro rows. It draws cells and macros, not wires;
-darker pixels hold more cell area. `runs/place.png` is the clock-tree database of cts_l1_d.
+darker pixels hold more cell area. `runs/place.png` is the placed database of place_l1_m (`make picture`, scripts of a90087a).
 
 ## Targets and results
 
