@@ -48,9 +48,15 @@ proc overflow_count {congestion route_log} {
   return $total
 }
 
+# The router writes its markers after every iteration too
+# (-drc_report_iter_step 1), so that a route whose last iterations run long
+# shows where its violations stay: route_l1_u's detailed route took 45
+# minutes for its eleventh iteration (6,309 to 4,192 violations), mostly on
+# one thread, and wrote nothing that showed where until the end.
 proc route_detailed {drc_report} {
   detailed_route \
     -output_drc $drc_report \
+    -drc_report_iter_step 1 \
     -droute_end_iter 64 \
     -verbose 1
 }
