@@ -50,9 +50,10 @@ proc overflow_count {congestion route_log} {
 
 # The router writes its markers after every iteration too
 # (-drc_report_iter_step 1), so that a route whose last iterations run long
-# shows where its violations stay: route_l1_u's detailed route took 45
-# minutes for its eleventh iteration (6,309 to 4,192 violations), mostly on
-# one thread, and wrote nothing that showed where until the end.
+# shows where its violations stay: route_l1_u's detailed route took 29
+# minutes for its eleventh iteration (6,309 to 4,192 violations) with about
+# two of its twelve threads busy, and wrote nothing that showed where until
+# the end.
 proc route_detailed {drc_report} {
   detailed_route \
     -output_drc $drc_report \
