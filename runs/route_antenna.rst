@@ -309,4 +309,30 @@ overflow still 1. The stage then held its own last route to the limit of
 held to it. The repair session, run by hand on the stage's database with
 the limit at 1 and no other change: setup -1.117 to +0.049 ns, hold -0.088
 to +0.016 ns, 289 cells changed and 160 added, overflow 0, 28 nets (29
-pins) over the ratio on the guides. Its detailed route runs at 12 threads.
+pins) over the ratio on the guides.
+
+Its detailed route (``flow/detail_route.tcl``, 12 threads, started after a
+first start at 7 threads was stopped in its first iteration) left these
+violations after each iteration, with the minutes each took and the CPU
+minutes spent in it:
+
+=========  ==========  =======  =====
+iteration  violations  minutes  CPU
+=========  ==========  =======  =====
+1          88,433      11.2     94
+2          70,226      10.8     102
+3          66,591      10.3     107
+4          32,653      15.9     143
+5          19,678      12.5     85
+6          13,912      11.9     60
+7          11,228      14.7     58
+8          9,883       13.0     55
+9          8,372       22.9     64
+10         6,309       26.1     73
+11         4,192       28.9     61
+=========  ==========  =======  =====
+
+From the ninth iteration on, about two of the twelve threads were busy.
+The route had not ended when the session that ran it had to stop, so
+route_l1_u has no routed database and no sign-off run.
+

@@ -88,3 +88,4 @@ route_n_a,narrow.rst,1,6_0_global,,,,,,13170,,,,make narrow_global_route (4 thre
 place_n_b,narrow.rst,1,4_place,0.042,6.964,11.348,0.000,0.322,,,,52.55,as place_n_a with PLACE_DENSITY=0.80 (3 threads); west column 5,364 um2
 cts_n_b,narrow.rst,1,5_cts,-0.020,6.911,7.956,-0.020,0.033,,,,,tree on place_n_b (3 threads)
 route_n_b,narrow.rst,1,6_0_global,,,,,,89,,,,first whole route on cts_n_b (3 threads): overflow 89 in the hub's east end; stage stopped on its limit
+route_l1_u,route_antenna.rst,1,6_route,,,,,,0,4192,,,detailed route of route_l1_u's guides at 12 threads: 88433 violations after the first iteration and 4192 after the eleventh (3 h); not finished
