@@ -99,8 +99,17 @@ first global route overflow  13,170          89
 
 Route_n_b's overflow (79 horizontal on 72 gcells, 10 vertical on 10) lies
 in the hub, 74 of it between x = 2,000 and 2,250 um and y = 500 and
-1,000 um, in the hub's eastern half; 3 units lie over bank 0. The stage stopped on its limit at the first route, so no
-repair or diodes ran. ``flow/narrow.mk`` now places the revision at 0.80.
+1,000 um, in the hub's eastern half; 3 units lie over bank 0. The stage
+stopped on its limit at the first route, so no repair or diodes ran.
+``flow/narrow.mk`` now places the revision at 0.80.
+
+The stage was run again with ``ROUTE_OVERFLOW_LIMIT=100`` (3 threads) to
+see whether its repair rounds clear the overflow: 91 after the clock
+repeaters; then the first repair round's repair_design ran for about an
+hour and stopped the session in its incremental route with GRT-0232
+(routing congestion too high) and GRT-0228 (a horizontal edge at gcell
+(304, 82), about x = 2,100 um and y = 566 um, read a usage of 65,535
+against a limit of 3,000).
 
 4 Open
 ------
