@@ -101,9 +101,11 @@ Work since that run (not yet through sign-off):
   scan ports after stitching), cts_l1_e (the tree below), then the global route stage:
   overflow 0, +0.049 ns setup and +0.016 ns hold on the guides, 28 nets over the antenna
   ratio. Its detailed route (12 threads) went from 88,433 violations after the first
-  iteration to 9,883 after the eighth, about 20 minutes an iteration by then; without
-  diodes (route_l1_s, 6 threads) the first iteration left 72,173. It was still running
-  when this was written, so the present flow has no sign-off run yet.
+  iteration to 4,192 after the eleventh in three hours, the last three iterations 23 to
+  29 minutes each with about two threads busy; without diodes (route_l1_s, 6 threads)
+  the first iteration left 72,173. It had not ended when the session stopped, so the
+  present flow has no routed database and no sign-off run yet
+  (`runs/route_antenna.rst` section 8).
 * ECO round: it repairs on sign-off's extraction and gives new guides only to the nets
   that it changed (`runs/route_eco.rst` section 11). On route_l1_r it repaired setup from
   -5.918 to +0.041 ns and hold from -1.310 to +0.050 ns before its route, which, being a
@@ -143,6 +145,9 @@ Open:
 * The middle channel is 143.26 um, not the plan's 84 um minimum, because about 340 nets
   cross bank 0 (runs/route_congestion.rst). The register block is spread by the placer
   over the west column, bank 0's inner channel and the hub, not held in the west column.
+  A probe with an inclusive region held all of u_regs in the column, but the place
+  stage's repair_design then stalled (not through its first 6,800 nets in 55 minutes;
+  `runs/register_region.rst`); no region is in the flow.
 * The clock tree builder balances free registers against gated branches with delay
   buffers, so clk's insertion was about 4.5 ns at ss in signoff_l1_r3; the tree now in
   the flow reads 3.681 ns mean and 1.497 ns skew at the tree stage (runs/cts_tree.rst,
@@ -154,11 +159,14 @@ Open:
   pins shifted by 158.59 um in order) and fails on a pin moved by one track. Placed at
   0.80 it is 0.5255 utilized, over the check's ceiling of 0.52, partly because its start
   netlist still holds the base placement's repair buffers, and its first global route
-  overflows by 89 in the hub. It is not routed and has no sign-off run; the views and
-  `make signoff` cover the base only.
-* Only one detailed route fits in a session here (three to five hours at 6 to 12
-  threads, more with the diodes), and the router keeps no routed wire, so every ECO round
-  and every antenna round after the route costs a whole route.
+  overflows by 89 in the hub; with the overflow let through, the first repair round
+  stopped on GRT-0232 (`runs/narrow.rst`). It is not routed and has no sign-off run; the
+  views and `make signoff` cover the base only.
+* Only one detailed route fits in a session here (route_l1_s: 1,253 violations left after
+  13 iterations in 4.4 hours at 6 threads; route_l1_u with the diodes: 4,192 after 11 in
+  3 hours at 12), and the router keeps no routed wire, so every ECO round and every
+  antenna round after the route costs a whole route. The detailed route now writes its
+  markers after every iteration, to show where the last violations stay.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
   in 60 to 68% of cases; replies below about 10 LSB per channel are detected but not
