@@ -163,7 +163,7 @@ Open:
   stopped on GRT-0232 (`runs/narrow.rst`). It is not routed and has no sign-off run; the
   views and `make signoff` cover the base only.
 * Only one detailed route fits in a session here (route_l1_s: 1,253 violations left after
-  13 iterations in 4.4 hours at 6 threads; route_l1_u with the diodes: 4,192 after 11 in
+  13 iterations in 3.9 hours at 6 threads; route_l1_u with the diodes: 4,192 after 11 in
   3 hours at 12), and the router keeps no routed wire, so every ECO round and every
   antenna round after the route costs a whole route. The detailed route now writes its
   markers after every iteration, to show where the last violations stay.
