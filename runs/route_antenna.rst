@@ -330,9 +330,11 @@ iteration  violations  minutes  CPU
 9          8,372       22.9     64
 10         6,309       26.1     73
 11         4,192       28.9     61
+12         3,309       30.2     59
 =========  ==========  =======  =====
 
 From the ninth iteration on, about two of the twelve threads were busy.
-The route had not ended when the session that ran it had to stop, so
-route_l1_u has no routed database and no sign-off run.
+The route was stopped during its thirteenth iteration at the end of the
+session that ran it (3 h 30 min in), so route_l1_u has no routed database
+and no sign-off run.
 

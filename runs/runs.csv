@@ -88,6 +88,6 @@ route_n_a,narrow.rst,1,6_0_global,,,,,,13170,,,,make narrow_global_route (4 thre
 place_n_b,narrow.rst,1,4_place,0.042,6.964,11.348,0.000,0.322,,,,52.55,as place_n_a with PLACE_DENSITY=0.80 (3 threads); west column 5,364 um2
 cts_n_b,narrow.rst,1,5_cts,-0.020,6.911,7.956,-0.020,0.033,,,,,tree on place_n_b (3 threads)
 route_n_b,narrow.rst,1,6_0_global,,,,,,89,,,,first whole route on cts_n_b (3 threads): overflow 89 in the hub's east end; stage stopped on its limit
-route_l1_u,route_antenna.rst,1,6_route,,,,,,0,4192,,,detailed route of route_l1_u's guides at 12 threads: 88433 violations after the first iteration and 4192 after the eleventh (3 h); not finished
+route_l1_u,route_antenna.rst,1,6_route,,,,,,0,3309,,,detailed route of route_l1_u's guides at 12 threads: 88433 violations after the first iteration and 3309 after the twelfth (3 h 30 min); stopped at the end of the session
 place_l1_r,register_region.rst,1,4_place,,,,,,,,,42.23,probe: place_l1_m's grid with an inclusive region holding u_regs u_axi and u_rst_axi in the west column (8 threads); all of u_regs placed there; repair_design after stitching not through its first 6800 nets in 55 minutes; stopped
 route_n_c,narrow.rst,1,6_0_global,,,,,,91,,,,route_n_b's stage again with ROUTE_OVERFLOW_LIMIT=100 (3 threads): 91 after the clock repeaters; the first repair round stopped on GRT-0232 and GRT-0228 (edge usage 65535) after about an hour

@@ -101,8 +101,8 @@ Work since that run (not yet through sign-off):
   scan ports after stitching), cts_l1_e (the tree below), then the global route stage:
   overflow 0, +0.049 ns setup and +0.016 ns hold on the guides, 28 nets over the antenna
   ratio. Its detailed route (12 threads) went from 88,433 violations after the first
-  iteration to 4,192 after the eleventh in three hours, the last three iterations 23 to
-  29 minutes each with about two threads busy; without diodes (route_l1_s, 6 threads)
+  iteration to 3,309 after the twelfth in three and a half hours, the last four
+  iterations 23 to 30 minutes each with about two threads busy; without diodes (route_l1_s, 6 threads)
   the first iteration left 72,173. It had not ended when the session stopped, so the
   present flow has no routed database and no sign-off run yet
   (`runs/route_antenna.rst` section 8).
@@ -163,8 +163,8 @@ Open:
   stopped on GRT-0232 (`runs/narrow.rst`). It is not routed and has no sign-off run; the
   views and `make signoff` cover the base only.
 * Only one detailed route fits in a session here (route_l1_s: 1,253 violations left after
-  13 iterations in 3.9 hours at 6 threads; route_l1_u with the diodes: 4,192 after 11 in
-  3 hours at 12), and the router keeps no routed wire, so every ECO round and every
+  13 iterations in 3.9 hours at 6 threads; route_l1_u with the diodes: 3,309 after 12 in
+  3.5 hours at 12), and the router keeps no routed wire, so every ECO round and every
   antenna round after the route costs a whole route. The detailed route now writes its
   markers after every iteration, to show where the last violations stay.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
