@@ -111,12 +111,76 @@ hour and stopped the session in its incremental route with GRT-0232
 (304, 82), about x = 2,100 um and y = 566 um, read a usage of 65,535
 against a limit of 3,000).
 
-4 Open
+4 Start netlist, placer mode, met1 reserve (place_n_e to route_n_d)
+-------------------------------------------------------------------
+
+Four probes at the target of 0.80, each in a scratch folder from route_n_b's
+power grid or tree: three placements with the place stage's sub-make (3
+threads) and one global route stage:
+
+* place_n_e: the base placement's repair buffers (3,494 cells named
+  ``placeN`` in ``4_scan.v``; 209 of them stayed, held by ports) removed by
+  ``remove_buffers`` ahead of the narrowed placement. Its timing-driven
+  placement inserted 1,218, 1,040 and 1,291 buffers of its own, and the
+  placed utilization came out at 0.5257 (cell area 571,431 um2, against
+  571,173 for place_n_b), with clk setup -0.938 ns (tns -3.995 ns)
+  against place_n_b's +0.042 ns. The start netlist's buffers are not the
+  cause of the area: the placed cell area of the base itself (567,926 um2
+  in place_l1_m) is 0.5225 of the narrowed free area (1,086,929 um2), over
+  the check's ceiling of 0.52 before any buffer is added. The change was
+  not kept.
+* place_n_f: the placer's routability mode with its own congestion
+  estimate (``-routability_driven``). It read 53% of its tiles as
+  overflowed, inflated cells by 2.7 to 3.4% per round, raised its target
+  to 0.828, and left clk setup at -4.030 ns (tns -364.8 ns) and the placed
+  utilization at 0.5338, with 55,508 um2 of cells in the channels (1.90 of
+  their cap). Not kept.
+* place_n_g: the routability mode with the global router as its
+  estimate (``-routability_driven -routability_use_grt``) and the routing
+  stage's layer settings. At its first check (placement overflow 0.31)
+  the router read 1,779 horizontal and 730 vertical overflow on 9,230
+  tiles; the placer inflated cells by 47%, which took its target over
+  its limit of 0.99, and reverted to the snapshot. The session then
+  stopped with signal 8 in ``dpl::Opendp::pointOffMacro`` during the
+  second timing-driven repair. Not kept.
+* route_n_d: route_n_b's tree (cts_n_b) through the global route stage
+  with 25% of met1 reserved instead of 30% (an environment override of
+  the stage's layer settings, not committed; 3 threads, repair rounds and
+  limit as committed). The first route had no overflow and the clock
+  repeaters left 3; the guides read clk setup -2.756 ns on 1,158
+  endpoints before repair. The first repair round's legalization found no
+  site for one of its buffers (DPL-0036, wire11603), and the incremental
+  route then stopped on GRT-0229 (a vertical edge at gcell (304, 80),
+  about x = 2,100 and y = 552 um, read 65,535 against 2,200), next to the
+  edge that stopped route_n_c. The hub of the narrowed revision has no
+  room left for the repair at this placement.
+
+Cell area by x (250 um bins, um2; the same uncommitted OpenDB script):
+
+=========  ========  ========  ========  ========  ========
+x from     0         1500      1750      2000      2250
+=========  ========  ========  ========  ========  ========
+place_n_e  6,761     126,770   165,265   167,646   88,650
+place_n_f  23,606    146,801   152,822   144,139   85,229
+=========  ========  ========  ========  ========  ========
+
+By module in 50 um bins on place_n_b's placement, the hub holds 31,000 to
+35,000 um2 in every bin from x = 1,550 to 2,350 um; u_jacobi fills the
+bins east of x = 2,000 um (15,900 to 23,200 um2 each) and u_mac, u_vector
+and u_regs those west of it, so the overflow of route_n_b lies where the
+Jacobi engine meets the units that read its results.
+
+5 Open
 ------
 
 The revision is not routed. At a target of 0.80 the hub's logic stays out
-of the west column, and the first global route still overflows by 89 in
-the hub's eastern half; the placed utilization (0.5255) still exceeds the
-check's ceiling of 0.52. Removing the base placement's repair buffers from the start
-netlist before the narrowed placement (buffering may change in this
-revision) would give back part of the added area; it was not tried.
+of the west column, but the first global route overflows by 89 in the
+hub's eastern half at the committed layer settings, and with 5% more of
+met1 free the repair rounds find no room for their buffers. The placed
+utilization (0.5255) exceeds the check's ceiling of 0.52, and the base's
+own placed cell area is already 0.5225 of the narrowed free area, so the
+ceiling cannot be met with the base's buffering and sizing. Neither the
+start netlist's buffers nor the placer's routability mode gave the hub
+room. Left to try: less cell area in the hub (the register block held in
+the west column, which the plan asks for in both revisions, and fewer
+antenna diodes), and the halos and inner channels of the narrowed plan.

@@ -91,3 +91,7 @@ route_n_b,narrow.rst,1,6_0_global,,,,,,89,,,,first whole route on cts_n_b (3 thr
 route_l1_u,route_antenna.rst,1,6_route,,,,,,0,3309,,,detailed route of route_l1_u's guides at 12 threads: 88433 violations after the first iteration and 3309 after the twelfth (3 h 30 min); stopped at the end of the session
 place_l1_r,register_region.rst,1,4_place,,,,,,,,,42.23,probe: place_l1_m's grid with an inclusive region holding u_regs u_axi and u_rst_axi in the west column (8 threads); all of u_regs placed there; repair_design after stitching not through its first 6800 nets in 55 minutes; stopped
 route_n_c,narrow.rst,1,6_0_global,,,,,,91,,,,route_n_b's stage again with ROUTE_OVERFLOW_LIMIT=100 (3 threads): 91 after the clock repeaters; the first repair round stopped on GRT-0232 and GRT-0228 (edge usage 65535) after about an hour
+place_n_e,narrow.rst,1,4_place,-0.938,6.005,11.415,-3.995,0.319,,,,52.57,as place_n_b with the base placement's 3494 repair buffers removed from the start netlist first (3 threads); not kept
+place_n_f,narrow.rst,1,4_place,-4.030,6.108,11.537,-364.768,0.317,,,,53.38,as place_n_b with global_placement -routability_driven (placer's own estimate; 3 threads); not kept
+place_n_g,narrow.rst,1,4_place,,,,,,,,,,as place_n_b with global_placement -routability_driven -routability_use_grt and the routing stage's layer settings (3 threads): inflation 47% in its first round exceeded the density limit and was reverted; the session then stopped with signal 8 in dpl::Opendp::pointOffMacro during the placer's second timing-driven repair; not kept
+route_n_d,narrow.rst,1,6_0_global,-2.756,,,,,3,,,,cts_n_b through the global route stage with met1 reserved at 0.25 (uncommitted override; 3 threads): first route 0 overflow; 3 after the clock repeaters; the first repair round stopped on DPL-0036 (wire11603) then GRT-0229 (edge usage 65535 at gcell 304,80)
