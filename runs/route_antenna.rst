@@ -338,3 +338,65 @@ The route was stopped during its thirteenth iteration at the end of the
 session that ran it (3 h 30 min in), so route_l1_u has no routed database
 and no sign-off run.
 
+
+9 Where the detailed route's tail sits (route_l1_v)
+---------------------------------------------------
+
+Run route_l1_v routed route_l1_u's guides (``build/ors/6_1_global.odb``)
+again with ``flow/detail_route.tcl`` at 12 threads, now writing its markers
+after every iteration (``-drc_report_iter_step 1``). It repeated
+route_l1_u's counts exactly through the twelfth iteration (88,433, 70,226,
+... 4,192, 3,309), as the router does at a fixed thread count; the later
+iterations ran slower than route_l1_u's (35 and 41 minutes for the
+eleventh and twelfth, against 29 and 30) while placement and global route
+probes shared the machine.
+
+``flow/drc_hotspots.py`` bins each iteration's markers by 50 um squares.
+The reports of the first three iterations hold fewer markers than the
+log's counts (20,176 in the second iteration's report against 70,226);
+from the seventh on they agree. The fullest bins:
+
+=========  ========  =====================  =====================
+iteration  markers   x 2,150, y 700         x 2,150, y 650
+=========  ========  =====================  =====================
+4          14,983    1,366 (9.1%)           1,134 (7.6%)
+7          11,228    1,362 (12.1%)          1,208 (10.8%)
+8          9,883     1,422 (14.4%)          1,221 (12.4%)
+9          8,372     1,509 (18.0%)          1,121 (13.4%)
+10         6,309     1,101 (17.5%)          831 (13.2%)
+11         4,192     876 (20.9%)            563 (13.4%)
+12         3,309     752 (22.7%)            470 (14.2%)
+=========  ========  =====================  =====================
+
+After the twelfth iteration the 100 x 100 um square from x = 2,150 and
+y = 650 um holds 1,637 of the 3,309 markers (with its neighbours to the
+east and south, 2,000); they are met1 shorts (1,819 in the whole report)
+and met1 spacing (764), then met2 (703). Their nets are u_jacobi's
+(6,217 of the marker sources in the iteration-8 report inside x = 2,100
+to 2,260 and y = 550 to 800 um) and u_vector's (2,145). The router's tail
+is this square: the iterations that rework it are the ones with two
+threads busy.
+
+What the square holds on the guides' database (an uncommitted OpenDB
+script over ``6_1_global.odb``): x = 2,150 to 2,250 and y = 600 to
+750 um, 1,651 cells with 0.593 of the area, 5,487 signal pins
+(0.366 per um2), mostly nor2_1, nand2_1, clkinv_1, buf_2, a21oi_1 and
+o21ai_0, and 63 diodes. A square of u_preamble and u_vector at x = 1,700
+holds 0.713 of its area but 0.278 pins per um2. On the placement
+(place_l1_m) the square's bins read 0.387 to 0.392 pins per um2, but bins
+at x = 2,400 and y = 100 to 200 um read up to 0.399 without a marker
+hotspot, so pin density alone does not single it out.
+
+A probe (place_l1_s, in ``build/place_b``, 8 threads, uncommitted copy of
+the place stage) capped the placer's density at 50% over x = 2,140 to
+2,260 and y = 590 to 770 um during global placement only (a blockage
+with a maximum density, removed before legalization). The square's area
+fell from 0.571 to 0.289 and its pins from 0.344 to 0.172 per um2, and the
+surrounding 320 x 380 um from 0.587 to 0.525; clk setup -0.336 ns at
+placement (place_l1_m: -0.313) and +0.011 ns after the tree (cts_l1_f).
+Its first global route overflowed by 37 (route_l1_w): 25 vertical and 12
+horizontal, over bank 0's middle channel (x = 600 to 1,000 um, y = 400 to
+500 um) and bank 1's (x = 3,100 to 3,500 um), not in the hub; the stage
+stopped on its limit. The cap moved the hub's cells, and the channels,
+which had routed with no overflow from place_l1_m's placement, ran over.
+Not kept.

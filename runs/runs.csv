@@ -95,3 +95,6 @@ place_n_e,narrow.rst,1,4_place,-0.938,6.005,11.415,-3.995,0.319,,,,52.57,as plac
 place_n_f,narrow.rst,1,4_place,-4.030,6.108,11.537,-364.768,0.317,,,,53.38,as place_n_b with global_placement -routability_driven (placer's own estimate; 3 threads); not kept
 place_n_g,narrow.rst,1,4_place,,,,,,,,,,as place_n_b with global_placement -routability_driven -routability_use_grt and the routing stage's layer settings (3 threads): inflation 47% in its first round exceeded the density limit and was reverted; the session then stopped with signal 8 in dpl::Opendp::pointOffMacro during the placer's second timing-driven repair; not kept
 route_n_d,narrow.rst,1,6_0_global,-2.756,,,,,3,,,,cts_n_b through the global route stage with met1 reserved at 0.25 (uncommitted override; 3 threads): first route 0 overflow; 3 after the clock repeaters; the first repair round stopped on DPL-0036 (wire11603) then GRT-0229 (edge usage 65535 at gcell 304,80)
+place_l1_s,route_antenna.rst,1,4_place,-0.336,4.798,11.730,-0.366,0.309,,,,,probe: place_l1_m's stage with a 50% density cap over the detailed-route marker square x 2140-2260 y 590-770 um during global placement only (uncommitted copy; 8 threads); square's area 0.571 -> 0.289
+cts_l1_f,route_antenna.rst,1,5_cts,0.011,4.240,8.023,,0.046,,,,,tree on place_l1_s (committed scripts; 8 threads)
+route_l1_w,route_antenna.rst,1,6_0_global,,,,,,37,,,,first route on cts_l1_f (8 threads): overflow 37 over bank 0's and bank 1's middle channels; stage stopped on its limit; probe not kept

@@ -157,16 +157,26 @@ Open:
   158.70 um, whole sites), and the pin displacement check passes between the base
   floorplan and that power grid (85 north, 164 south and 100 west pins unmoved, 32 east
   pins shifted by 158.59 um in order) and fails on a pin moved by one track. Placed at
-  0.80 it is 0.5255 utilized, over the check's ceiling of 0.52, partly because its start
-  netlist still holds the base placement's repair buffers, and its first global route
-  overflows by 89 in the hub; with the overflow let through, the first repair round
-  stopped on GRT-0232 (`runs/narrow.rst`). It is not routed and has no sign-off run; the
-  views and `make signoff` cover the base only.
-* Only one detailed route fits in a session here (route_l1_s: 1,253 violations left after
-  13 iterations in 3.9 hours at 6 threads; route_l1_u with the diodes: 3,309 after 12 in
-  3.5 hours at 12), and the router keeps no routed wire, so every ECO round and every
-  antenna round after the route costs a whole route. The detailed route now writes its
-  markers after every iteration, to show where the last violations stay.
+  0.80 it is 0.5255 utilized, over the check's ceiling of 0.52; the base's own placed
+  cell area is already 0.5225 of the narrowed free area, and removing the start
+  netlist's placement buffers did not lower it (place_n_e: 0.5257, clk -0.938 ns). Its
+  first global route overflows by 89 in the hub, where the Jacobi engine meets the
+  units that read its results; the placer's routability mode did not help (place_n_f,
+  place_n_g), and with 5% more of met1 free the first route had no overflow but the
+  repair round found no site for a buffer and stopped on GRT-0229 (route_n_d,
+  `runs/narrow.rst` section 4). It is not routed and has no sign-off run; the views and
+  `make signoff` cover the base only.
+* Only one detailed route fits in a session here, and not always one (route_l1_s:
+  1,253 violations left after 13 iterations in 3.9 hours at 6 threads; route_l1_u with
+  the diodes: 3,309 after 12 in 3.5 hours at 12; route_l1_v, the same guides again:
+  the same counts, iteration for iteration), and the router keeps no routed wire, so
+  every ECO round and every antenna round after the route costs a whole route. The
+  markers that route_l1_v wrote after each iteration show where the tail sits: after
+  the twelfth iteration a 100 um square of u_jacobi and u_vector cells at x = 2,150,
+  y = 650 um holds 1,637 of the 3,309, mostly met1 shorts (`runs/route_antenna.rst`
+  section 9, `flow/drc_hotspots.py`). A density cap over that square during placement
+  emptied it but sent the first global route over by 37 in the banks' middle channels
+  (place_l1_s, route_l1_w), so it is not in the flow.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
   in 60 to 68% of cases; replies below about 10 LSB per channel are detected but not
