@@ -385,7 +385,14 @@ o21ai_0, and 63 diodes. A square of u_preamble and u_vector at x = 1,700
 holds 0.713 of its area but 0.278 pins per um2. On the placement
 (place_l1_m) the square's bins read 0.387 to 0.392 pins per um2, but bins
 at x = 2,400 and y = 100 to 200 um read up to 0.399 without a marker
-hotspot, so pin density alone does not single it out.
+hotspot, so pin density alone does not single it out. The square's wiring is its own:
+on the guides, 1,457 nets have a pin in the 100 um square from x = 2,150,
+y = 650 um (4,272 met1 and 2,128 met2 guide boxes) and 195 only pass
+through it (320 and 148), against 979 local nets (2,742 and 1,107) and 143
+passing in the square of u_preamble and u_vector at x = 1,650 (the same
+uncommitted script over the guides of ``6_1_global.odb``). A region
+adjustment of the global router, which moves passing nets, would not
+relieve it; fewer cells in the square would.
 
 A probe (place_l1_s, in ``build/place_b``, 8 threads, uncommitted copy of
 the place stage) capped the placer's density at 50% over x = 2,140 to
