@@ -366,6 +366,7 @@ iteration  markers   x 2,150, y 700         x 2,150, y 650
 10         6,309     1,101 (17.5%)          831 (13.2%)
 11         4,192     876 (20.9%)            563 (13.4%)
 12         3,309     752 (22.7%)            470 (14.2%)
+13         2,694     631 (23.4%)            526 (19.5%)
 =========  ========  =====================  =====================
 
 After the twelfth iteration the 100 x 100 um square from x = 2,150 and
@@ -393,6 +394,12 @@ passing in the square of u_preamble and u_vector at x = 1,650 (the same
 uncommitted script over the guides of ``6_1_global.odb``). A region
 adjustment of the global router, which moves passing nets, would not
 relieve it; fewer cells in the square would.
+
+The thirteenth iteration took 61 minutes (CPU 100 minutes) for 3,309 to
+2,694 markers, 1,157 of them (43%) in the square's two fullest bins. At
+that rate the route would not end within a session, so it was stopped in
+its fourteenth iteration, 4 h 45 min in; route_l1_v has no routed
+database.
 
 A probe (place_l1_s, in ``build/place_b``, 8 threads, uncommitted copy of
 the place stage) capped the placer's density at 50% over x = 2,140 to

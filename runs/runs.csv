@@ -98,3 +98,4 @@ route_n_d,narrow.rst,1,6_0_global,-2.756,,,,,3,,,,cts_n_b through the global rou
 place_l1_s,route_antenna.rst,1,4_place,-0.336,4.798,11.730,-0.366,0.309,,,,,probe: place_l1_m's stage with a 50% density cap over the detailed-route marker square x 2140-2260 y 590-770 um during global placement only (uncommitted copy; 8 threads); square's area 0.571 -> 0.289
 cts_l1_f,route_antenna.rst,1,5_cts,0.011,4.240,8.023,,0.046,,,,,tree on place_l1_s (committed scripts; 8 threads)
 route_l1_w,route_antenna.rst,1,6_0_global,,,,,,37,,,,first route on cts_l1_f (8 threads): overflow 37 over bank 0's and bank 1's middle channels; stage stopped on its limit; probe not kept
+route_l1_v,route_antenna.rst,1,6_route,,,,,,,2694,,,route_l1_u's guides (6_1_global.odb) detailed-routed again at 12 threads with markers after every iteration: the same counts through the twelfth (3309); 2694 after the thirteenth (61 min); stopped in the fourteenth after 4 h 45 min; 43% of the markers in one 100 um square at x 2150 y 650

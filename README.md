@@ -103,9 +103,11 @@ Work since that run (not yet through sign-off):
   ratio. Its detailed route (12 threads) went from 88,433 violations after the first
   iteration to 3,309 after the twelfth in three and a half hours, the last four
   iterations 23 to 30 minutes each with about two threads busy; without diodes (route_l1_s, 6 threads)
-  the first iteration left 72,173. It had not ended when the session stopped, so the
-  present flow has no routed database and no sign-off run yet
-  (`runs/route_antenna.rst` section 8).
+  the first iteration left 72,173. It had not ended when the session stopped. Run
+  route_l1_v routed the same guides again and repeated its counts; 2,694 were left after
+  a thirteenth iteration of 61 minutes, 43% of them in one 100 um square of u_jacobi and
+  u_vector cells, and it was stopped 4 h 45 min in. So the present flow has no routed
+  database and no sign-off run yet (`runs/route_antenna.rst` sections 8 and 9).
 * ECO round: it repairs on sign-off's extraction and gives new guides only to the nets
   that it changed (`runs/route_eco.rst` section 11). On route_l1_r it repaired setup from
   -5.918 to +0.041 ns and hold from -1.310 to +0.050 ns before its route, which, being a
@@ -169,7 +171,8 @@ Open:
 * Only one detailed route fits in a session here, and not always one (route_l1_s:
   1,253 violations left after 13 iterations in 3.9 hours at 6 threads; route_l1_u with
   the diodes: 3,309 after 12 in 3.5 hours at 12; route_l1_v, the same guides again:
-  the same counts, iteration for iteration), and the router keeps no routed wire, so
+  the same counts, iteration for iteration, then 2,694 after a thirteenth of 61 minutes,
+  stopped in the fourteenth), and the router keeps no routed wire, so
   every ECO round and every antenna round after the route costs a whole route. The
   markers that route_l1_v wrote after each iteration show where the tail sits: after
   the twelfth iteration a 100 um square of u_jacobi and u_vector cells at x = 2,150,
