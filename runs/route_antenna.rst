@@ -414,3 +414,36 @@ horizontal, over bank 0's middle channel (x = 600 to 1,000 um, y = 400 to
 stopped on its limit. The cap moved the hub's cells, and the channels,
 which had routed with no overflow from place_l1_m's placement, ran over.
 Not kept.
+
+The same probe's tree and cap were then routed with the first route's
+limit raised to 40 (route_l1_x, 8 threads): 39 after the clock repeaters,
+and the first repair round's incremental route stopped on GRT-0232
+(routing congestion too high).
+
+A second probe (place_l1_t, build folder ``place_c``, 6 threads,
+uncommitted copy of the place stage) gave every cell one site of padding
+on its right in global placement (``global_placement -pad_left 0
+-pad_right 1``), with no padding in the legalizer. It spreads the whole hub instead of one square:
+
+=================================  ==============  ==============
+figure                             place_l1_m      place_l1_t
+=================================  ==============  ==============
+fullest 50 um bin, pins per um2    0.399           0.304
+the marker square, area            0.571           0.498
+the marker square, pins per um2    0.344           0.263
+west column's first 250 um         8,646 um2       23,993 um2
+placed utilization                 0.4571          0.4671
+clk setup (placement)              -0.313 ns       -4.598 ns
+clk setup (tree, cts_l1_g)         +0.034 ns       -0.311 ns
+hold (tree)                        +0.034 ns       +0.034 ns
+first global route overflow        0               0 (route_l1_y)
+=================================  ==============  ==============
+
+The placement's worst path runs from u_axi's req_write to u_regs'
+ack_rdata: more of the register block went to the west column. The
+tree stage's repair brought clk to -0.311 ns (tns -0.808 ns). The first
+route and the route after the clock repeaters had no overflow; the repair
+rounds were still running when the session ended. The placed utilization
+is over the floorplan check's ceiling of 0.46 (cell area 580,312 um2
+against 567,926), so the padding cannot enter the flow as it stands: the
+check that the test command runs would fail.

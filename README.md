@@ -179,7 +179,10 @@ Open:
   y = 650 um holds 1,637 of the 3,309, mostly met1 shorts (`runs/route_antenna.rst`
   section 9, `flow/drc_hotspots.py`). A density cap over that square during placement
   emptied it but sent the first global route over by 37 in the banks' middle channels
-  (place_l1_s, route_l1_w), so it is not in the flow.
+  (place_l1_s, route_l1_w), so it is not in the flow. One site of padding on every
+  cell's right in global placement (place_l1_t) took the fullest bin from 0.399 to
+  0.304 pins per um2 with no overflow at the first route, but placed utilization rose
+  to 0.4671, over the floorplan check's 0.46, so it is not in the flow either.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
   in 60 to 68% of cases; replies below about 10 LSB per channel are detected but not
