@@ -423,7 +423,8 @@ and the first repair round's incremental route stopped on GRT-0232
 A second probe (place_l1_t, build folder ``place_c``, 6 threads,
 uncommitted copy of the place stage) gave every cell one site of padding
 on its right in global placement (``global_placement -pad_left 0
--pad_right 1``), with no padding in the legalizer. It spreads the whole hub instead of one square:
+-pad_right 1``), with no padding in the legalizer. It spreads the whole
+hub instead of one square:
 
 =================================  ==============  ==============
 figure                             place_l1_m      place_l1_t
@@ -442,8 +443,10 @@ first global route overflow        0               0 (route_l1_y)
 The placement's worst path runs from u_axi's req_write to u_regs'
 ack_rdata: more of the register block went to the west column. The
 tree stage's repair brought clk to -0.311 ns (tns -0.808 ns). The first
-route and the route after the clock repeaters had no overflow; the repair
-rounds were still running when the session ended. The placed utilization
+route and the route after the clock repeaters had no overflow; the first
+repair round's repair_design then added repeaters in u_bank0 for which the
+legalizer found no site (DPL-0036 on wire17819 to wire17821), and the
+stage stopped. The placed utilization
 is over the floorplan check's ceiling of 0.46 (cell area 580,312 um2
 against 567,926), so the padding cannot enter the flow as it stands: the
 check that the test command runs would fail.

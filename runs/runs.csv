@@ -102,4 +102,4 @@ route_l1_v,route_antenna.rst,1,6_route,,,,,,,2694,,,route_l1_u's guides (6_1_glo
 route_l1_x,route_antenna.rst,1,6_0_global,,,,,,39,,,,cts_l1_f with the first-route limit at 40 (8 threads): 39 after the clock repeaters; the first repair round stopped on GRT-0232
 place_l1_t,route_antenna.rst,1,4_place,-4.598,5.044,11.577,-248.902,0.308,,,,46.71,probe: place_l1_m's stage with global_placement -pad_left 0 -pad_right 1 (uncommitted copy; 6 threads); fullest 50 um bin 0.304 pins/um2 against 0.399; over the check's ceiling of 0.46
 cts_l1_g,route_antenna.rst,1,5_cts,-0.311,4.650,7.591,-0.808,0.034,,,,,tree on place_l1_t (committed scripts; 6 threads)
-route_l1_y,route_antenna.rst,1,6_0_global,,,,,,0,,,,global route stage on cts_l1_g (6 threads): overflow 0 at the first route and after the clock repeaters; repair rounds not finished at the end of the session
+route_l1_y,route_antenna.rst,1,6_0_global,,,,,,0,,,,global route stage on cts_l1_g (6 threads): overflow 0 at the first route and after the clock repeaters; the first repair round stopped on DPL-0036 (u_bank0/wire17819 to wire17821 without a legal site)

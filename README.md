@@ -182,7 +182,8 @@ Open:
   (place_l1_s, route_l1_w), so it is not in the flow. One site of padding on every
   cell's right in global placement (place_l1_t) took the fullest bin from 0.399 to
   0.304 pins per um2 with no overflow at the first route, but placed utilization rose
-  to 0.4671, over the floorplan check's 0.46, so it is not in the flow either.
+  to 0.4671, over the floorplan check's 0.46, and the first repair round found no site
+  for three repeaters in u_bank0 (DPL-0036), so it is not in the flow either.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
   in 60 to 68% of cases; replies below about 10 LSB per channel are detected but not
