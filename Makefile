@@ -137,8 +137,13 @@ export ROUTE_OVERFLOW_LIMIT ?= 0
 # -5.9 ns at sign-off, with them route_l1_p -1.7 ns; their incremental routes
 # left overflow only while the reserved capacity sent nets round the banks.
 export ROUTE_REPAIR_ROUNDS ?= 2
-# Antenna repair iterations on the guides at the end of the stage
-export ROUTE_ANTENNA_ITERATIONS ?= 5
+# Antenna repair iterations on the guides at the end of the stage. Off: the
+# 11,803 diodes of five iterations (route_l1_u) left a detailed route that
+# did not end in a session (3,309 violations after 12 iterations, 3 h 30 min);
+# without them the same tree's route (route_l1_z) ran two to three
+# iterations ahead (1,456 after the twelfth, 783 after the sixteenth) and
+# still did not end (runs/route_antenna.rst, sections 10 and 11).
+export ROUTE_ANTENNA_ITERATIONS ?= 0
 
 ROUTE_TCL := $(TIMING_TCL) flow/route_session.tcl flow/route_reports.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl
 
@@ -157,8 +162,13 @@ $(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_repair.sha
 	DB_IN=$(BUILD_DIR)/6_0_global.odb DB_OUT=$@ $(BACKEND_ENV) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_repair.tcl 2>&1 | tee $(LOGS)/6_1_global.log
 
+# The detailed route's last iteration index (flow/route_lib.tcl). A route
+# bounded below convergence keeps its markers: route_l1_zc stopped so after
+# eleven iterations, at 1,877, to reach sign-off within a session.
+export ROUTE_END_ITER ?= 64
+
 $(STAMPS)/route.sha: $(BUILD_DIR)/6_1_global.odb FORCE
-	$(call stamp,$(TIMING_TCL) flow/detail_route.tcl flow/route_lib.tcl $(BUILD_DIR)/6_1_global.odb,)
+	$(call stamp,$(TIMING_TCL) flow/detail_route.tcl flow/route_lib.tcl $(BUILD_DIR)/6_1_global.odb,ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha
 	DB_IN=$(BUILD_DIR)/6_1_global.odb DB_OUT=$@ $(BACKEND_ENV) \

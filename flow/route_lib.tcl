@@ -54,11 +54,14 @@ proc overflow_count {congestion route_log} {
 # minutes for its eleventh iteration (6,309 to 4,192 violations) with about
 # two of its twelve threads busy, and wrote nothing that showed where until
 # the end.
+# ROUTE_END_ITER bounds the iterations (64 unless set); a route stopped
+# there keeps its markers, which the stage reports and sign-off judges.
 proc route_detailed {drc_report} {
+  set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
   detailed_route \
     -output_drc $drc_report \
     -drc_report_iter_step 1 \
-    -droute_end_iter 64 \
+    -droute_end_iter $end_iter \
     -verbose 1
 }
 

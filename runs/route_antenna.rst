@@ -450,3 +450,101 @@ stage stopped. The placed utilization
 is over the floorplan check's ceiling of 0.46 (cell area 580,312 um2
 against 567,926), so the padding cannot enter the flow as it stands: the
 check that the test command runs would fail.
+
+
+10 Global route without the diodes (route_l1_z, route_l1_z2, route_l1_z3)
+--------------------------------------------------------------------------
+
+Three global route stages ran side by side from cts_l1_e's tree
+(``build/ors/5_cts.odb``), each at 4 threads with the committed
+``flow/global_route.tcl`` and ``flow/global_repair.tcl`` of commit
+28a517a, the first route held to an overflow of 0 and no antenna step
+(``ROUTE_ANTENNA_ITERATIONS=0``). With the diodes, route_l1_t's detailed
+route had 88,557 violations after its first iteration against route_l1_s's
+72,173 without them, and both routes that had ended with 0 markers since
+route_l1_i had placed at most 1,177 diodes at global route, against 11,803
+in route_l1_u. The marker square of section 9 holds 60 of those diodes
+(1,125 cells in x = 2,150 to 2,250 and y = 650 to 750 um), so they are not
+its cause, but they add to every other tile.
+
+* route_l1_z (build folder ``ant0``): the stage as committed, less the
+  antenna step. Overflow 0 at the first route and after the clock
+  repeaters; repair round 1 changed 1,390 cells (1,066 added) and round 2
+  83 (13 added), each leaving 1; the repair session found setup
+  -0.111 ns and hold -0.088 ns, changed 40 cells (38 added) and ended at
+  overflow 0. On its guides: clk setup +0.099 ns at slow, hold +0.047 ns
+  at fast; axi_clk +1.627 ns, smp_clk +5.093 ns. The stage and the
+  repair session took 14 minutes in all (route_l1_u's antenna step alone
+  took about 40).
+* route_l1_z2 (``b40``): met1 and met2 reserved at 0.40 and 0.30, the
+  setting under which route_l1_p and route_l1_r had finished their
+  detailed routes (an uncommitted environment switch in
+  ``flow/route_lib.tcl``). First route overflow 32, 26 of it at
+  x = 1,500 to 1,600 um and y = 400 um, the mouth of bank 0's middle
+  channel at the hub's west edge; the stage stopped on its limit.
+* route_l1_z3 (``reg``): the present reservation, and a region
+  adjustment of 0.30 on met1 and 0.20 on met2 over the marker square and
+  its neighbours (x = 2,050 to 2,350 um, y = 450 to 800 um). First route
+  overflow 98, all of it inside or beside that region; the stage stopped
+  on its limit. The hub has no spare capacity on met2 to met4 into which
+  the square's local nets could move.
+
+Only route_l1_z routes without overflow; its detailed route follows.
+
+
+11 Detailed route without the diodes (route_l1_z, route_l1_zc)
+--------------------------------------------------------------
+
+route_l1_z's guides (``build/ant0/6_1_global.odb``) were detailed-routed
+with ``flow/detail_route.tcl`` at 14 threads (``build/lead`` chain: route,
+finish, GDS). The counts after each iteration, with its minutes and CPU
+minutes, against route_l1_u's with the diodes (section 8):
+
+=========  ==========  =======  =====  ==========
+iteration  violations  minutes  CPU    route_l1_u
+=========  ==========  =======  =====  ==========
+1          72,941      6.8      75     88,433
+2          55,327      7.3      77     70,226
+3          51,513      6.8      76     66,591
+4          23,541      10.6     104    32,653
+5          12,847      9.2      59     19,678
+6          9,016       7.8      44     13,912
+7          6,669       7.0      34     11,228
+8          5,368       5.5      30     9,883
+9          4,095       11.7     39     8,372
+10         3,287       17.3     50     6,309
+11         1,877       19.6     47     4,192
+12         1,456       22.1     41     3,309
+13         1,124       22.8     43     (2,694, route_l1_v)
+14         998         27.6     46
+15         850         22.9     36
+16         783         25.3     36
+=========  ==========  =======  =====  ==========
+
+Without the diodes the route ran two to three iterations ahead of
+route_l1_u's and each of its first eight iterations took 6 to 11 minutes
+instead of 10 to 16. It did not converge within the session either: from
+the eleventh iteration on it lost about a sixth of its markers in each
+20 to 28 minute iteration, with two to three threads busy, and it was
+stopped in its seventeenth iteration, 3 h 53 min in, at 783. Those 783
+are met1 shorts (415) and spacing (208), then met2 (151); 71% of them lie
+in five 100 um squares of u_jacobi and u_vector cells at x = 2,100 to
+2,300 um, y = 500 to 800 um, and at x = 1,800, y = 500 um, the square of
+section 9 and its neighbours.
+
+So that a routed database of the present flow reaches sign-off in this
+session, the same guides were routed a second time in parallel, from the
+start, at 10 threads with the iterations bounded (``ROUTE_END_ITER=10``,
+a new switch of ``flow/route_lib.tcl``; the router's last iteration index
+is that number, so it ran eleven), build folder ``ant0c``: run
+route_l1_zc. The router repeated route_l1_z's counts exactly at 10
+threads (72,941, 55,327, 51,513, ...), so the bound cut the same route
+after its eleventh iteration, about 2 h in (beside route_l1_z), with 1,877 markers: met1
+shorts 1,102 and spacing 433, met2 325, met3 9, met4 7, one via cut
+spacing; 53% in the four fullest 100 um squares (x = 2,100 to 2,300 um,
+y = 500 to 800 um). 1,042 nets (1,197 pins) are over the antenna ratio on
+its wires. The finish stage filled it (107,772 fillers) and wrote its GDS;
+every net has wires. Its sign-off run is signoff_l1_zc (next section).
+The markers are shorts and spacing errors on real wires: this layout is
+a measurement of the present flow's timing and wiring, not a layout that
+can be released.

@@ -103,3 +103,8 @@ route_l1_x,route_antenna.rst,1,6_0_global,,,,,,39,,,,cts_l1_f with the first-rou
 place_l1_t,route_antenna.rst,1,4_place,-4.598,5.044,11.577,-248.902,0.308,,,,46.71,probe: place_l1_m's stage with global_placement -pad_left 0 -pad_right 1 (uncommitted copy; 6 threads); fullest 50 um bin 0.304 pins/um2 against 0.399; over the check's ceiling of 0.46
 cts_l1_g,route_antenna.rst,1,5_cts,-0.311,4.650,7.591,-0.808,0.034,,,,,tree on place_l1_t (committed scripts; 6 threads)
 route_l1_y,route_antenna.rst,1,6_0_global,,,,,,0,,,,global route stage on cts_l1_g (6 threads): overflow 0 at the first route and after the clock repeaters; the first repair round stopped on DPL-0036 (u_bank0/wire17819 to wire17821 without a legal site)
+route_l1_z,route_antenna.rst,1,6_1_global,0.099,1.627,5.093,0.000,0.047,0,,,,global route stage and repair session on cts_l1_e with no antenna step (committed scripts of 28a517a with ROUTE_ANTENNA_ITERATIONS=0; 4 threads; build folder ant0): overflow 0 at the first route and after the clock repeaters; 1 after each repair round; 0 after the repair session; 14 minutes
+route_l1_z2,route_antenna.rst,1,6_0_global,,,,,,32,,,,probe: as route_l1_z with met1 and met2 reserved at 0.40 and 0.30 (uncommitted switch): first route overflow 32 at the mouth of bank 0's middle channel; stopped on its limit
+route_l1_z3,route_antenna.rst,1,6_0_global,,,,,,98,,,,probe: as route_l1_z with a region adjustment of 0.30 on met1 and 0.20 on met2 over x 2050-2350 y 450-800 um (uncommitted switch): first route overflow 98 in and beside the region; stopped on its limit
+route_l1_z,route_antenna.rst,1,6_route,,,,,,0,783,,,detailed route of route_l1_z's guides at 14 threads: 72941 violations after the first iteration; 3287 after the tenth; 783 after the sixteenth (3 h 53 min); stopped
+route_l1_zc,route_antenna.rst,1,6_route,0.099,4.015,7.099,0.000,0.047,0,1877,,,the same guides routed again at 10 threads bounded at eleven iterations (ROUTE_END_ITER=10): the same counts; 1877 markers left; 1042 nets over the antenna ratio; finish and GDS; timing on the guides' parasitics
