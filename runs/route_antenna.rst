@@ -548,3 +548,51 @@ every net has wires. Its sign-off run is signoff_l1_zc (next section).
 The markers are shorts and spacing errors on real wires: this layout is
 a measurement of the present flow's timing and wiring, not a layout that
 can be released.
+
+
+12 Sign-off of route_l1_zc (signoff_l1_zc)
+-------------------------------------------
+
+``signoff run signoff/ors.toml`` read route_l1_zc's database and GDS
+(``-D synth=build/ors/1_synth.v -D views=build/ant0c/views
+-D odb=build/ant0c/6_final.odb -D gds=build/ant0c/6_final.gds``), the
+commands of ``make signoff ECO_ROUND=0`` run by hand. A first run at 14
+threads (commit 93584ab, about 18 minutes) gave SIGNOFF FAIL: routing,
+drc, lvs and record failed, and the pending rows for hold, recovery and
+removal had nothing failing under them. The rows were brought to that
+run's figures (commit fd6db38), and signoff_l1_zc ran at 10 threads with
+``--record``; its check lines are in ``runs/signoff_l1_zc.txt``.
+
+=====================================  ==============  ==============
+figure (ss unless named)               signoff_l1_r3   signoff_l1_zc
+=====================================  ==============  ==============
+setup, func                            -4.510 ns       -0.561 ns
+setup endpoints over                   517             69
+hold, worst corner                     -0.393 ns       +0.021 ns
+removal (tt), recovery (shift)         -0.088, -0.148  pass, pass
+clk port skew                          0.800 ns        passes
+axi_clk port skew                      1.600 ns        1.418 ns
+clock pins over 150 ps (tt)            80 (326 ps)     220 (380 ps)
+slew and capacitance pins over         508 and 121     196 and 44
+unbuffered scan ports                  8               0
+antenna nets                           690             1,042
+routing markers, LVS shorts            0, 0            1,877, 123
+IR drop                                0.155%          0.155%
+=====================================  ==============  ==============
+
+The own checks, by hand with the commands of ``make signoff``: the scan
+shift simulation passed on all eight chains and its broken variant
+failed; the four-state reset simulation passed and its broken variant
+failed; the clock report at slow stopped the check on bank 0's SRAMs,
+0.588 ns earlier than clk's registers (bound 0.50; bank 1 -0.371 ns;
+clk mean 2.968 ns, skew 1.609 ns; clk to axi_clk 0.001 ns), and at fast
+read -0.213 and -0.121 ns; the floorplan check on the final database
+failed on keepouts (a channel at 2.3 times its density cap, limit 2.0)
+and passed its other seven checks. The script that ran them by hand
+stopped after the clock report's failure, so the floorplan check and the
+fast clock report were run separately.
+
+The setup, hold and electrical figures rest on wires that still hold
+the bounded route's shorts; they show what the present flow's global
+route stage (repair rounds on the guides, the repair session, no
+diodes) gives, not a releasable layout.

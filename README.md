@@ -11,11 +11,13 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database of the ECO round eco_l1_r3 on route_l1_r (scripts
-of commit dc34f1b, `runs/route_eco.rst` section 8), the layout that signoff_l1_r3 judged: the two banks of
-SRAMs at the ends, the hub of logic in the centre, the register column at the west edge
-and the middle channels between the macro rows. It draws cells and macros, not wires;
-darker pixels hold more cell area. `runs/place.png` is the placed database of place_l1_m (`make picture`, scripts of a90087a).
+The picture shows the routed database of route_l1_zc (the present flow's scripts of commit
+93584ab, its detailed route bounded at eleven iterations; `runs/route_antenna.rst` section 11),
+the layout that signoff_l1_zc judged: the two banks of SRAMs at the ends, the hub of logic in
+the centre, the register column at the west edge and the middle channels between the macro
+rows. It draws cells and macros, not wires; darker pixels hold more cell area. It was made
+by `flow/layout_png.py` on that database (as `make picture_route`). `runs/place.png` is the
+placed database of place_l1_m (`make picture`, scripts of a90087a).
 
 ## Targets and results
 
@@ -24,30 +26,30 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -4.510 ns at sign-off after the ECO round (517 endpoints, 1,653 ns in all); -5.918 ns before it (signoff_l1_r) | signoff_l1_r3, fe04051 |
-| AXI clock 37.5 MHz | >= 0 | +0.387 ns on global-route estimates after the ECO round (sign-off gives one worst slack for all clocks) | eco_l1_r3, dc34f1b |
-| Sample clock 8 MHz | >= 0 | +3.983 ns on global-route estimates after the ECO round | eco_l1_r3, dc34f1b |
-| Hold, every corner | >= 0 | -0.393 ns at ss, -0.284 at tt, -0.168 at ff at sign-off (17 to 207 endpoints); removal -0.088 ns at tt (1 endpoint) | signoff_l1_r3, fe04051 |
-| Shift mode | slack >= 0 | recovery -0.148 ns at ss (rst_n to 62 clears); setup -0.368 ns (rst_n, 1 endpoint) | signoff_l1_r3, fe04051 |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -0.561 ns at sign-off (69 endpoints, 13.56 ns in all) on a layout whose detailed route was bounded with 1,877 markers left; -4.510 ns in signoff_l1_r3 (ECO round of the earlier flow, fe04051) | signoff_l1_zc, fd6db38 |
+| AXI clock 37.5 MHz | >= 0 | +4.015 ns on global-route estimates after the bounded detailed route (sign-off gives one worst slack for all clocks) | route_l1_zc, 93584ab |
+| Sample clock 8 MHz | >= 0 | +7.099 ns on global-route estimates after the bounded detailed route | route_l1_zc, 93584ab |
+| Hold, every corner | >= 0 | passes at ss, tt and ff in both modes (worst +0.021 ns); removal and recovery pass | signoff_l1_zc, fd6db38 |
+| Shift mode | slack >= 0 | setup, hold, recovery and removal pass at every corner | signoff_l1_zc, fd6db38 |
 | Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench_a, 2466a83 |
 | Logic cells | 74,000 ceiling, 37,000 planned | 67,482 | synthesis of place_l1_k, 118c5c9 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
 | Hub density before the tree | about 53% (plan) | 0.53 | place_l1_i, 12e85b9 |
 | Middle channel | design input (now >= 140 um) | 143.26 um (lower macros' pin edge under a gcell line) | route_l1_p's floorplan, 68b4fa0 |
 | Outline | 4:1; die area at most 4,008,000 um2 | die 4,003.84 x 1,000.96 um (4,007,684 um2), core 3,983.60 x 979.20 um | place_l1_k, 118c5c9 |
-| Clock matching | axi_clk and SRAMs at clk's register latency | clk to axi_clk 0.123 ns at their meeting registers, banks -0.360 and 0.359 ns (extracted, slow; bounds 0.25 and 0.50) | make signoff's clock report on eco_l1_r3, fe04051 |
+| Clock matching | axi_clk and SRAMs at clk's register latency | clk to axi_clk 0.001 ns at their meeting registers; banks -0.588 ns (over the bound of 0.50, the own clock report fails) and -0.371 ns at slow, -0.213 and -0.121 ns at fast (extracted); clk mean latency 2.968 ns, skew 1.609 ns at slow | own clock report on route_l1_zc, 93584ab |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two equivalent survivors) | bench_a, 2466a83 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | bench_a, 2466a83 |
-| Scan chains | 8, one clock each | 8 chains, 8,064 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | make signoff on eco_l1_r3, fe04051 |
-| Four-state reset check | no unknown control output | none unknown; the broken variant fails | make signoff, fe04051 (RTL of 2a078e1) |
+| Scan chains | 8, one clock each | 8 chains, 8,064 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_zc, 93584ab |
+| Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check, 93584ab (RTL of 2a078e1) |
 | Global route | no overflow | 0 at the first route, 0 after the clock repeaters, 0 at the stage's end (no diodes and no repair rounds in the stage) | route_l1_r, af3d606 |
-| Global route of the present flow: repair rounds, antenna diodes, repair of their load | no overflow, setup on the guides near 0 | overflow 0 at the end (1 after the repair rounds and the diodes); +0.049 ns setup, +0.016 ns hold on the guides (test pins free, both corners); 1,047 nets over the antenna ratio before the diodes, 28 after | route_l1_u, a2e998f (end-of-stage limit as in b7b8785) |
-| Detailed route | no marker | 0 markers after 18 iterations; after the ECO round's whole route, 0 after 33; sign-off routing passes | route_l1_r, eco_l1_r3, signoff_l1_r3, fe04051 |
-| DRC, LVS | clean | drc and lvs pass | signoff_l1_r3, fe04051 |
-| Antennas | none | 690 nets over the ratio after the ECO round's 1,043 diodes (1,082 before) | signoff_l1_r3, fe04051 |
-| IR drop, power | 3% per rail | 0.155% (2.793 mV) at 99.68 mW, fed at the plan's points | signoff_l1_r3, fe04051 |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 326 ps on 80 clock pins; axi_clk 1.600 ns, clk 0.800 ns at ss | signoff_l1_r3, fe04051 |
-| Electrical | no slew or capacitance miss; a buffer at each port | 508 slew and 121 capacitance pins over at ss; 8 scan ports with no buffer | signoff_l1_r3, fe04051 |
+| Global route of the present flow: repair rounds and the repair session, no diodes | no overflow, setup on the guides near 0 | overflow 0 at the first route and after the clock repeaters, 1 after each repair round, 0 after the repair session; +0.099 ns setup, +0.047 ns hold on the guides (test pins free, both corners) | route_l1_z, scripts of 28a517a with ROUTE_ANTENNA_ITERATIONS=0 (the default since 93584ab) |
+| Detailed route | no marker | present flow: 1,877 markers after eleven iterations, bounded (route_l1_zc); unbounded, 783 after sixteen iterations (3 h 53 min) and stopped (route_l1_z); the earlier flow's route ended at 0 (route_l1_r, eco_l1_r3, fe04051) | route_l1_zc and route_l1_z, 93584ab |
+| DRC, LVS | clean | drc: 478 rule results; lvs: 123 shorts; routing: 456 shorts, all from the bounded route's markers (signoff_l1_r3 on the earlier flow's layout passed both) | signoff_l1_zc, fd6db38 |
+| Antennas | none | 1,042 nets over the ratio (no diodes in the present flow's global route stage; 690 after the earlier flow's ECO round in signoff_l1_r3) | signoff_l1_zc, fd6db38 |
+| IR drop, power | 3% per rail | 0.155% (2.781 mV) at 98.84 mW, fed at the plan's points | signoff_l1_zc, fd6db38 |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 380 ps on 220 register clock pins at tt; axi_clk 1.418 ns at ss (15 of 95 over); clk's port registers pass | signoff_l1_zc, fd6db38 |
+| Electrical | no slew or capacitance miss; a buffer at each port | 196 slew and 44 capacitance pins over at ss, 1 capacitance pin at tt (an SRAM output); every port buffered | signoff_l1_zc, fd6db38 |
 | Narrowed outline, pin displacement | zero displacement on N, S, W; east pins shifted in order | floorplan and power grid built; the check passes on them (0.000 um on N, S and W; east shifted by 158.590 um) and fails on a pin moved by one track; not yet routed | scratch build of the scripts of dc84c5e |
 | Narrowed outline, placement and global route | placed utilization within the check's 0.52; no overflow | at a placement target of 0.68: 0.534, first global route overflow 13,170 (logic spilled into the west column); at 0.80: 0.5255, overflow 89 in the hub | place_n_a/route_n_a, a2e998f; place_n_b/route_n_b, scripts of b7b8785 with the target set by hand (the default since 2247f52) |
 
@@ -58,88 +60,59 @@ change must name, in its commit message, the report, review item or failing test
 calls for it.
 
 The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
-modes, ss, tt and ff) is run signoff_l1_r3, made by `make signoff SIGNOFF_RECORD=--record`
-at commit fe04051 on the ECO round's routed database and GDS (`runs/route_eco.rst`
-sections 8 to 10, check lines in `runs/signoff_l1_r3.txt`, figures in `runs/signoff.csv`):
-verdict **SIGNOFF OPEN**, 24 checks passed (drc, lvs, routing, ir and power among them);
-antenna, slack, clocks, electrical and goals are open, every miss standing in
-`signoff/pending` with its figure. The layout is route_l1_r (global route with no
-overflow, detailed route with 0 markers) after the ECO round eco_l1_r3: 1,043 antenna
-diodes, clock leaf repeaters and timing repair on sign-off's extraction of route_l1_r,
-then a whole global route (overflow 54) and detailed route (0 violations), fill and GDS.
-The same layout before the ECO round was judged by signoff_l1_r (SIGNOFF FAIL on a
-removal miss that had no pending row).
+modes, ss, tt and ff) is run signoff_l1_zc, `-j 10 --record` at commit fd6db38, by hand
+on the present flow's routed database and GDS of route_l1_zc (check lines in
+`runs/signoff_l1_zc.txt`, figures in `runs/signoff.csv`). Its layout comes from the
+committed stages: place_l1_m (scripts of a90087a) and cts_l1_e (83d15cd), then the
+global route stage and its repair session without antenna diodes (route_l1_z), then a
+detailed route bounded at eleven iterations (`ROUTE_END_ITER=10`), fill and GDS
+(`runs/route_antenna.rst` sections 10 and 11). The bound was set so that a routed database
+of the present flow reached sign-off within one session: the same route unbounded
+(route_l1_z) was at 783 markers after sixteen iterations and 3 h 53 min when it was
+stopped. The bounded route left 1,877 markers, which sign-off's routing, drc and lvs
+checks find as shorts and spacing errors, so this layout cannot be released; its
+timing rests on wires that still hold those shorts.
 
-`make signoff` ran end to end: the stages before the ECO round were skipped by their
-content stamps (built by the same targets from the committed scripts earlier on this
-machine), then the ECO round, its GDS, the sign-off run and the own checks. The scan
-shift simulation, the four-state reset simulation and the clock report passed; the
-floorplan check failed on keepouts (a channel at 2.4 times its density cap, limit 2.0),
-so the target ended with one failed step.
+What signoff_l1_zc shows against signoff_l1_r3 (the earlier flow's ECO round, fe04051):
+setup -0.561 ns on 69 endpoints against -4.510 ns on 517; hold, removal and shift
+recovery pass at every corner (they missed by 0.393, 0.088 and 0.148 ns); clk's port
+skew passes and axi_clk's is 1.418 ns against 1.600; 196 slew and 44 capacitance pins
+over at ss against 508 and 121, and every port is buffered; IR drop 0.155%. Clock slew
+is worse (220 pins over, 380 ps, against 80 and 326 ps) and antennas are 1,042 nets
+against 690, since the present flow places no diodes and ran no ECO round. The verdict
+with `signoff/pending` as committed is **SIGNOFF OPEN**: routing, drc, lvs, antenna,
+setup, clocks and electrical are open, each with its row; every other check passed.
 
-Work since that run (not yet through sign-off):
-
-* Setup: the 4.5 ns miss comes from the global router, not the detailed router. To reach
-  zero overflow with 40% of met1 and 30% of met2 reserved, it sent about 90 nets 2 to
-  5 mm round bank 1's west column on met1, among them u_jacobi's product[3][17] net
-  (301 um half-perimeter, 2,423 um routed, 410 fF at sign-off) that launches all 20 worst
-  paths (`runs/route_detour.rst`, `runs/jacobi.png`). Critical-net priority and CUGR did
-  not remove the loops; 30% and 20% reserved did (29 loops, -1.7 ns on the guides, still
-  no overflow). With that and the repair rounds on the guides back on, the global route
-  stage read +0.015 ns setup and +0.054 ns hold at overflow 0 (route_l1_s, on
-  route_l1_r's tree).
-* Antennas: every detailed route in this build draws every net again, so the diodes now
-  go in at the global route stage, after its repair rounds, and their load is repaired in
-  a second session (`flow/global_repair.tcl`; in the diodes' own session the resizer
-  stops on EST-0104). On route_l1_s's guides 12,025 diodes took 1,025 nets over the
-  ratio to 21 and setup to -0.765 ns; the repair session brought setup back to
-  +0.017 ns with no overflow (`runs/route_antenna.rst` section 8).
-* Shift mode: the global route stage, like the ECO round, now frees the test pins' case
-  analysis, so scan links and the reset bypass paths get repaired at both corners (hold on
-  route_l1_s's guides read -1.359 ns on shift links before that repair).
-* The present flow end to end (route_l1_u): place_l1_m (the place stage that buffers the
-  scan ports after stitching), cts_l1_e (the tree below), then the global route stage:
-  overflow 0, +0.049 ns setup and +0.016 ns hold on the guides, 28 nets over the antenna
-  ratio. Its detailed route (12 threads) went from 88,433 violations after the first
-  iteration to 3,309 after the twelfth in three and a half hours, the last four
-  iterations 23 to 30 minutes each with about two threads busy; without diodes (route_l1_s, 6 threads)
-  the first iteration left 72,173. It had not ended when the session stopped. Run
-  route_l1_v routed the same guides again and repeated its counts; 2,694 were left after
-  a thirteenth iteration of 61 minutes, 43% of them in one 100 um square of u_jacobi and
-  u_vector cells, and it was stopped 4 h 45 min in. So the present flow has no routed
-  database and no sign-off run yet (`runs/route_antenna.rst` sections 8 and 9).
-* ECO round: it repairs on sign-off's extraction and gives new guides only to the nets
-  that it changed (`runs/route_eco.rst` section 11). On route_l1_r it repaired setup from
-  -5.918 to +0.041 ns and hold from -1.310 to +0.050 ns before its route, which, being a
-  whole route here, had 383 violations left after 17 iterations when that session ended.
-  `make signoff ECO_ROUND=0` judges the finished route without the round.
-* Clock tree: the best probe of `runs/cts_study.rst` is in the flow (cts_l1_e): clk's
-  mean latency 3.681 ns against 4.189, skew 1.497 against 1.727 ns, axi_clk's port
-  registers within 0.525 ns of their mean against 0.771, at slow on placement estimates;
-  still short of the 2.5 ns and 0.5 ns aimed at.
-* Narrowed outline: placed, tree built and globally routed once (`runs/narrow.rst`). At the
-  base's placement target (0.68) the smaller hub spilled logic into the west column and
-  the first global route overflowed by 13,170 over bank 0; at 0.80 (now the revision's
-  setting) by 89, in the hub. Not yet routed.
+The project's own checks on route_l1_zc's database (by hand, as `make signoff` runs them):
+the scan shift simulation passes on all eight chains and its broken variant fails; the
+four-state reset simulation passes and its broken variant fails; the clock report fails
+at slow, bank 0's SRAMs at -0.588 ns from clk's registers (bound 0.50; bank 1 -0.371 ns;
+at fast -0.213 and -0.121 ns pass); the floorplan check on the final database fails on
+keepouts, a channel at 2.3 times its density cap (limit 2.0), and passes its other
+seven checks.
 
 Open:
 
-* Timing: setup at sign-off misses by 4.510 ns at ss on 517 endpoints (signoff_l1_r3).
-  Hold misses by up to 0.393 ns on scan links into SCD pins, removal by 0.088 ns at tt on
-  one u_regs counter clear, and shift recovery by 0.148 ns on 62 clears through the
-  test-mode reset bypass.
-* Antennas: 690 nets over the ratio after the ECO round (signoff_l1_r3), 1,082 before.
-  One diode does not serve a pin whose gate already sees a driver's diffusion (232 such
-  pins; ratios up to about 13,700 on long met3 runs such as bank_rd_data into u_mac):
-  those need shorter wires.
-* Clocks: 80 register clock pins stay over the 150 ps slew limit (worst 326 ps at tt);
-  port skew is 1.600 ns for axi_clk and 0.800 ns for clk at ss (signoff_l1_r3).
-* Electrical: 508 slew and 121 capacitance misses at ss, and 8 scan ports unbuffered
-  (port_buffers) on the routed database.
-* Own checks: the floorplan check fails on keepouts (a channel at 2.4 times its density
-  cap, limit 2.0) on the final database; the other own checks pass (above).
-* No `make signoff` has run from an empty build folder; the stages before the ECO round
-  of signoff_l1_r3 were built earlier on this machine by the same targets.
+* Detailed route: the present flow's route does not converge within a session. Its
+  markers stay in five 100 um squares of u_jacobi, u_vector and u_mac cells at
+  x = 1,800 to 2,300 um, y = 500 to 800 um, where met1 is full; reserving more of
+  met1 and met2 there (route_l1_z3) or everywhere (route_l1_z2) overflowed the global
+  route, and the placement probes against the square overflowed the channels or broke
+  the utilization ceiling (below).
+* Timing: setup misses by 0.561 ns at ss in func (u_jacobi at_slot[42] to
+  operand_coef[2][16]) on the bounded route.
+* Antennas: 1,042 nets over the ratio; bank read data on met3 into scan inputs far from
+  their bank need a repeater near the bank.
+* Clocks: 220 register clock pins over the 150 ps slew limit at tt (worst 380 ps);
+  axi_clk's port skew 1.418 ns at ss; clk's insertion 2.968 ns mean and 1.609 ns skew
+  at slow; bank 0's SRAMs 0.588 ns early against clk's registers.
+* Electrical: 196 slew and 44 capacitance misses at ss (worst an SRAM address pin of
+  bank 0, 2.033 ns).
+* Own checks: the clock report and the floorplan check (keepouts) fail, above.
+* No `make signoff` has run from an empty build folder. route_l1_zc's stages ran by hand
+  with the committed scripts (place and tree earlier on this machine, the global route,
+  bounded detailed route, finish and GDS in this one), and its sign-off run and own
+  checks by hand with the same commands as `make signoff ECO_ROUND=0`.
 * The block is larger than planned: 67,482 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580, within the
@@ -168,22 +141,24 @@ Open:
   repair round found no site for a buffer and stopped on GRT-0229 (route_n_d,
   `runs/narrow.rst` section 4). It is not routed and has no sign-off run; the views and
   `make signoff` cover the base only.
-* Only one detailed route fits in a session here, and not always one (route_l1_s:
-  1,253 violations left after 13 iterations in 3.9 hours at 6 threads; route_l1_u with
-  the diodes: 3,309 after 12 in 3.5 hours at 12; route_l1_v, the same guides again:
-  the same counts, iteration for iteration, then 2,694 after a thirteenth of 61 minutes,
-  stopped in the fourteenth), and the router keeps no routed wire, so
+* Only one detailed route fits in a session here, and the present flow's does not end
+  in one (route_l1_s: 1,253 violations left after 13 iterations in 3.9 hours at
+  6 threads; route_l1_u with 11,803 diodes from the global route stage: 3,309 after 12
+  in 3.5 hours; route_l1_v, the same guides again: the same counts, then 2,694 after a
+  thirteenth of 61 minutes; route_l1_z without the diodes: 783 after 16 in 3 h 53 min).
+  The router gave the same counts at 10 and at 14 threads on the same guides and keeps no
+  routed wire, so
   every ECO round and every antenna round after the route costs a whole route. The
-  markers that route_l1_v wrote after each iteration show where the tail sits: after
-  the twelfth iteration a 100 um square of u_jacobi and u_vector cells at x = 2,150,
-  y = 650 um holds 1,637 of the 3,309, mostly met1 shorts (`runs/route_antenna.rst`
-  section 9, `flow/drc_hotspots.py`). A density cap over that square during placement
-  emptied it but sent the first global route over by 37 in the banks' middle channels
-  (place_l1_s, route_l1_w), so it is not in the flow. One site of padding on every
-  cell's right in global placement (place_l1_t) took the fullest bin from 0.399 to
-  0.304 pins per um2 with no overflow at the first route, but placed utilization rose
-  to 0.4671, over the floorplan check's 0.46, and the first repair round found no site
-  for three repeaters in u_bank0 (DPL-0036), so it is not in the flow either.
+  markers written after each iteration show where the tail sits: met1 shorts in a few
+  100 um squares of u_jacobi and u_vector cells around x = 2,150, y = 650 um
+  (`runs/route_antenna.rst` sections 9 and 11, `flow/drc_hotspots.py`). A density cap
+  over that square during placement emptied it but sent the first global route over by
+  37 in the banks' middle channels (place_l1_s, route_l1_w), so it is not in the flow.
+  One site of padding on every cell's right in global placement (place_l1_t) took the
+  fullest bin from 0.399 to 0.304 pins per um2 with no overflow at the first route, but
+  placed utilization rose to 0.4671, over the floorplan check's 0.46, and the first
+  repair round found no site for three repeaters in u_bank0 (DPL-0036), so it is not in
+  the flow either.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
   in 60 to 68% of cases; replies below about 10 LSB per channel are detected but not
@@ -211,7 +186,8 @@ check, after the overflow count check (`make route_overflow`), and ends with a l
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks; with `ECO_ROUND=0` it
 takes the finished route (`6_final`) instead of the ECO round's database, since each ECO
-route in this build is a whole detailed route of two to four hours. The own checks are: the scan shift
+route in this build is a whole detailed route of two to four hours. `ROUTE_END_ITER` (64 unless set) bounds the
+detailed route's iterations; a route stopped there keeps its markers for sign-off to judge. The own checks are: the scan shift
 simulation (`tests/scan_shift`), the four-state reset simulation (`tests/reset_x`), the
 clock report (`flow/clock_report.tcl`, insertion delay and skew per clock, and the
 axi_clk and SRAM matching) and the floorplan check on the final database. Each own check
@@ -220,8 +196,8 @@ compares its figures with `runs/signoff.csv`; `make signoff SIGNOFF_RECORD=--rec
 writes them there instead.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
-`make global_route` (the route, its repair rounds and the antenna diodes in one session,
-`6_0_global`, then the repair of the diodes' load in a second, `6_1_global`), `make route`, `make finish`, `make gds`, `make eco`, `make route_overflow` (the overflow count on a stored report and on a bad input), `make sizing` (synthesis at 1, 2 and
+`make global_route` (the route and its repair rounds in one session, `6_0_global`, with
+antenna diodes only if `ROUTE_ANTENNA_ITERATIONS` is set, then a repair session, `6_1_global`), `make route`, `make finish`, `make gds`, `make eco`, `make route_overflow` (the overflow count on a stored report and on a bad input), `make sizing` (synthesis at 1, 2 and
 4 lanes), `make picture`, `make picture_route`, `make picture_unit` (u_jacobi's cells and
 the last sign-off run's worst path, `runs/jacobi.png`), and `python3 tb/unit/run_units.py`
 for the unit benches.
