@@ -80,12 +80,12 @@ eco_l1_r4,route_eco.rst,1,7_eco,0.041,,,0.000,0.050,,383,,,ECO round on route_l1
 route_l1_s,route_eco.rst,1,6_route,,,,,,0,1253,,,detailed route of route_l1_s's guides at 6 threads: 1253 violations after 13 iterations; not finished
 place_l1_m,cts_study.rst,1,4_place,-0.313,6.603,11.690,-2.703,0.311,,,,45.71,make place at a90087a's place stage (8 threads): scan ports buffered after stitching; timing equals place_l1_k
 cts_l1_e,cts_study.rst,1,5_cts,0.034,5.784,7.927,0.000,0.034,,,,,make cts at 83d15cd on place_l1_m (4 threads): clk mean latency 3.681 ns and skew 1.497 ns at slow on placement estimates
-route_l1_t,route_antenna.rst,1,6_1_global,0.017,,,0.000,0.010,0,,,,route_l1_s's stage with the test pins free and 12,025 diodes after the repair rounds (-0.765 ns) then a repair session; 27 nets over the antenna ratio on the guides; detailed route stopped after 2 iterations (70,825 violations)
-route_l1_u,route_antenna.rst,1,6_1_global,0.049,1.382,4.870,0.000,0.016,0,,,,a2e998f's global route on cts_l1_e (4 threads): overflow 1 after the repair rounds and 11,803 diodes; the repair session (by hand with limit 1) ended at 0; 28 nets over the antenna ratio on the guides
-place_n_a,narrow.rst,1,4_place,-0.704,6.258,10.580,-1.994,0.313,,,,53.42,make narrow_place at a2e998f (8 threads) from place_l1_m's 4_scan.v; placed utilization over the check's ceiling of 0.52; west column holds 29,814 um2 against the base's 8,646
+route_l1_t,route_antenna.rst,1,6_1_global,0.017,,,0.000,0.010,0,,,,route_l1_s's stage with the test pins free and 12025 diodes after the repair rounds (-0.765 ns) then a repair session; 27 nets over the antenna ratio on the guides; detailed route stopped after 2 iterations (70825 violations)
+route_l1_u,route_antenna.rst,1,6_1_global,0.049,1.382,4.870,0.000,0.016,0,,,,a2e998f's global route on cts_l1_e (4 threads): overflow 1 after the repair rounds and 11803 diodes; the repair session (by hand with limit 1) ended at 0; 28 nets over the antenna ratio on the guides
+place_n_a,narrow.rst,1,4_place,-0.704,6.258,10.580,-1.994,0.313,,,,53.42,make narrow_place at a2e998f (8 threads) from place_l1_m's 4_scan.v; placed utilization over the check's ceiling of 0.52; west column holds 29814 um2 against the base's 8646
 cts_n_a,narrow.rst,1,5_cts,-0.055,5.183,6.980,-0.110,0.034,,,,,make narrow_cts (4 threads)
 route_n_a,narrow.rst,1,6_0_global,,,,,,13170,,,,make narrow_global_route (4 threads): first whole route overflowed by 13170 (10649 horizontal) over bank 0 and the west column; stage stopped
-place_n_b,narrow.rst,1,4_place,0.042,6.964,11.348,0.000,0.322,,,,52.55,as place_n_a with PLACE_DENSITY=0.80 (3 threads); west column 5,364 um2
+place_n_b,narrow.rst,1,4_place,0.042,6.964,11.348,0.000,0.322,,,,52.55,as place_n_a with PLACE_DENSITY=0.80 (3 threads); west column 5364 um2
 cts_n_b,narrow.rst,1,5_cts,-0.020,6.911,7.956,-0.020,0.033,,,,,tree on place_n_b (3 threads)
 route_n_b,narrow.rst,1,6_0_global,,,,,,89,,,,first whole route on cts_n_b (3 threads): overflow 89 in the hub's east end; stage stopped on its limit
 route_l1_u,route_antenna.rst,1,6_route,,,,,,0,3309,,,detailed route of route_l1_u's guides at 12 threads: 88433 violations after the first iteration and 3309 after the twelfth (3 h 30 min); stopped at the end of the session
@@ -94,7 +94,7 @@ route_n_c,narrow.rst,1,6_0_global,,,,,,91,,,,route_n_b's stage again with ROUTE_
 place_n_e,narrow.rst,1,4_place,-0.938,6.005,11.415,-3.995,0.319,,,,52.57,as place_n_b with the base placement's 3494 repair buffers removed from the start netlist first (3 threads); not kept
 place_n_f,narrow.rst,1,4_place,-4.030,6.108,11.537,-364.768,0.317,,,,53.38,as place_n_b with global_placement -routability_driven (placer's own estimate; 3 threads); not kept
 place_n_g,narrow.rst,1,4_place,,,,,,,,,,as place_n_b with global_placement -routability_driven -routability_use_grt and the routing stage's layer settings (3 threads): inflation 47% in its first round exceeded the density limit and was reverted; the session then stopped with signal 8 in dpl::Opendp::pointOffMacro during the placer's second timing-driven repair; not kept
-route_n_d,narrow.rst,1,6_0_global,-2.756,,,,,3,,,,cts_n_b through the global route stage with met1 reserved at 0.25 (uncommitted override; 3 threads): first route 0 overflow; 3 after the clock repeaters; the first repair round stopped on DPL-0036 (wire11603) then GRT-0229 (edge usage 65535 at gcell 304,80)
+route_n_d,narrow.rst,1,6_0_global,-2.756,,,,,3,,,,cts_n_b through the global route stage with met1 reserved at 0.25 (uncommitted override; 3 threads): first route 0 overflow; 3 after the clock repeaters; the first repair round stopped on DPL-0036 (wire11603) then GRT-0229 (edge usage 65535 at gcell (304 80))
 place_l1_s,route_antenna.rst,1,4_place,-0.336,4.798,11.730,-0.366,0.309,,,,,probe: place_l1_m's stage with a 50% density cap over the detailed-route marker square x 2140-2260 y 590-770 um during global placement only (uncommitted copy; 8 threads); square's area 0.571 -> 0.289
 cts_l1_f,route_antenna.rst,1,5_cts,0.011,4.240,8.023,,0.046,,,,,tree on place_l1_s (committed scripts; 8 threads)
 route_l1_w,route_antenna.rst,1,6_0_global,,,,,,37,,,,first route on cts_l1_f (8 threads): overflow 37 over bank 0's and bank 1's middle channels; stage stopped on its limit; probe not kept
@@ -108,3 +108,4 @@ route_l1_z2,route_antenna.rst,1,6_0_global,,,,,,32,,,,probe: as route_l1_z with 
 route_l1_z3,route_antenna.rst,1,6_0_global,,,,,,98,,,,probe: as route_l1_z with a region adjustment of 0.30 on met1 and 0.20 on met2 over x 2050-2350 y 450-800 um (uncommitted switch): first route overflow 98 in and beside the region; stopped on its limit
 route_l1_z,route_antenna.rst,1,6_route,,,,,,0,783,,,detailed route of route_l1_z's guides at 14 threads: 72941 violations after the first iteration; 3287 after the tenth; 783 after the sixteenth (3 h 53 min); stopped
 route_l1_zc,route_antenna.rst,1,6_route,0.099,4.015,7.099,0.000,0.047,0,1877,,,the same guides routed again at 10 threads bounded at eleven iterations (ROUTE_END_ITER=10): the same counts; 1877 markers left; 1042 nets over the antenna ratio; finish and GDS; timing on the guides' parasitics
+signoff_l1_zc,route_antenna.rst,1,signoff,-0.561,,,-13.560,0.021,,1877,,,whole sign-off of route_l1_zc by hand (make signoff ECO_ROUND=0 commands; -j 10 --record; commit fd6db38): SIGNOFF OPEN; routing drc and lvs open on the bounded route's markers (123 LVS shorts; 478 DRC results); antenna 1042 nets; own checks: clock report fails on bank 0 SRAMs -0.588 ns; floorplan keepouts 2.3
