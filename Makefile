@@ -18,6 +18,8 @@ export MAC_LANES    ?=
 # Global placement may take 8 threads on an otherwise idle machine.
 PLACE_THREADS ?= 8
 export PLACE_DENSITY ?= 0.68
+export PLACE_KEEP_RESIZE ?= 1.0
+export PLACE_ROUTABILITY ?= 0
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 export RTL_FILES
@@ -96,7 +98,7 @@ endif
 
 $(STAMPS)/place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call stamp,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
-	  $(FLOW_SDC) $(BUILD_DIR)/3_pdn.odb,PLACE_THREADS=$(PLACE_THREADS) PLACE_DENSITY=$(PLACE_DENSITY)$(if $(SCAN_STITCHED), SCAN_STITCHED=$(SCAN_STITCHED)))
+	  $(FLOW_SDC) $(BUILD_DIR)/3_pdn.odb,PLACE_THREADS=$(PLACE_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY)$(if $(SCAN_STITCHED), SCAN_STITCHED=$(SCAN_STITCHED)))
 
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.sha
 	@mkdir -p $(LOGS)
@@ -144,11 +146,18 @@ export ROUTE_REPAIR_ROUNDS ?= 2
 # iterations ahead (1,456 after the twelfth, 783 after the sixteenth) and
 # still did not end (runs/route_antenna.rst, sections 10 and 11).
 export ROUTE_ANTENNA_ITERATIONS ?= 0
+# Reserved capacity of the global route (flow/route_lib.tcl): met1 and met2
+# over the whole core, and a further reservation over a box of the hub.
+export ROUTE_MET1_ADJUST ?= 0.30
+export ROUTE_MET2_ADJUST ?= 0.20
+export ROUTE_HUB_ADJUST ?=
+# The first whole route's own overflow limit (ROUTE_OVERFLOW_LIMIT if empty)
+export ROUTE_FIRST_OVERFLOW_LIMIT ?=
 
 ROUTE_TCL := $(TIMING_TCL) flow/route_session.tcl flow/route_reports.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl
 
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$(ROUTE_TCL) flow/global_route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ROUTE_ANTENNA_ITERATIONS=$(ROUTE_ANTENNA_ITERATIONS))
+	$(call stamp,$(ROUTE_TCL) flow/global_route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ROUTE_ANTENNA_ITERATIONS=$(ROUTE_ANTENNA_ITERATIONS) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST) ROUTE_FIRST_OVERFLOW_LIMIT=$(ROUTE_FIRST_OVERFLOW_LIMIT))
 
 $(BUILD_DIR)/6_0_global.odb: $(STAMPS)/global_route.sha
 	DB_IN=$(BUILD_DIR)/5_cts.odb DB_OUT=$@ $(BACKEND_ENV) \
@@ -156,7 +165,7 @@ $(BUILD_DIR)/6_0_global.odb: $(STAMPS)/global_route.sha
 
 # The repair of the diodes' load, in a session of its own (flow/global_repair.tcl)
 $(STAMPS)/global_repair.sha: $(BUILD_DIR)/6_0_global.odb FORCE
-	$(call stamp,$(ROUTE_TCL) flow/global_repair.tcl $(BUILD_DIR)/6_0_global.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
+	$(call stamp,$(ROUTE_TCL) flow/global_repair.tcl $(BUILD_DIR)/6_0_global.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST))
 
 $(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_repair.sha
 	DB_IN=$(BUILD_DIR)/6_0_global.odb DB_OUT=$@ $(BACKEND_ENV) \

@@ -19,11 +19,15 @@ route_layer_settings
 # theirs. Over the limit a session writes its database with the guides for
 # inspection and stops.
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
+# ROUTE_FIRST_OVERFLOW_LIMIT, where set, holds the first whole route to a
+# limit of its own: the repair rounds route the congested nets again, and
+# the repair session's last route is still held to ROUTE_OVERFLOW_LIMIT.
+set first_limit [expr {[info exists ::env(ROUTE_FIRST_OVERFLOW_LIMIT)] && $::env(ROUTE_FIRST_OVERFLOW_LIMIT) ne "" ? $::env(ROUTE_FIRST_OVERFLOW_LIMIT) : $overflow_limit}]
 
 pin_access
 set congestion $build_dir/reports/$route_name.congestion.rpt
 set reports $build_dir/reports/$route_name
-set overflow [route_global $congestion $overflow_limit "at the first route" $reports.congestion_first.rpt]
+set overflow [route_global $congestion $first_limit "at the first route" $reports.congestion_first.rpt]
 
 # ----------------------------------------------------------------------------
 # Long clock wires

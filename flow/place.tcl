@@ -37,7 +37,23 @@ if {!$scan_stitched} {
   }
 }
 
-global_placement -timing_driven -density $density
+# The timing-driven passes keep the resizer's buffers once the overflow is
+# below PLACE_KEEP_RESIZE. In place_l1_m (the default of 1.0) the second pass
+# removed 8,730 buffers at overflow 0.19; the placement then diverged
+# (GPL-0323) and went back to its snapshot at overflow 0.231 (GPL-0999), so
+# the hub was left denser than the target. At 0 the passes only weight the
+# critical nets, and repair_design buffers the placed netlist below: place_l1_u
+# then ended at overflow 0.099 without a divergence, but read -3.97 ns at
+# placement and its detailed route began as route_l1_z's did
+# (runs/route_reserve.rst, section 1), so the default stays.
+set keep_resize [expr {[info exists ::env(PLACE_KEEP_RESIZE)] ? $::env(PLACE_KEEP_RESIZE) : 1.0}]
+set gpl_args [list -timing_driven -density $density -keep_resize_below_overflow $keep_resize]
+# PLACE_ROUTABILITY=1 adds the routability-driven passes, which inflate the
+# cells of tiles whose estimated routing demand is over capacity.
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
+  lappend gpl_args -routability_driven
+}
+global_placement {*}$gpl_args
 
 
 estimate_parasitics -placement

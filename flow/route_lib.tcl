@@ -16,9 +16,22 @@ set diode_master sky130_fd_sc_hd__diode_2
 # 0.20 the same tree routed with 29 such nets and -1.7 ns, also without
 # overflow (runs/route_detour.rst, section 2).
 proc route_layer_settings {} {
+  set met1 [expr {[info exists ::env(ROUTE_MET1_ADJUST)] ? $::env(ROUTE_MET1_ADJUST) : 0.30}]
+  set met2 [expr {[info exists ::env(ROUTE_MET2_ADJUST)] ? $::env(ROUTE_MET2_ADJUST) : 0.20}]
   set_routing_layers -signal met1-met4 -clock met3-met4
-  set_global_routing_layer_adjustment met1 0.30
-  set_global_routing_layer_adjustment met2 0.20
+  set_global_routing_layer_adjustment met1 $met1
+  set_global_routing_layer_adjustment met2 $met2
+  puts "route: reserved capacity met1 $met1, met2 $met2, met3 and met4 0.05"
+  # ROUTE_HUB_ADJUST = {x0 y0 x1 y1 met1 a1 met2 a2}: a further reservation over
+  # a box of the hub (um), which the router applies on top of the layers'.
+  if {[info exists ::env(ROUTE_HUB_ADJUST)] && $::env(ROUTE_HUB_ADJUST) ne ""} {
+    set values $::env(ROUTE_HUB_ADJUST)
+    set box [lrange $values 0 3]
+    foreach {layer adjustment} [lrange $values 4 end] {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+      puts "route: region $box $layer adjustment $adjustment"
+    }
+  }
   set_global_routing_layer_adjustment met3 0.05
   set_global_routing_layer_adjustment met4 0.05
 }

@@ -109,3 +109,15 @@ route_l1_z3,route_antenna.rst,1,6_0_global,,,,,,98,,,,probe: as route_l1_z with 
 route_l1_z,route_antenna.rst,1,6_route,,,,,,0,783,,,detailed route of route_l1_z's guides at 14 threads: 72941 violations after the first iteration; 3287 after the tenth; 783 after the sixteenth (3 h 53 min); stopped
 route_l1_zc,route_antenna.rst,1,6_route,0.099,4.015,7.099,0.000,0.047,0,1877,,,the same guides routed again at 10 threads bounded at eleven iterations (ROUTE_END_ITER=10): the same counts; 1877 markers left; 1042 nets over the antenna ratio; finish and GDS; timing on the guides' parasitics
 signoff_l1_zc,route_antenna.rst,1,signoff,-0.561,,,-13.560,0.021,,1877,,,whole sign-off of route_l1_zc by hand (make signoff ECO_ROUND=0 commands; -j 10 --record; commit fd6db38): SIGNOFF OPEN; routing drc and lvs open on the bounded route's markers (123 LVS shorts; 478 DRC results); antenna 1042 nets; own checks: clock report fails on bank 0 SRAMs -0.588 ns; floorplan keepouts 2.3
+place_l1_u,route_reserve.rst,1,4_place,-3.971,5.158,11.729,-983.463,0.309,,,,,place stage with PLACE_KEEP_RESIZE=0 on place_l1_m's grid (7 threads; 14 min): overflow 0.0993 without a divergence (place_l1_m reverted at 0.231); deep lambda path left to the tree stage
+place_l1_v,route_reserve.rst,1,4_place,-3.831,4.636,11.681,-1237.359,0.306,,,,,as place_l1_u with PLACE_ROUTABILITY=1 (7 threads): 9.57% inflation; marker squares 0.44 to 0.51 of cell area; register-block cells pushed into bank 0's channels
+place_l1_w,route_reserve.rst,1,4_place,,,,,,,,,,probe: inclusive region for the register block in the west column (uncommitted copy of the place stage): GPL-0304 then a region density of -0.30 (GPL-0302); stopped; not kept
+cts_l1_h,route_reserve.rst,1,5_cts,-0.037,4.732,7.609,-0.076,0.035,,,,,tree stage on place_l1_u (7 threads; 4 min)
+cts_l1_i,route_reserve.rst,1,5_cts,-0.569,4.013,6.770,-2.384,0.021,,,,,tree stage on place_l1_v (7 threads; 4 min): 13 endpoints over; 709 hold buffers
+route_l1_aa,route_reserve.rst,1,6_1_global,-0.087,0.729,3.466,-0.087,0.025,0,,,,global route stage and repair session on cts_l1_h (7 threads; 24 min): overflow 0 first; 2 and 20 after the repair rounds; 0 at the end
+route_l1_aa,route_reserve.rst,1,6_route,,,,,,0,23943,,,detailed route of route_l1_aa's guides (11 threads): 77106 55340 53196 23943 after the first four iterations (route_l1_z: 72941 55327 51513 23541); stopped
+route_l1_ab,route_reserve.rst,1,6_0_global,,,,,,35,,,,global route stage on cts_l1_i: first route overflow 35 where bank 0's inner and middle channels meet; 34 after the clock repeaters; stopped in the first repair round
+route_l1_ac,route_reserve.rst,1,6_0_global,,,,,,72,,,,probe: cts_l1_h with met1 and met2 reserved at 0.40 and 0.30 (ROUTE_MET1_ADJUST ROUTE_MET2_ADJUST; 4 threads): 43 first at bank 0's mouth; 72 after the clock repeaters; repair_design on the congested guides stopped by hand after 25 min
+route_l1_ad,route_reserve.rst,1,6_0_global,,,,,,76,,,,probe: cts_l1_h with ROUTE_HUB_ADJUST over x 1590-2515 y 20-980 (met1 +0.15 met2 +0.12; 7 threads): 46 first; 76 after the clock repeaters; stopped as route_l1_ac
+route_l1_ae,route_reserve.rst,1,6_0_global,,,,,,12,,,,probe: cts_l1_h with ROUTE_HUB_ADJUST over x 1750-2450 y 100-900 (met1 +0.12 met2 +0.10; 7 threads): 0 first and after the clock repeaters; 48 and 12 after the repair rounds; the repair session stopped on GRT-0228
+route_l1_af,route_reserve.rst,1,6_0_global,,,,,,2,,,,probe: cts_l1_h with ROUTE_HUB_ADJUST over x 1800-2350 y 450-850 (met1 +0.20 met2 +0.15; 7 threads): 0 first; 2 after the clock repeaters; first repair round not ended after 35 min; stopped

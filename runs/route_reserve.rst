@@ -1,0 +1,132 @@
+Placement convergence and reserved routing capacity in the hub
+==============================================================
+
+The detailed route of the present flow (route_l1_z) had not converged after
+sixteen iterations and 3 h 53 min (783 markers, runs/route_antenna.rst
+section 11), while the earlier routes route_l1_p and route_l1_r of the
+same netlist had ended at 0 markers (32 iterations in 1 h 48 min, and 18 in
+2 h 17 min). This record follows two candidate causes: the global
+placement that the hub's cells come from, and the routing capacity that the
+global route leaves to the detailed router. All runs start from the power
+grid database of place_l1_m (the committed floorplan and grid; build
+folders probe-only, 4 to 14 threads, scripts of this record's commit with
+the switches named). Figures come from the stage logs and reports named.
+
+1 The placement ended on a divergence (place_l1_m)
+--------------------------------------------------
+
+The place stage's log of place_l1_m (``logs/4_place.log``) shows the global
+placer's second timing-driven pass, at overflow 0.193, remove 8,730
+buffers and insert 3,494; near overflow 0.14 the placer then reported a
+divergence (GPL-0323) and went back to its snapshot of iteration 425 at
+overflow 0.231 (GPL-0998, GPL-0999), where it stopped. Its target is 0.10,
+so the placement that the flow has used since place_l1_m (and place_l1_k
+before it) was left with a quarter of its bins over the target density, and
+detailed placement legalised that locally. The placer's project lists this
+as a known limitation of its "revert if diverge" step (a revert stops the
+placement, sometimes at the moment of a timing-driven pass).
+
+``PLACE_KEEP_RESIZE`` (``flow/place.tcl``, Makefile, place stamp) sets the
+placer's ``-keep_resize_below_overflow``; the default stays 1.0, the setting
+of every committed run. At 0 the timing-driven passes only weight nets.
+
+place_l1_u (``PLACE_KEEP_RESIZE=0``, 7 threads, 14 minutes): overflow 0.0993
+at iteration 486, no divergence; HPWL 2.726 m after detailed placement
+against 2.818 m in place_l1_m. Setup at placement -3.971 ns (TNS -983 ns)
+against -0.313 ns: without the placer's kept buffers the deep path from
+u_jacobi/lambda[41] to u_vector/lambda2[17] (nand2_1 and clkinv_1 cells
+driving 11 to 20 loads at 1.0 to 1.4 ns of slew) is left to the tree
+stage's repair. The fullest 100 um bin of the hub held 0.71 of cell area
+at placement, as in place_l1_m (0.70).
+
+* cts_l1_h (committed tree stage on place_l1_u, 7 threads, 4 minutes):
+  clk -0.037 ns at slow, hold +0.035 ns at fast.
+* route_l1_aa (committed global route stage and repair session, 7
+  threads, 24 minutes): overflow 0 at the first route and after the clock
+  repeaters, 2 after repair round 1 (2,308 cells changed), 20 after round 2,
+  0 at the end of the repair session; on the guides clk -0.087 ns,
+  axi_clk +0.729 ns, smp_clk +3.466 ns, hold +0.025 ns. The guides'
+  length per layer (boxes longer than one gcell, long side) was met1
+  1,828 mm, met2 1,709, met3 991, met4 399, against route_l1_z's 1,733,
+  1,663, 907 and 373.
+* Its detailed route (11 threads) left 77,106, 55,340, 53,196 and 23,943
+  violations after the first four iterations, against route_l1_z's 72,941,
+  55,327, 51,513 and 23,541. It was stopped there: the converged placement
+  alone does not change the detailed route.
+
+2 Routability-driven placement (place_l1_v)
+-------------------------------------------
+
+``PLACE_ROUTABILITY=1`` adds ``-routability_driven``. place_l1_v (with
+``PLACE_KEEP_RESIZE=0``, 7 threads): three routability passes, the last
+kept at a weighted congestion estimate of 1.335 (the placer's own estimate,
+which reads half the tiles over capacity), with 9.57% of artificial
+inflation; overflow 0.0994 at iteration 1,073. The squares where
+route_l1_z's markers stayed (x 1,900 to 2,200 um, y 500 to 700 um) held
+0.44 to 0.51 of cell area at placement against about 0.60 in place_l1_m.
+But the inflation moved register-block cells out of the hub: 629 of u_regs' cells
+lay in bank 0's channels and 860 in the west column (place_l1_m: 1,019 and
+274).
+
+* cts_l1_i (7 threads, 4 minutes): clk -0.569 ns at slow on 13 endpoints
+  (u_jacobi/lambda[37]), 709 hold buffers.
+* route_l1_ab: first route overflow 35, all at x 780 to 876 um, y 400 to
+  428 um, where bank 0's inner channel meets its middle channel above the
+  lower macros' top edge: u_regs' counter clock nets, u_axi's write clock
+  net and register-block nets. 34 were left after the clock repeaters;
+  the run was stopped in its first repair round.
+
+3 Register block region (place_l1_w, not run)
+---------------------------------------------
+
+An uncommitted copy of ``flow/place.tcl`` made an inclusive region over
+the west column's soft blockage and puts u_regs, u_axi and u_rst_axi (2,749
+cells, 27,764 um2) in its group, raising the column's density cap so that
+cells and the placer's blockage fill take 90% of the target (70.2%). The
+global placer did not place it: with the cells added to the region it
+counted no movable cells in it and stopped at the first iteration
+(GPL-0304, step length NaN); with the cells added to the group it counted
+186,525 um2 of fixed cells in the 88,402 um2 region, set the region's
+density to -0.30 (GPL-0302) and its overflow stayed at 1.632 for 1,700
+iterations, and the run was stopped. The copy was not kept; the block is
+still spread over the column, bank 0's channels and the hub.
+
+4 Reserved capacity
+-------------------
+
+route_l1_p's final database (place_l1_k, tree cts_l1_d) and route_l1_z's
+(place_l1_m, cts_l1_e) have the same cell density in the hub to within two
+points per 100 um bin (for example 0.84 and 0.83 at x 1,600 um, y 400 um;
+0.69 and 0.68 at x 2,000 um, y 500 um). What differs is the reservation:
+route_l1_p's stage reserved 0.40 of met1 and 0.30 of met2, route_l1_z's
+0.30 and 0.20 (set in runs/route_detour.rst section 3 to cut detours).
+route_l1_p's detailed route began at 49,602 violations; route_l1_z's at
+72,941. On route_l1_z's guides the marker squares (x 1,800 to 2,300 um,
+y 500 to 800 um) carry 10.5 to 18.7 mm of met1 and 13.5 to 21.0 mm of met2
+per 100 um bin, but only 3.6 to 12.7 mm of met3 and 1.5 to 7.8 mm of met4.
+
+``ROUTE_MET1_ADJUST``, ``ROUTE_MET2_ADJUST`` and ``ROUTE_HUB_ADJUST`` (a box of
+the hub and a further reservation per layer, which the router adds to the
+layers') set this in ``flow/route_lib.tcl``; ``ROUTE_FIRST_OVERFLOW_LIMIT``
+gives the first whole route a limit of its own. The defaults are those of
+route_l1_z (0.30, 0.20, no box). Probes on cts_l1_h:
+
+==============  ==========================================  =====  ======  ==============================================
+run             reservation                                 first  clock   then
+==============  ==========================================  =====  ======  ==============================================
+route_l1_aa     0.30, 0.20                                      0       0  2 and 20 after the rounds, 0 at the end
+route_l1_ac     0.40, 0.30                                     43      72  repair_design did not pass its first row in 25 min
+route_l1_ad     box 1,590-2,515 x 20-980: +0.15, +0.12         46      76  as route_l1_ac
+route_l1_ae     box 1,750-2,450 x 100-900: +0.12, +0.10         0       0  48 and 12 after the rounds; GRT-0228 in the session
+route_l1_af     box 1,800-2,350 x 450-850: +0.20, +0.15         0       2  first round not ended after 35 min
+==============  ==========================================  =====  ======  ==============================================
+
+(first: overflow of the first whole route; clock: after the clock
+repeaters.) The overflow of route_l1_ac and route_l1_ad lies at the mouth
+of bank 0's middle channel (x 1,400 to 1,700 um, y 300 to 500 um), 16
+gcells of it with no capacity over the lower macros' top edge. Any
+reservation that reaches the mouth overflows it; a box that keeps clear of
+it routes first without overflow, but the repair rounds' new cells then
+overflow the box, and the router's incremental repair on congested guides
+is slow or stops (GRT-0228, edge usage 65535, as in route_n_c and
+route_l1_x).
