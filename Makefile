@@ -157,19 +157,29 @@ export ROUTE_FIRST_OVERFLOW_LIMIT ?=
 ROUTE_TCL := $(TIMING_TCL) flow/route_session.tcl flow/route_reports.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl
 
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$(ROUTE_TCL) flow/global_route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ROUTE_ANTENNA_ITERATIONS=$(ROUTE_ANTENNA_ITERATIONS) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST) ROUTE_FIRST_OVERFLOW_LIMIT=$(ROUTE_FIRST_OVERFLOW_LIMIT))
+	$(call stamp,$(ROUTE_TCL) flow/global_route.tcl $(BUILD_DIR)/5_cts.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_REPAIR_ROUNDS=$(ROUTE_REPAIR_ROUNDS) ROUTE_ANTENNA_ITERATIONS=$(ROUTE_ANTENNA_ITERATIONS) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST) ROUTE_FIRST_OVERFLOW_LIMIT=$(ROUTE_FIRST_OVERFLOW_LIMIT) ROUTE_REPAIR_SESSION=$(ROUTE_REPAIR_SESSION))
 
 $(BUILD_DIR)/6_0_global.odb: $(STAMPS)/global_route.sha
 	DB_IN=$(BUILD_DIR)/5_cts.odb DB_OUT=$@ $(BACKEND_ENV) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_0_global.log
 
-# The repair of the diodes' load, in a session of its own (flow/global_repair.tcl)
+# The repair of the diodes' load, in a session of its own (flow/global_repair.tcl).
+# ROUTE_REPAIR_SESSION=0 passes the stage's database on unchanged: on guides
+# that end the stage congested the session's incremental route stopped on
+# GRT-0228 (route_l1_ah, runs/route_reserve.rst).
+export ROUTE_REPAIR_SESSION ?= 1
+
 $(STAMPS)/global_repair.sha: $(BUILD_DIR)/6_0_global.odb FORCE
-	$(call stamp,$(ROUTE_TCL) flow/global_repair.tcl $(BUILD_DIR)/6_0_global.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST))
+	$(call stamp,$(ROUTE_TCL) flow/global_repair.tcl $(BUILD_DIR)/6_0_global.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST) ROUTE_REPAIR_SESSION=$(ROUTE_REPAIR_SESSION))
 
 $(BUILD_DIR)/6_1_global.odb: $(STAMPS)/global_repair.sha
+ifeq ($(ROUTE_REPAIR_SESSION),0)
+	cp $(BUILD_DIR)/6_0_global.odb $@
+	echo "route: repair session skipped (ROUTE_REPAIR_SESSION=0); the stage's database is passed on" | tee $(LOGS)/6_1_global.log
+else
 	DB_IN=$(BUILD_DIR)/6_0_global.odb DB_OUT=$@ $(BACKEND_ENV) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_repair.tcl 2>&1 | tee $(LOGS)/6_1_global.log
+endif
 
 # The detailed route's last iteration index (flow/route_lib.tcl). A route
 # bounded below convergence keeps its markers: route_l1_zc stopped so after

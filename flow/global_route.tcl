@@ -134,6 +134,12 @@ if {$antenna_iterations > 0} {
 # left 1 (one gcell in the hub, 19 tracks used of 18) and the diodes kept it;
 # the repair session's incremental route ended at 0.
 puts "route: global route overflow $overflow at the end of the stage"
+# Without the repair session (ROUTE_REPAIR_SESSION=0) these guides go to the
+# detailed route, so the limit holds them here.
+if {[info exists ::env(ROUTE_REPAIR_SESSION)] && $::env(ROUTE_REPAIR_SESSION) == 0 && $overflow > $overflow_limit} {
+  write_db $build_dir/${route_name}_overflow.odb
+  error "route: global route overflow $overflow at the end of the stage, over the limit $overflow_limit (no repair session)"
+}
 check_antennas -report_file $build_dir/reports/$route_name.antenna_guides.rpt
 
 # ----------------------------------------------------------------------------

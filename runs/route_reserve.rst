@@ -130,3 +130,57 @@ it routes first without overflow, but the repair rounds' new cells then
 overflow the box, and the router's incremental repair on congested guides
 is slow or stops (GRT-0228, edge usage 65535, as in route_n_c and
 route_l1_x).
+
+Two further probes on the same databases (uncommitted probe scripts, 4
+threads):
+
+* route_l1_ag: route_l1_aa's repaired database (6_1_global, overflow 0)
+  routed again whole with route_l1_ae's box, with no repair: overflow 20,
+  and the guides' parasitics read -5.65 ns setup and -1.47 ns hold. The
+  repair rounds' 1,600 new cells do not fit the box's reservation.
+* route_l1_ah: the repair session (``flow/global_repair.tcl``, no box) on
+  route_l1_ae's stage database (overflow 12; -2.119 ns setup and -0.609 ns
+  hold on its guides) stopped on GRT-0228 at the same gcell (9, 73), in the
+  west column at the height of bank 0's middle channel. The edge usage of
+  65535 is a wrapped counter; the router's project has fixed such
+  underflows in its incremental route before (usage restored from only the
+  rerouted nets). Incremental routes on congested guides are where it
+  appears here.
+
+5 Detailed route on the reserved guides (route_l1_ae)
+-----------------------------------------------------
+
+The committed detailed route stage (``flow/detail_route.tcl``, 14
+threads, iterations bounded at the default 64) on route_l1_ae's stage
+database (``6_0_global.odb``: overflow 12, all at bank 0's mouth, and the
+guides of both repair rounds, which read -2.119 ns setup and -0.609 ns
+hold), since its repair session had stopped. Violations after each
+iteration:
+
+==========  ============  ============  ============
+iteration   route_l1_ae   route_l1_z    route_l1_p
+==========  ============  ============  ============
+1           56,426        72,941        49,602
+2           31,835        55,327        38,190
+3           30,495        51,513        35,721
+4           10,751        23,541        14,078
+5           3,656         12,847        6,905
+6           1,921         9,016         3,920
+7           1,275         6,669         2,635
+8           860           5,368         1,959
+9           683           4,095         1,539
+10          502           3,287         1,180
+11          326           1,877         469
+12          152           1,456         238
+16          131           783           61
+20          95                          21
+29 to 42    8                           2 to 0
+==========  ============  ============  ============
+
+The first twelve iterations took 52 minutes, against about 2 h 12 min
+for route_l1_z's (section 11 of runs/route_antenna.rst). From the fifteenth on, the markers lay in one 50 um square
+at the west edge of the hub, x 1,650 to 1,700 um, y 400 to 450 um, where
+bank 0's middle channel enters it over the lower macros' top edge: met1
+shorts among u_mac cells (x_im[21], and u_mac nets _00031_, _02749_,
+_03026_, _03027_, _03239_, _03240_). The reserved box does not reach that
+square; the stage's 12 gcells of overflow are beside it.
