@@ -152,7 +152,8 @@ threads):
 
 The committed detailed route stage (``flow/detail_route.tcl``, 14
 threads, iterations bounded at the default 64) on route_l1_ae's stage
-database (``6_0_global.odb``: overflow 12, all at bank 0's mouth, and the
+database (``6_0_global.odb``: overflow 12, six gcells inside the box and six
+at or beside bank 0's mouth, and the
 guides of both repair rounds, which read -2.119 ns setup and -0.609 ns
 hold), since its repair session had stopped. Violations after each
 iteration:
@@ -175,12 +176,15 @@ iteration   route_l1_ae   route_l1_z    route_l1_p
 16          131           783           61
 20          95                          21
 29 to 42    8                           2 to 0
+43 to 47    6 to 4
+48 to 52    1
 ==========  ============  ============  ============
 
 The first twelve iterations took 52 minutes, against about 2 h 12 min
-for route_l1_z's (section 11 of runs/route_antenna.rst). From the fifteenth on, the markers lay in one 50 um square
+for route_l1_z's (section 11 of runs/route_antenna.rst). The route was still running at 52 iterations when this was written. From the fifteenth on, the markers lay in one 50 um square
 at the west edge of the hub, x 1,650 to 1,700 um, y 400 to 450 um, where
 bank 0's middle channel enters it over the lower macros' top edge: met1
 shorts among u_mac cells (x_im[21], and u_mac nets _00031_, _02749_,
 _03026_, _03027_, _03239_, _03240_). The reserved box does not reach that
-square; the stage's 12 gcells of overflow are beside it.
+square; five of the stage's twelve overflowed gcells lie just east of it
+(x 1,700 to 1,750 um, y 400 to 550 um).

@@ -44,7 +44,9 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check, 93584ab (RTL of 2a078e1) |
 | Global route | no overflow | 0 at the first route, 0 after the clock repeaters, 0 at the stage's end (no diodes and no repair rounds in the stage) | route_l1_r, af3d606 |
 | Global route of the present flow: repair rounds and the repair session, no diodes | no overflow, setup on the guides near 0 | overflow 0 at the first route and after the clock repeaters, 1 after each repair round, 0 after the repair session; +0.099 ns setup, +0.047 ns hold on the guides (test pins free, both corners) | route_l1_z, scripts of 28a517a with ROUTE_ANTENNA_ITERATIONS=0 (the default since 93584ab) |
+| Global route with a further reservation over the hub (probe) | as above | `ROUTE_HUB_ADJUST` box x 1,750-2,450 um, y 100-900 um, met1 +0.12, met2 +0.10, on a placement without the placer's divergence (`PLACE_KEEP_RESIZE=0`): overflow 0 at the first route and after the clock repeaters, 48 and 12 after the repair rounds (six gcells inside the box, six at or beside bank 0's mouth); the repair session stopped on GRT-0228, so the guides read -2.119 ns setup and -0.609 ns hold | route_l1_ae, scripts of d051bda with those settings, `ROUTE_REPAIR_SESSION=0` and the stage database taken by hand |
 | Detailed route | no marker | present flow: 1,877 markers after eleven iterations, bounded (route_l1_zc); unbounded, 783 after sixteen iterations (3 h 53 min) and stopped (route_l1_z); the earlier flow's route ended at 0 (route_l1_r, eco_l1_r3, fe04051) | route_l1_zc and route_l1_z, 93584ab |
+| Detailed route on the reserved guides (probe) | no marker | 56,426 after the first iteration, 152 after the twelfth (52 min), 8 from the twenty-ninth to the forty-second, 1 from the forty-eighth to at least the fifty-second, all met1 and met2 shorts and spacing in one 50 um square of u_mac cells at bank 0's mouth; still running at this commit, no sign-off run | route_l1_ae, d051bda |
 | DRC, LVS | clean | drc: 478 rule results; lvs: 123 shorts; routing: 456 shorts, all from the bounded route's markers (signoff_l1_r3 on the earlier flow's layout passed both) | signoff_l1_zc, fd6db38 |
 | Antennas | none | 1,042 nets over the ratio (no diodes in the present flow's global route stage; 690 after the earlier flow's ECO round in signoff_l1_r3) | signoff_l1_zc, fd6db38 |
 | IR drop, power | 3% per rail | 0.155% (2.781 mV) at 98.84 mW, fed at the plan's points | signoff_l1_zc, fd6db38 |
@@ -95,10 +97,20 @@ Open:
 
 * Detailed route: the present flow's route does not converge within a session. Its
   markers stay in five 100 um squares of u_jacobi, u_vector and u_mac cells at
-  x = 1,800 to 2,300 um, y = 500 to 800 um, where met1 is full; reserving more of
-  met1 and met2 there (route_l1_z3) or everywhere (route_l1_z2) overflowed the global
-  route, and the placement probes against the square overflowed the channels or broke
-  the utilization ceiling (below).
+  x = 1,800 to 2,300 um, y = 500 to 800 um, where the global route packs met1 and met2
+  (10 to 21 mm per 100 um bin) and leaves met3 and met4 half empty. The routes that did
+  converge (route_l1_p, route_l1_r) reserved 0.40 of met1 and 0.30 of met2; the present
+  flow reserves 0.30 and 0.20 to cut detours (runs/route_detour.rst). Reserving more
+  over the whole core overflows bank 0's mouth (route_l1_z2, route_l1_ac); a further
+  reservation over a box of the hub that keeps clear of the mouth routed first without
+  overflow, and its detailed route fell to 8 markers by the twenty-ninth iteration and 1 by the forty-eighth
+  (route_l1_ae, `runs/route_reserve.rst`). Its repair rounds left 12 gcells over (in
+  the box and at the mouth) and the repair session stopped on GRT-0228, so its guides were not
+  repaired (-2.119 ns setup, -0.609 ns hold on them); it is not the flow's default and
+  has no sign-off run. place_l1_m's global placement stopped on a divergence at overflow
+  0.231 (a known limitation of the placer's revert); without the placer's kept buffers
+  (`PLACE_KEEP_RESIZE=0`, place_l1_u) it converges, but alone that did not change the
+  detailed route (route_l1_aa).
 * Timing: setup misses by 0.561 ns at ss in func (u_jacobi at_slot[42] to
   operand_coef[2][16]) on the bounded route.
 * Antennas: 1,042 nets over the ratio; bank read data on met3 into scan inputs far from
@@ -142,7 +154,8 @@ Open:
   `runs/narrow.rst` section 4). It is not routed and has no sign-off run; the views and
   `make signoff` cover the base only.
 * Only one detailed route fits in a session here, and the present flow's does not end
-  in one (route_l1_s: 1,253 violations left after 13 iterations in 3.9 hours at
+  in one (with the hub box reservation of route_l1_ae the first twelve iterations took
+  52 minutes and the route reached 1 marker by the forty-eighth, above) (route_l1_s: 1,253 violations left after 13 iterations in 3.9 hours at
   6 threads; route_l1_u with 11,803 diodes from the global route stage: 3,309 after 12
   in 3.5 hours; route_l1_v, the same guides again: the same counts, then 2,694 after a
   thirteenth of 61 minutes; route_l1_z without the diodes: 783 after 16 in 3 h 53 min).
@@ -181,7 +194,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes.
+check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes.
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks; with `ECO_ROUND=0` it
@@ -194,6 +207,18 @@ axi_clk and SRAM matching) and the floorplan check on the final database. Each o
 also runs once on a broken input, which must fail. The sign-off run's record check
 compares its figures with `runs/signoff.csv`; `make signoff SIGNOFF_RECORD=--record`
 writes them there instead.
+
+Switches of the place and route stages, each defaulting to the committed flow's
+setting and each in its stage's content stamp (records in `runs/route_reserve.rst`):
+`PLACE_KEEP_RESIZE` (the placer keeps its timing-driven buffers below this overflow;
+1.0), `PLACE_ROUTABILITY` (routability-driven passes; 0), `ROUTE_MET1_ADJUST` and
+`ROUTE_MET2_ADJUST` (reserved capacity; 0.30 and 0.20), `ROUTE_HUB_ADJUST` (a box in um
+and a further reservation per layer, for example `"1750 100 2450 900 met1 0.12 met2
+0.10"`; none), `ROUTE_FIRST_OVERFLOW_LIMIT` (the first route's own limit; that of
+`ROUTE_OVERFLOW_LIMIT`) and `ROUTE_REPAIR_SESSION` (0 passes the global route stage's
+database to the detailed route, its last overflow then held to `ROUTE_OVERFLOW_LIMIT`;
+1). route_l1_ae's settings are `PLACE_KEEP_RESIZE=0`, that box,
+`ROUTE_REPAIR_SESSION=0` and `ROUTE_OVERFLOW_LIMIT=12`.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
 `make global_route` (the route and its repair rounds in one session, `6_0_global`, with
