@@ -44,9 +44,9 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check, 93584ab (RTL of 2a078e1) |
 | Global route | no overflow | 0 at the first route, 0 after the clock repeaters, 0 at the stage's end (no diodes and no repair rounds in the stage) | route_l1_r, af3d606 |
 | Global route of the present flow: repair rounds and the repair session, no diodes | no overflow, setup on the guides near 0 | overflow 0 at the first route and after the clock repeaters, 1 after each repair round, 0 after the repair session; +0.099 ns setup, +0.047 ns hold on the guides (test pins free, both corners) | route_l1_z, scripts of 28a517a with ROUTE_ANTENNA_ITERATIONS=0 (the default since 93584ab) |
-| Global route with a further reservation over the hub (probe) | as above | `ROUTE_HUB_ADJUST` box x 1,750-2,450 um, y 100-900 um, met1 +0.12, met2 +0.10, on a placement without the placer's divergence (`PLACE_KEEP_RESIZE=0`): overflow 0 at the first route and after the clock repeaters, 48 and 12 after the repair rounds (six gcells inside the box, six at or beside bank 0's mouth); the repair session stopped on GRT-0228, so the guides read -2.119 ns setup and -0.609 ns hold | route_l1_ae, scripts of d051bda with those settings, `ROUTE_REPAIR_SESSION=0` and the stage database taken by hand |
+| Global route with a further reservation over the hub (probe) | as above | `ROUTE_HUB_ADJUST` box x 1,750-2,450 um, y 100-900 um, met1 +0.12, met2 +0.10, on a placement without the placer's divergence (`PLACE_KEEP_RESIZE=0`): overflow 0 at the first route and after the clock repeaters, 48 and 12 after the repair rounds (six gcells inside the box, six at or beside bank 0's mouth); the repair session stopped on GRT-0228, so the guides read -2.119 ns setup and -0.609 ns hold | route_l1_ae, scripts of 1951320 with those settings; the repair session stopped, so the detailed route took the stage's database by hand (what `ROUTE_REPAIR_SESSION=0` of d051bda does) |
 | Detailed route | no marker | present flow: 1,877 markers after eleven iterations, bounded (route_l1_zc); unbounded, 783 after sixteen iterations (3 h 53 min) and stopped (route_l1_z); the earlier flow's route ended at 0 (route_l1_r, eco_l1_r3, fe04051) | route_l1_zc and route_l1_z, 93584ab |
-| Detailed route on the reserved guides (probe) | no marker | 56,426 after the first iteration, 152 after the twelfth (52 min), 8 from the twenty-ninth to the forty-second, 1 from the forty-eighth to at least the fifty-second, all met1 and met2 shorts and spacing in one 50 um square of u_mac cells at bank 0's mouth; still running at this commit, no sign-off run | route_l1_ae, d051bda |
+| Detailed route on the reserved guides (probe) | no marker | 56,426 after the first iteration, 152 after the twelfth (52 min), 8 from the twenty-ninth to the forty-second, 1 from the forty-eighth to at least the fifty-second, all met1 and met2 shorts and spacing in one 50 um square of u_mac cells at bank 0's mouth; still running at this commit, no sign-off run | route_l1_ae, scripts of 1951320 |
 | DRC, LVS | clean | drc: 478 rule results; lvs: 123 shorts; routing: 456 shorts, all from the bounded route's markers (signoff_l1_r3 on the earlier flow's layout passed both) | signoff_l1_zc, fd6db38 |
 | Antennas | none | 1,042 nets over the ratio (no diodes in the present flow's global route stage; 690 after the earlier flow's ECO round in signoff_l1_r3) | signoff_l1_zc, fd6db38 |
 | IR drop, power | 3% per rail | 0.155% (2.781 mV) at 98.84 mW, fed at the plan's points | signoff_l1_zc, fd6db38 |
