@@ -178,10 +178,15 @@ iteration   route_l1_ae   route_l1_z    route_l1_p
 29 to 42    8                           2 to 0
 43 to 47    6 to 4
 48 to 52    1
+53          0
 ==========  ============  ============  ============
 
 The first twelve iterations took 52 minutes, against about 2 h 12 min
-for route_l1_z's (section 11 of runs/route_antenna.rst). The route was still running at 52 iterations when this was written. From the fifteenth on, the markers lay in one 50 um square
+for route_l1_z's (section 11 of runs/route_antenna.rst). The route ended with no marker after 53 iterations, 2 h 23 min after it
+started (route_l1_p: 32 iterations in 1 h 48 min). Its wires' antenna check
+found 829 nets (990 pins) over the ratio; the committed finish stage and
+``flow/gds.py`` then wrote the final database and GDS. From the fifteenth
+iteration on, the markers lay in one 50 um square
 at the west edge of the hub, x 1,650 to 1,700 um, y 400 to 450 um, where
 bank 0's middle channel enters it over the lower macros' top edge: met1
 shorts among u_mac cells (x_im[21], and u_mac nets _00031_, _02749_,

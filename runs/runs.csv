@@ -123,4 +123,4 @@ route_l1_ae,route_reserve.rst,1,6_0_global,,,,,,12,,,,probe: cts_l1_h with ROUTE
 route_l1_af,route_reserve.rst,1,6_0_global,,,,,,2,,,,probe: cts_l1_h with ROUTE_HUB_ADJUST over x 1800-2350 y 450-850 (met1 +0.20 met2 +0.15; 7 threads): 0 first; 2 after the clock repeaters; first repair round not ended after 35 min; stopped
 route_l1_ag,route_reserve.rst,1,6_1_global,-5.650,,,,-1.470,20,,,,probe: route_l1_aa's repaired database routed again whole with route_l1_ae's box and no repair (uncommitted probe script; 4 threads): overflow 20; worst slack on the guides
 route_l1_ah,route_reserve.rst,1,6_1_global,-2.119,,,,-0.609,12,,,,probe: the repair session without the box on route_l1_ae's stage database (4 threads): stopped on GRT-0228 at gcell (9 73); slack read at its start
-route_l1_ae,route_reserve.rst,1,6_route,,,,,,12,1,,,detailed route of route_l1_ae's stage database (14 threads; iterations bounded at 64): 56426 after the first iteration; 152 after the twelfth (52 min); 8 from the 29th; 1 from the 48th to at least the 52nd; still running when recorded; no sign-off run
+route_l1_ae,route_reserve.rst,1,6_route,-2.119,2.775,4.020,-136.243,-0.609,12,0,,,detailed route of route_l1_ae's stage database (14 threads; iterations bounded at 64): 56426 after the first iteration; 152 after the twelfth (52 min); 8 from the 29th; 1 from the 48th; 0 after the 53rd (2 h 23 min); 829 antenna nets on the wires; finish and GDS; timing on the guides' parasitics

@@ -46,7 +46,7 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Global route of the present flow: repair rounds and the repair session, no diodes | no overflow, setup on the guides near 0 | overflow 0 at the first route and after the clock repeaters, 1 after each repair round, 0 after the repair session; +0.099 ns setup, +0.047 ns hold on the guides (test pins free, both corners) | route_l1_z, scripts of 28a517a with ROUTE_ANTENNA_ITERATIONS=0 (the default since 93584ab) |
 | Global route with a further reservation over the hub (probe) | as above | `ROUTE_HUB_ADJUST` box x 1,750-2,450 um, y 100-900 um, met1 +0.12, met2 +0.10, on a placement without the placer's divergence (`PLACE_KEEP_RESIZE=0`): overflow 0 at the first route and after the clock repeaters, 48 and 12 after the repair rounds (six gcells inside the box, six at or beside bank 0's mouth); the repair session stopped on GRT-0228, so the guides read -2.119 ns setup and -0.609 ns hold | route_l1_ae, scripts of 1951320 with those settings; the repair session stopped, so the detailed route took the stage's database by hand (what `ROUTE_REPAIR_SESSION=0` of d051bda does) |
 | Detailed route | no marker | present flow: 1,877 markers after eleven iterations, bounded (route_l1_zc); unbounded, 783 after sixteen iterations (3 h 53 min) and stopped (route_l1_z); the earlier flow's route ended at 0 (route_l1_r, eco_l1_r3, fe04051) | route_l1_zc and route_l1_z, 93584ab |
-| Detailed route on the reserved guides (probe) | no marker | 56,426 after the first iteration, 152 after the twelfth (52 min), 8 from the twenty-ninth to the forty-second, 1 from the forty-eighth to at least the fifty-second, all met1 and met2 shorts and spacing in one 50 um square of u_mac cells at bank 0's mouth; still running at this commit, no sign-off run | route_l1_ae, scripts of 1951320 |
+| Detailed route on the reserved guides (probe) | no marker | 0 after 53 iterations (2 h 23 min): 56,426 after the first, 152 after the twelfth (52 min), 8 from the twenty-ninth, 1 from the forty-eighth, the last ones in one 50 um square of u_mac cells at bank 0's mouth; 829 antenna nets on the wires; finish and GDS written | route_l1_ae, scripts of 1951320 |
 | DRC, LVS | clean | drc: 478 rule results; lvs: 123 shorts; routing: 456 shorts, all from the bounded route's markers (signoff_l1_r3 on the earlier flow's layout passed both) | signoff_l1_zc, fd6db38 |
 | Antennas | none | 1,042 nets over the ratio (no diodes in the present flow's global route stage; 690 after the earlier flow's ECO round in signoff_l1_r3) | signoff_l1_zc, fd6db38 |
 | IR drop, power | 3% per rail | 0.155% (2.781 mV) at 98.84 mW, fed at the plan's points | signoff_l1_zc, fd6db38 |
@@ -103,11 +103,11 @@ Open:
   flow reserves 0.30 and 0.20 to cut detours (runs/route_detour.rst). Reserving more
   over the whole core overflows bank 0's mouth (route_l1_z2, route_l1_ac); a further
   reservation over a box of the hub that keeps clear of the mouth routed first without
-  overflow, and its detailed route fell to 8 markers by the twenty-ninth iteration and 1 by the forty-eighth
+  overflow, and its detailed route ended with no marker after 53 iterations in 2 h 23 min
   (route_l1_ae, `runs/route_reserve.rst`). Its repair rounds left 12 gcells over (in
   the box and at the mouth) and the repair session stopped on GRT-0228, so its guides were not
-  repaired (-2.119 ns setup, -0.609 ns hold on them); it is not the flow's default and
-  has no sign-off run. place_l1_m's global placement stopped on a divergence at overflow
+  repaired (-2.119 ns setup, -0.609 ns hold on them); it is not the flow's default, and
+  its layout is not the one that the sign-off figures above come from. place_l1_m's global placement stopped on a divergence at overflow
   0.231 (a known limitation of the placer's revert); without the placer's kept buffers
   (`PLACE_KEEP_RESIZE=0`, place_l1_u) it converges, but alone that did not change the
   detailed route (route_l1_aa).
@@ -155,7 +155,7 @@ Open:
   `make signoff` cover the base only.
 * Only one detailed route fits in a session here, and the present flow's does not end
   in one (with the hub box reservation of route_l1_ae the first twelve iterations took
-  52 minutes and the route reached 1 marker by the forty-eighth, above) (route_l1_s: 1,253 violations left after 13 iterations in 3.9 hours at
+  52 minutes and the route ended at 0 after 53 iterations in 2 h 23 min, above) (route_l1_s: 1,253 violations left after 13 iterations in 3.9 hours at
   6 threads; route_l1_u with 11,803 diodes from the global route stage: 3,309 after 12
   in 3.5 hours; route_l1_v, the same guides again: the same counts, then 2,694 after a
   thirteenth of 61 minutes; route_l1_z without the diodes: 783 after 16 in 3 h 53 min).
