@@ -193,3 +193,23 @@ shorts among u_mac cells (x_im[21], and u_mac nets _00031_, _02749_,
 _03026_, _03027_, _03239_, _03240_). The reserved box does not reach that
 square; five of the stage's twelve overflowed gcells lie just east of it
 (x 1,700 to 1,750 um, y 400 to 550 um).
+
+6 Sign-off of route_l1_ae's layout (signoff_l1_ae)
+--------------------------------------------------
+
+``signoff run signoff/ors.toml -j 14`` on route_l1_ae's ``6_final.odb`` and
+``6_final.gds`` (by hand, not recorded, checkout of commit af8cb51 with the
+pending rows written for signoff_l1_zc; 18 minutes): SIGNOFF FAIL. Routing,
+DRC and LVS pass every rule; each of the three fails only because its
+pending row (written for route_l1_zc's markers) no longer has anything to
+cover. Setup -2.835 ns at ss in func (442 endpoints, u_jacobi
+g_rotation[1].p[0] to operand_data[0][7]); hold -1.239 ns at ss, -0.922 ns
+at tt and -0.517 ns at ff on scan links from u_jacobi v_im to u_vector
+raw1_index, whose capture clock pin sees 2,508 ps of slew; shift recovery
+-0.475 ns; 1,637 slew and 238 capacitance pins over at ss (worst u_regs
+nets at 9.9 ns and 992 fF); clk port skew 0.679 ns and axi_clk 1.926 ns;
+829 antenna nets; IR drop and power pass; the record check fails against
+signoff_l1_zc's figures. These are the misses of guides that no repair
+session saw (section 4): the layout shows that the reservation lets the
+hub route clean, not a layout to release. Check lines:
+``runs/signoff_l1_ae.txt``.
