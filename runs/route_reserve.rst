@@ -213,3 +213,17 @@ signoff_l1_zc's figures. These are the misses of guides that no repair
 session saw (section 4): the layout shows that the reservation lets the
 hub route clean, not a layout to release. Check lines:
 ``runs/signoff_l1_ae.txt``.
+
+The project's own checks on the same database (by hand, the commands of
+``make signoff``): the scan shift simulation passes on all eight chains and
+its broken variant fails; the four-state reset simulation passes and its
+broken variant fails; the clock report fails at slow (bank 0's SRAMs
+-0.566 ns and bank 1's -0.739 ns from clk's registers, bound 0.50), passes
+at fast (-0.191 and -0.255 ns), and its perturbed run fails as it must; the
+floorplan check fails on keepouts (a channel at 2.5 times its density cap)
+and passes its other checks.
+
+route_l1_ai (probe, 8 threads): cts_l1_h's global route stage with a
+smaller box reservation (the same box, met1 +0.08, met2 +0.06): overflow 0
+at the first route and 1 after the clock repeaters; its first repair round
+had not ended after 38 minutes when the session's runs were stopped.

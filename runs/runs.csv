@@ -125,3 +125,4 @@ route_l1_ag,route_reserve.rst,1,6_1_global,-5.650,,,,-1.470,20,,,,probe: route_l
 route_l1_ah,route_reserve.rst,1,6_1_global,-2.119,,,,-0.609,12,,,,probe: the repair session without the box on route_l1_ae's stage database (4 threads): stopped on GRT-0228 at gcell (9 73); slack read at its start
 route_l1_ae,route_reserve.rst,1,6_route,-2.119,2.775,4.020,-136.243,-0.609,12,0,,,detailed route of route_l1_ae's stage database (14 threads; iterations bounded at 64): 56426 after the first iteration; 152 after the twelfth (52 min); 8 from the 29th; 1 from the 48th; 0 after the 53rd (2 h 23 min); 829 antenna nets on the wires; finish and GDS; timing on the guides' parasitics
 signoff_l1_ae,route_reserve.rst,1,signoff,-2.835,,,-320.600,-1.239,,0,,,whole sign-off of route_l1_ae by hand (-j 14; not recorded; checkout of af8cb51): SIGNOFF FAIL; routing drc and lvs clean (their pending rows now fail); setup hold recovery slew capacitance clock and antenna misses of unrepaired guides
+route_l1_ai,route_reserve.rst,1,6_0_global,,,,,,1,,,,probe: cts_l1_h with ROUTE_HUB_ADJUST over x 1750-2450 y 100-900 (met1 +0.08 met2 +0.06; 8 threads): 0 first; 1 after the clock repeaters; first repair round not ended after 38 min; stopped with the session

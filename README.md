@@ -47,7 +47,7 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Global route with a further reservation over the hub (probe) | as above | `ROUTE_HUB_ADJUST` box x 1,750-2,450 um, y 100-900 um, met1 +0.12, met2 +0.10, on a placement without the placer's divergence (`PLACE_KEEP_RESIZE=0`): overflow 0 at the first route and after the clock repeaters, 48 and 12 after the repair rounds (six gcells inside the box, six at or beside bank 0's mouth); the repair session stopped on GRT-0228, so the guides read -2.119 ns setup and -0.609 ns hold | route_l1_ae, scripts of 1951320 with those settings; the repair session stopped, so the detailed route took the stage's database by hand (what `ROUTE_REPAIR_SESSION=0` of d051bda does) |
 | Detailed route | no marker | present flow: 1,877 markers after eleven iterations, bounded (route_l1_zc); unbounded, 783 after sixteen iterations (3 h 53 min) and stopped (route_l1_z); the earlier flow's route ended at 0 (route_l1_r, eco_l1_r3, fe04051) | route_l1_zc and route_l1_z, 93584ab |
 | Detailed route on the reserved guides (probe) | no marker | 0 after 53 iterations (2 h 23 min): 56,426 after the first, 152 after the twelfth (52 min), 8 from the twenty-ninth, 1 from the forty-eighth, the last ones in one 50 um square of u_mac cells at bank 0's mouth; 829 antenna nets on the wires; finish and GDS written | route_l1_ae, scripts of 1951320 |
-| Sign-off of route_l1_ae's layout (probe, not recorded) | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC and LVS clean (each fails only on its pending row for signoff_l1_zc's markers, which the run asks to remove); setup -2.835 ns at ss (442 endpoints), hold -1.239 ns at ss and -0.517 ns at ff on u_jacobi v_im to u_vector raw1_index scan links, shift recovery -0.475 ns, clock slew 2,508 ps, 1,637 slew and 238 capacitance pins over at ss (worst 9.9 ns and 992 fF in u_regs), 829 antenna nets; IR drop and power pass. The guides it was routed on had no repair session (above) | signoff_l1_ae, checkout of af8cb51 (`runs/signoff_l1_ae.txt`) |
+| Sign-off of route_l1_ae's layout (probe, not recorded) | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC and LVS clean (each fails only on its pending row for signoff_l1_zc's markers, which the run asks to remove); setup -2.835 ns at ss (442 endpoints), hold -1.239 ns at ss and -0.517 ns at ff on u_jacobi v_im to u_vector raw1_index scan links, shift recovery -0.475 ns, clock slew 2,508 ps, 1,637 slew and 238 capacitance pins over at ss (worst 9.9 ns and 992 fF in u_regs), 829 antenna nets; IR drop and power pass. The guides it was routed on had no repair session (above). Own checks: scan shift and reset pass, the clock report fails at slow (banks -0.566 and -0.739 ns), the floorplan check fails on keepouts (2.5 times the cap) | signoff_l1_ae, checkout of af8cb51 (`runs/signoff_l1_ae.txt`) |
 | DRC, LVS | clean | drc: 478 rule results; lvs: 123 shorts; routing: 456 shorts, all from the bounded route's markers (signoff_l1_r3 on the earlier flow's layout passed both) | signoff_l1_zc, fd6db38 |
 | Antennas | none | 1,042 nets over the ratio (no diodes in the present flow's global route stage; 690 after the earlier flow's ECO round in signoff_l1_r3) | signoff_l1_zc, fd6db38 |
 | IR drop, power | 3% per rail | 0.155% (2.781 mV) at 98.84 mW, fed at the plan's points | signoff_l1_zc, fd6db38 |
