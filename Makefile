@@ -18,7 +18,11 @@ export MAC_LANES    ?=
 # Global placement may take 8 threads on an otherwise idle machine.
 PLACE_THREADS ?= 8
 export PLACE_DENSITY ?= 0.68
-export PLACE_KEEP_RESIZE ?= 1.0
+# The placer keeps its timing-driven buffers only below this overflow. At
+# 1.0 its second pass removed 8,730 buffers and the placement stopped on a
+# divergence at overflow 0.231 (place_l1_m); at 0 it converges (place_l1_u,
+# runs/route_reserve.rst).
+export PLACE_KEEP_RESIZE ?= 0
 export PLACE_ROUTABILITY ?= 0
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -130,11 +134,13 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	DB_IN=$(BUILD_DIR)/5_1_cts_tree.odb DB_OUT=$@ $(BACKEND_ENV) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
-# Global routing must end without overflow before the detailed route. The
+# The first global route must end without overflow. The repair rounds'
+# incremental routes may leave a few gcells over in the hub box: route_l1_ae
+# ended its stage at 12, and its detailed route ended with no marker. The
 # one-unit overflows along bank 0's lower macros (12 to 19 in runs route_l1_d
 # to route_l1_i) went once their pin edge was moved under a gcell line
 # (flow/floorplan.py).
-export ROUTE_OVERFLOW_LIMIT ?= 0
+export ROUTE_OVERFLOW_LIMIT ?= 12
 # Repair rounds on the guides at global route. Without them route_l1_r read
 # -5.9 ns at sign-off, with them route_l1_p -1.7 ns; their incremental routes
 # left overflow only while the reserved capacity sent nets round the banks.
@@ -150,9 +156,11 @@ export ROUTE_ANTENNA_ITERATIONS ?= 0
 # over the whole core, and a further reservation over a box of the hub.
 export ROUTE_MET1_ADJUST ?= 0.30
 export ROUTE_MET2_ADJUST ?= 0.20
-export ROUTE_HUB_ADJUST ?=
+# The box keeps clear of bank 0's mouth; with it the detailed route ended
+# with no marker (route_l1_ae), without it it did not end in a session.
+export ROUTE_HUB_ADJUST ?= 1750 100 2450 900 met1 0.12 met2 0.10
 # The first whole route's own overflow limit (ROUTE_OVERFLOW_LIMIT if empty)
-export ROUTE_FIRST_OVERFLOW_LIMIT ?=
+export ROUTE_FIRST_OVERFLOW_LIMIT ?= 0
 
 ROUTE_TCL := $(TIMING_TCL) flow/route_session.tcl flow/route_reports.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl
 
@@ -167,7 +175,7 @@ $(BUILD_DIR)/6_0_global.odb: $(STAMPS)/global_route.sha
 # ROUTE_REPAIR_SESSION=0 passes the stage's database on unchanged: on guides
 # that end the stage congested the session's incremental route stopped on
 # GRT-0228 (route_l1_ah, runs/route_reserve.rst).
-export ROUTE_REPAIR_SESSION ?= 1
+export ROUTE_REPAIR_SESSION ?= 0
 
 $(STAMPS)/global_repair.sha: $(BUILD_DIR)/6_0_global.odb FORCE
 	$(call stamp,$(ROUTE_TCL) flow/global_repair.tcl $(BUILD_DIR)/6_0_global.odb,ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST) ROUTE_REPAIR_SESSION=$(ROUTE_REPAIR_SESSION))
@@ -212,7 +220,8 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 
 # Sign-off's timing of the finished database gives the parasitics that the
 # ECO round repairs on. The round writes 7_eco, which sign-off then judges.
-# Each ECO route here is a whole route (2 to 4 hours): with ECO_ROUND=0
+# Its detailed route routes only the nets that the edits changed (and those
+# that their markers name), keeping every other wire. With ECO_ROUND=0
 # sign-off, the own checks, the pictures and the views take the finished
 # route (6_final) instead.
 ECO_ROUND  ?= 1
@@ -234,19 +243,36 @@ $(ROUTE_SIGNOFF)/report.json: $(STAMPS)/route_timing.sha
 	test -f $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
 	test -f $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef
 
-$(STAMPS)/eco.sha: $(ROUTE_SIGNOFF)/report.json FORCE
-	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/route_session.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl $(BUILD_DIR)/6_final.odb \
-	  $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef,)
+# Iterations of each ECO route attempt but the last, whose marker nets the
+# next attempt routes again (flow/route_lib.tcl)
+export ECO_PASS_ITER ?= 12
+ECO_SETTINGS := ECO_PASS_ITER=$(ECO_PASS_ITER) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) \
+  ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST)
 
-$(BUILD_DIR)/7_eco_routed.odb: $(STAMPS)/eco.sha
+$(STAMPS)/eco.sha: $(ROUTE_SIGNOFF)/report.json FORCE
+	$(call stamp,$(TIMING_TCL) flow/eco.tcl flow/route_session.tcl flow/legalize_lib.tcl flow/route_lib.tcl flow/clock_leaf_lib.tcl flow/clock_lib.tcl flow/clock_balance_lib.tcl $(BUILD_DIR)/6_final.odb \
+	  $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef,$(ECO_SETTINGS))
+
+# Edits on sign-off's parasitics, then new guides for the changed nets from a
+# whole global route without wires, then the changed nets' detailed route
+$(BUILD_DIR)/7_eco_edited.odb: $(STAMPS)/eco.sha
 	DB_IN=$(BUILD_DIR)/6_final.odb DB_OUT=$@ ECO_SPEF_DIR=$(ROUTE_SIGNOFF)/parasitics \
 	  $(BACKEND_ENV) openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+$(STAMPS)/eco_guides.sha: $(BUILD_DIR)/7_eco_edited.odb FORCE
+	$(call stamp,flow/common.tcl flow/route_lib.tcl flow/eco_guides.tcl flow/eco_route.tcl $(FLOW_SDC) $(BUILD_DIR)/7_eco_edited.odb,$(ECO_SETTINGS))
+
+$(BUILD_DIR)/7_eco_routed.odb: $(STAMPS)/eco_guides.sha
+	DB_IN=$(BUILD_DIR)/7_eco_edited.odb TOUCHED_IN=$(BUILD_DIR)/7_eco_edited.touched GUIDES_OUT=$(BUILD_DIR)/7_eco_guides.txt \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco_guides.tcl 2>&1 | tee $(LOGS)/7_eco_guides.log
+	DB_IN=$(BUILD_DIR)/7_eco_edited.odb TOUCHED_IN=$(BUILD_DIR)/7_eco_edited.touched GUIDES_IN=$(BUILD_DIR)/7_eco_guides.txt DB_OUT=$@ \
+	  $(BACKEND_ENV) openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco_route.tcl 2>&1 | tee $(LOGS)/7_eco_route.log
 
 # Antenna rounds after the ECO's route, each with a detailed route of its own
 export ECO_ANTENNA_ROUNDS ?= 1
 
 $(STAMPS)/eco_antenna.sha: $(BUILD_DIR)/7_eco_routed.odb FORCE
-	$(call stamp,flow/common.tcl flow/route_lib.tcl flow/eco_antenna.tcl $(FLOW_SDC) $(BUILD_DIR)/7_eco_routed.odb,ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS))
+	$(call stamp,flow/common.tcl flow/route_lib.tcl flow/legalize_lib.tcl flow/eco_antenna.tcl $(FLOW_SDC) $(BUILD_DIR)/7_eco_routed.odb,ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(ECO_SETTINGS))
 
 $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(STAMPS)/eco_antenna.sha
 	DB_IN=$(BUILD_DIR)/7_eco_routed.odb DB_OUT=$(BUILD_DIR)/7_eco.odb \

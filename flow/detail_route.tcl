@@ -34,14 +34,10 @@ write_db $build_dir/${route_name}_droute.odb
 # ----------------------------------------------------------------------------
 
 # The pins that the wires leave over the ratio are reported here and get
-# their diodes in the ECO round (flow/eco.tcl), which legalizes them with
-# its repair's cells and routes them in its one detailed route. The global
-# route stage placed them on its guides until run route_l1_p, where its
-# 1,129 diodes took the overflow from 0 to 46. A round of diodes here would
-# cost a second detailed route as long as the first: in this build a
-# detailed route on a routed database routes every net again (run
-# eco_l1_p: the same track assignment, and 43,553 violations at 80% of its
-# first iteration). repair_antennas on these wires placed 5,837 diodes
+# their diodes in the ECO round's antenna step (flow/eco_antenna.tcl),
+# which routes only the nets that got one. The global route stage placed
+# them on its guides until run route_l1_p, where its 1,129 diodes took the
+# overflow from 0 to 46. repair_antennas on these wires placed 5,837 diodes
 # (run route_l1_h).
 check_antennas -report_file $build_dir/reports/$route_name.antenna.rpt
 global_connect

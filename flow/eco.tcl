@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Incremental timing ECO round on the routed database
+# Timing and clock edits of the ECO round
 # ----------------------------------------------------------------------------
 
 source flow/route_session.tcl
@@ -27,20 +27,35 @@ file rename -force $build_dir/reports/$eco_name.clocks.txt $build_dir/reports/$e
 # ----------------------------------------------------------------------------
 
 remove_fillers
-route_layer_settings
-global_route -start_incremental
 
 # Master, place and pin count of everything before the edits
 set before [placement_snapshot $block]
-set pin_counts [dict create]
-foreach net [$block getNets] {
-  dict set pin_counts [$net getName] [llength [$net getITerms]]
-}
+set pin_counts [net_pin_counts $block]
 
 # Clock leaves over the slew limit at ss get a repeater at their sinks
 # (flow/clock_leaf_lib.tcl), ahead of the timing repair that sees them.
 set clock_slew_limit_ss 0.20
 clock_leaf_apply $block [clock_leaf_plan $block $clock_slew_limit_ss] 300 sky130_fd_sc_hd__clkbuf_8
+
+# The SRAM banks and the port registers matched to their clock's register
+# mean (flow/clock_balance_lib.tcl). Rewired nets keep their pin count, so
+# they are named for the route here.
+source flow/clock_lib.tcl
+source flow/clock_balance_lib.tcl
+set rewired {}
+foreach net [concat [lindex [clock_balance_srams $block] 1] [lindex [clock_balance_ports $block slow] 1]] {
+  lappend rewired [$net getName]
+}
+
+# Clock nets whose guides run several times their pins' span are routed
+# again: route_l1_ae's global route sent 63 of them round the hub
+# (clknet_2_3__leaf_u_preamble/window_clk: 5.8 mm of guides for a 367 um
+# span, 1.7 ns of slew at tt).
+set detoured [detoured_clock_nets $block]
+puts "eco: [llength $detoured] detoured clock nets"
+foreach net $detoured {
+  lappend rewired [$net getName]
+}
 
 # New nets get wire-load estimates (EST-0027) until they are routed; the
 # changed nets are a few hundred among 75,000.
@@ -53,47 +68,23 @@ set changed [changed_cells $block $before]
 puts "eco: [llength $changed] cells changed, [llength [added_cells $block $before]] of them added"
 
 # ----------------------------------------------------------------------------
-# Incremental route
+# Changed nets
 # ----------------------------------------------------------------------------
 
-# Only the nets of changed cells and the nets whose pins changed lose their
-# wires; every other wire stays as routed.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pin_counts $name]
-      || [dict get $pin_counts $name] != [llength [$net getITerms]])} {
+# The nets of changed cells, the nets whose pins changed and the rewired
+# clock nets are routed again (flow/eco_guides.tcl, flow/eco_route.tcl);
+# every other wire stays as routed.
+set touched [changed_nets $block $changed $pin_counts]
+foreach name $rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
     dict set touched $name $net
   }
 }
-set cleared 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
+set stream [open [file rootname $::env(DB_OUT)].touched w]
+foreach name [dict keys $touched] {
+  puts $stream [list $name]
 }
-puts "eco: wires of $cleared nets removed"
-
-# An incremental route writes no congestion report; its log says whether it
-# ended congested (GRT-0115).
-set ::route_log ""
-tee -variable ::route_log [list global_route -end_incremental -allow_congestion]
-puts "eco: incremental global route [expr {[regexp {GRT-0115} $::route_log] ? {ended congested} : {ended without overflow}}]"
-
-write_db $build_dir/${eco_name}_edited.odb
-
-# The detailed router draws every net again from its guides (it takes no
-# routed wire as given in this build), so one route takes as long as the
-# route stage's.
-set drc_report $build_dir/reports/$eco_name.drc.rpt
-route_detailed_recovering $block $drc_report 3
+close $stream
+puts "eco: [dict size $touched] changed nets"
 write_db $::env(DB_OUT)

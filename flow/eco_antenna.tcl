@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/route_lib.tcl
+source flow/legalize_lib.tcl
 file mkdir $build_dir/reports
 
 set ::clock_tree_built 1
@@ -23,7 +24,7 @@ remove_fillers
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Diodes and jumpers on the final wires, each round routed in this session
+# Diodes on the final wires, each round routed in this session
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set ::antenna_log ""
@@ -35,9 +36,16 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {$nets == 0} {
     break
   }
-  # One iteration only on detailed routes (GRT-0121)
+  # One iteration only on detailed routes (GRT-0121). The nets that get a
+  # diode are routed again on their own guides, since a diode sits beside
+  # the pin it protects; every other wire stays (route_touched in
+  # flow/route_lib.tcl).
+  set pin_counts [net_pin_counts $block]
+  set before [placement_snapshot $block]
   repair_antennas $diode_master -iterations 1 -ratio_margin 10
-  route_detailed_recovering $block $drc_report 3
+  set touched [changed_nets $block [changed_cells $block $before] $pin_counts]
+  puts "eco: antenna round $round, [dict size $touched] nets got diodes"
+  route_touched $block $touched $drc_report 6
 }
 check_antennas -report_file $build_dir/reports/$eco_name.antenna.rpt
 

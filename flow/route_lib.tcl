@@ -69,8 +69,10 @@ proc overflow_count {congestion route_log} {
 # the end.
 # ROUTE_END_ITER bounds the iterations (64 unless set); a route stopped
 # there keeps its markers, which the stage reports and sign-off judges.
-proc route_detailed {drc_report} {
-  set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+proc route_detailed {drc_report {end_iter ""}} {
+  if {$end_iter eq ""} {
+    set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+  }
   detailed_route \
     -output_drc $drc_report \
     -drc_report_iter_step 1 \
@@ -78,38 +80,233 @@ proc route_detailed {drc_report} {
     -verbose 1
 }
 
-# A detailed route on a routed database can stop with DRT-1231, a pin
-# without an access point, on a net that the edits did not touch (the ECO
-# probe on the first routed layout stopped so in its third iteration, on a
-# register's RESET_B). The nets of that pin's cell then lose their wires,
-# get guides from an incremental global route, and the route runs again, up
-# to `attempts` times. Any other error stops the stage.
-proc route_detailed_recovering {block drc_report attempts} {
+# Incremental detailed route of a routed database. The detailed router routes
+# every net that has guides and keeps, as it stands, the wire of every net
+# that has none (probe on route_l1_ae's routed database: with the guides of
+# all but 381 nets cleared, its track assignment saw 1,399 vertical wires,
+# where a route with every net's guides sees over 300,000; with every guide
+# cleared it stops on DRT-0626). So the nets in `touched` (a dict of name to
+# net, their wires destroyed and their guides written by an incremental
+# global route) keep their guides, every other signal net's guides are set
+# aside for the route and restored after it, and only the touched nets are
+# routed again.
+#
+# The route can still stop with DRT-1231, a pin without an access point, on
+# a net that was not touched (the ECO probe on the first routed layout
+# stopped so in its third iteration, on a register's RESET_B, and the probe
+# above on u_preamble/history[348]'s). The nets of that pin's cell then lose
+# their wires too and are routed on their own guides in the next attempt,
+# which routes every touched net again.
+# A route that ends with markers does the same with every net that a marker
+# names: a wire that is not routed again is fixed for the router, so a new
+# cell under an old wire leaves a short that no iteration removes (run
+# eco_l1_ae: 10,736 markers, 9,885 of them shorts between new and kept
+# nets, after 29 iterations). Any other error stops the round. Returns the
+# number of nets routed.
+proc route_touched {block touched drc_report attempts} {
+  # Markers between routed and kept wires stay however long the router runs
+  # (eco_l1_ae: 10,736 after 29 iterations), so every attempt but the last
+  # stops early and hands its marker nets to the next.
+  set pass_iter [expr {[info exists ::env(ECO_PASS_ITER)] ? $::env(ECO_PASS_ITER) : 12}]
   for {set attempt 1} {1} {incr attempt} {
-    set ::route_log ""
-    if {![catch {tee -variable ::route_log [list route_detailed $drc_report]} message]} {
-      return
-    }
-    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
-      error "route: detailed route stopped ($message) after $attempt attempts"
-    }
-    set sep [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$sep - 1}]]]
-    if {$inst eq "NULL"} {
-      error "route: no cell for $pin"
-    }
-    global_route -start_incremental
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    destroy_wires $touched
+    set saved [guides_set_aside $block $touched]
+    set missing 0
+    dict for {name net} $touched {
+      if {[llength [$net getGuides]] == 0} {
+        incr missing
       }
     }
-    global_route -end_incremental -allow_congestion
-    puts "route: no access point on $pin; $cleared nets of its cell routed again (attempt [expr {$attempt + 1}])"
+    if {$missing > 0} {
+      guides_restore $saved
+      error "route: $missing of the [dict size $touched] nets to route have no guides"
+    }
+    puts "route: incremental detailed route of [dict size $touched] nets, guides of [dict size $saved] other nets set aside"
+    set ::route_log ""
+    set end_iter [expr {$attempt < $attempts ? $pass_iter : ""}]
+    set failed [catch {tee -variable ::route_log [list route_detailed $drc_report $end_iter]} message]
+    guides_restore $saved
+    set more [dict create]
+    if {$failed} {
+      if {![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
+        error "route: detailed route stopped ($message)"
+      }
+      set sep [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$sep - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route: no cell for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set more [$net getName] $net
+        }
+      }
+      set reason "no access point on $pin"
+    } else {
+      set more [marker_nets $block $drc_report]
+      if {[dict size $more] == 0} {
+        return [dict size $touched]
+      }
+      set reason "markers left on [dict size $more] nets"
+    }
+    if {$attempt >= $attempts} {
+      if {$failed} {
+        error "route: $reason after $attempt attempts"
+      }
+      puts "route: $reason after $attempt attempts; they stand in $drc_report"
+      return [dict size $touched]
+    }
+    set added 0
+    dict for {name net} $more {
+      if {![dict exists $touched $name]} {
+        incr added
+      }
+      dict set touched $name $net
+    }
+    puts "route: $reason; $added more nets routed again (attempt [expr {$attempt + 1}])"
   }
+}
+
+# Clock nets whose guides are longer than `ratio` times their pins' span
+# plus `slack` um
+proc detoured_clock_nets {block {ratio 3.0} {slack 200}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set span [$net getTermBBox]
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy])}]
+    }
+    if {$length > $ratio * ([$span dx] + [$span dy]) + $slack * $dbu} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Nets named one a line in `path`, as a dict of name to net
+proc read_net_names {block path} {
+  set nets [dict create]
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    set name [lindex $line 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      close $stream
+      error "eco: $path names $name, which is no net"
+    }
+    dict set nets $name $net
+  }
+  close $stream
+  return $nets
+}
+
+# The signal nets that the markers of a detailed route report name
+proc marker_nets {block drc_report} {
+  set nets [dict create]
+  if {![file exists $drc_report]} {
+    error "route: no marker report $drc_report"
+  }
+  foreach line [split [exec cat $drc_report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "route: marker names $name, which is no net"
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# The guides of every signal net outside `touched`, removed from the database
+# and returned as a dict of net to {layer via_layer box congested} lists
+proc guides_set_aside {block touched} {
+  set saved [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    set kept {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set saved $net $kept
+    $net clearGuides
+  }
+  return $saved
+}
+
+proc guides_restore {saved} {
+  dict for {net kept} $saved {
+    foreach guide $kept {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+  }
+}
+
+# The nets of the cells in `insts`, and the nets whose pin count differs from
+# `pin_counts` (a dict of net name to count) or that did not exist, as a dict
+# of name to net: the nets that an edit changed
+proc changed_nets {block insts pin_counts} {
+  set touched [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pin_counts $name]
+        || [dict get $pin_counts $name] != [llength [$net getITerms]])} {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+
+proc net_pin_counts {block} {
+  set pin_counts [dict create]
+  foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [llength [$net getITerms]]
+  }
+  return $pin_counts
+}
+
+proc destroy_wires {touched} {
+  set cleared 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
 }
 
 # A global route, whole or the end of an incremental one, its congestion
