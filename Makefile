@@ -20,9 +20,11 @@ PLACE_THREADS ?= 8
 export PLACE_DENSITY ?= 0.68
 # The placer keeps its timing-driven buffers only below this overflow. At
 # 1.0 its second pass removed 8,730 buffers and the placement stopped on a
-# divergence at overflow 0.231 (place_l1_m); at 0 it converges (place_l1_u,
-# runs/route_reserve.rst).
-export PLACE_KEEP_RESIZE ?= 0
+# divergence at overflow 0.231 (place_l1_m). At 0 it converges (place_l1_u,
+# route_l1_ae's placement), but its cells take 0.4673 of the free area,
+# over the floorplan check's ceiling of 0.46, and a channel holds 2.1 times
+# its cap, so the check fails at placement.
+export PLACE_KEEP_RESIZE ?= 1.0
 export PLACE_ROUTABILITY ?= 0
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -245,7 +247,7 @@ $(ROUTE_SIGNOFF)/report.json: $(STAMPS)/route_timing.sha
 
 # Iterations of each ECO route attempt but the last, whose marker nets the
 # next attempt routes again (flow/route_lib.tcl)
-export ECO_PASS_ITER ?= 12
+export ECO_PASS_ITER ?= 6
 ECO_SETTINGS := ECO_PASS_ITER=$(ECO_PASS_ITER) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_MET1_ADJUST=$(ROUTE_MET1_ADJUST) \
   ROUTE_MET2_ADJUST=$(ROUTE_MET2_ADJUST) ROUTE_HUB_ADJUST=$(ROUTE_HUB_ADJUST)
 

@@ -34,7 +34,7 @@ close $stream
 puts "eco: $count guides read for [dict size $touched] changed nets"
 
 set drc_report $build_dir/reports/$route_name.drc.rpt
-route_touched $block $touched $drc_report 6
+route_touched $block $touched $drc_report 6 $build_dir/${route_name}_attempt.odb
 set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
 puts "eco: $markers detailed-route markers left"
 

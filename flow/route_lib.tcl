@@ -95,76 +95,77 @@ proc route_detailed {drc_report {end_iter ""}} {
 # a net that was not touched (the ECO probe on the first routed layout
 # stopped so in its third iteration, on a register's RESET_B, and the probe
 # above on u_preamble/history[348]'s). The nets of that pin's cell then lose
-# their wires too and are routed on their own guides in the next attempt,
-# which routes every touched net again.
-# A route that ends with markers does the same with every net that a marker
-# names: a wire that is not routed again is fixed for the router, so a new
+# their wires too, and the attempt runs again.
+#
+# A wire that the router is not asked to route is fixed for it, so a new
 # cell under an old wire leaves a short that no iteration removes (run
-# eco_l1_ae: 10,736 markers, 9,885 of them shorts between new and kept
-# nets, after 29 iterations). Any other error stops the round. Returns the
-# number of nets routed.
-proc route_touched {block touched drc_report attempts} {
-  # Markers between routed and kept wires stay however long the router runs
-  # (eco_l1_ae: 10,736 after 29 iterations), so every attempt but the last
-  # stops early and hands its marker nets to the next.
-  set pass_iter [expr {[info exists ::env(ECO_PASS_ITER)] ? $::env(ECO_PASS_ITER) : 12}]
+# eco_l1_ae: 10,736 markers after 29 iterations, 9,885 of them shorts
+# between new and kept nets). Each attempt therefore stops after
+# ECO_PASS_ITER iterations, and the next routes again only the nets that
+# its markers name, kept or changed, while every other wire stays; the last
+# attempt runs to ROUTE_END_ITER. The database is written to `checkpoint`
+# after each attempt. Any other error stops the round. Returns the number
+# of nets routed.
+proc route_touched {block touched drc_report attempts {checkpoint ""}} {
+  set pass_iter [expr {[info exists ::env(ECO_PASS_ITER)] ? $::env(ECO_PASS_ITER) : 6}]
+  set routed $touched
+  set current $touched
   for {set attempt 1} {1} {incr attempt} {
-    destroy_wires $touched
-    set saved [guides_set_aside $block $touched]
+    destroy_wires $current
+    set saved [guides_set_aside $block $current]
     set missing 0
-    dict for {name net} $touched {
+    dict for {name net} $current {
       if {[llength [$net getGuides]] == 0} {
         incr missing
       }
     }
     if {$missing > 0} {
       guides_restore $saved
-      error "route: $missing of the [dict size $touched] nets to route have no guides"
+      error "route: $missing of the [dict size $current] nets to route have no guides"
     }
-    puts "route: incremental detailed route of [dict size $touched] nets, guides of [dict size $saved] other nets set aside"
+    puts "route: attempt $attempt, detailed route of [dict size $current] nets, guides of [dict size $saved] other nets set aside"
     set ::route_log ""
     set end_iter [expr {$attempt < $attempts ? $pass_iter : ""}]
     set failed [catch {tee -variable ::route_log [list route_detailed $drc_report $end_iter]} message]
     guides_restore $saved
-    set more [dict create]
     if {$failed} {
       if {![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
         error "route: detailed route stopped ($message)"
       }
       set sep [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$sep - 1}]]]
-      if {$inst eq "NULL"} {
-        error "route: no cell for $pin"
+      if {$inst eq "NULL" || $attempt >= $attempts} {
+        error "route: no access point on $pin after $attempt attempts"
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set more [$net getName] $net
+          dict set current [$net getName] $net
         }
       }
-      set reason "no access point on $pin"
-    } else {
-      set more [marker_nets $block $drc_report]
-      if {[dict size $more] == 0} {
-        return [dict size $touched]
-      }
-      set reason "markers left on [dict size $more] nets"
+      puts "route: no access point on $pin; the attempt runs again with its cell's nets"
+      continue
+    }
+    if {$checkpoint ne ""} {
+      write_db $checkpoint
+    }
+    set markers [marker_nets $block $drc_report]
+    if {[dict size $markers] == 0} {
+      return [dict size $routed]
     }
     if {$attempt >= $attempts} {
-      if {$failed} {
-        error "route: $reason after $attempt attempts"
-      }
-      puts "route: $reason after $attempt attempts; they stand in $drc_report"
-      return [dict size $touched]
+      puts "route: markers left on [dict size $markers] nets after $attempt attempts; they stand in $drc_report"
+      return [dict size $routed]
     }
     set added 0
-    dict for {name net} $more {
-      if {![dict exists $touched $name]} {
+    dict for {name net} $markers {
+      if {![dict exists $routed $name]} {
         incr added
       }
-      dict set touched $name $net
+      dict set routed $name $net
     }
-    puts "route: $reason; $added more nets routed again (attempt [expr {$attempt + 1}])"
+    puts "route: markers left on [dict size $markers] nets, $added of them kept until now; they are routed again"
+    set current $markers
   }
 }
 

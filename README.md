@@ -201,8 +201,13 @@ check, after the overflow count check (`make route_overflow`), and ends with a l
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks; with `ECO_ROUND=0` it
-takes the finished route (`6_final`) instead of the ECO round's database, since each ECO
-route in this build is a whole detailed route of two to four hours. `ROUTE_END_ITER` (64 unless set) bounds the
+takes the finished route (`6_final`) instead of the ECO round's database. The ECO round
+(`make eco`) repairs the finished route on sign-off's extraction (`flow/eco.tcl`), takes
+guides for the nets it changed from a whole global route without wires
+(`flow/eco_guides.tcl`), routes only those nets and the kept nets that their markers name
+(`flow/eco_route.tcl`, up to six attempts of `ECO_PASS_ITER` iterations, 6), then places
+antenna diodes and routes their nets the same way (`flow/eco_antenna.tcl`;
+`runs/eco_incremental.rst`). `ROUTE_END_ITER` (64 unless set) bounds the
 detailed route's iterations; a route stopped there keeps its markers for sign-off to judge. The own checks are: the scan shift
 simulation (`tests/scan_shift`), the four-state reset simulation (`tests/reset_x`), the
 clock report (`flow/clock_report.tcl`, insertion delay and skew per clock, and the
@@ -211,17 +216,18 @@ also runs once on a broken input, which must fail. The sign-off run's record che
 compares its figures with `runs/signoff.csv`; `make signoff SIGNOFF_RECORD=--record`
 writes them there instead.
 
-Switches of the place and route stages, each defaulting to the committed flow's
-setting and each in its stage's content stamp (records in `runs/route_reserve.rst`):
-`PLACE_KEEP_RESIZE` (the placer keeps its timing-driven buffers below this overflow;
-1.0), `PLACE_ROUTABILITY` (routability-driven passes; 0), `ROUTE_MET1_ADJUST` and
+Switches of the place and route stages, each in its stage's content stamp (records in
+`runs/route_reserve.rst`); the route stages' defaults are route_l1_ae's settings, the only
+route of the present flow that ended with no marker: `PLACE_KEEP_RESIZE` (the placer keeps its
+timing-driven buffers below this overflow; 1.0, which stopped place_l1_m on a divergence;
+route_l1_ae's placement took 0, which fails the floorplan check at placement, utilization
+0.4673 against 0.46 and a channel at 2.1 times its cap), `PLACE_ROUTABILITY` (routability-driven passes; 0), `ROUTE_MET1_ADJUST` and
 `ROUTE_MET2_ADJUST` (reserved capacity; 0.30 and 0.20), `ROUTE_HUB_ADJUST` (a box in um
-and a further reservation per layer, for example `"1750 100 2450 900 met1 0.12 met2
-0.10"`; none), `ROUTE_FIRST_OVERFLOW_LIMIT` (the first route's own limit; that of
-`ROUTE_OVERFLOW_LIMIT`) and `ROUTE_REPAIR_SESSION` (0 passes the global route stage's
-database to the detailed route, its last overflow then held to `ROUTE_OVERFLOW_LIMIT`;
-1). route_l1_ae's settings are `PLACE_KEEP_RESIZE=0`, that box,
-`ROUTE_REPAIR_SESSION=0` and `ROUTE_OVERFLOW_LIMIT=12`.
+and a further reservation per layer; `"1750 100 2450 900 met1 0.12 met2 0.10"`),
+`ROUTE_FIRST_OVERFLOW_LIMIT` (the first route's own limit; 0), `ROUTE_OVERFLOW_LIMIT`
+(the stage's last route; 12) and `ROUTE_REPAIR_SESSION` (0 passes the global route
+stage's database to the detailed route; the repair session stopped on GRT-0228 on these
+guides).
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
 `make global_route` (the route and its repair rounds in one session, `6_0_global`, with
