@@ -380,10 +380,10 @@ points lie at y = 1.00 and 999.96 um, at the x positions listed in the sign-off
 configuration.
 
 The static drop is limited to 3% of the supply (54 mV) per rail, and the whole limit
-applies inside the block, from the feed points inward. In sign-off run signoff_l1_zc at
-commit fd6db38, on the base revision, the drop was 0.155% (2.781 mV) at 98.84 mW of
-block power (signoff_l1_r3 at fe04051, on the earlier flow's layout: 0.155%, 2.793 mV at
-99.68 mW). The narrowed revision has no figure yet.
+applies inside the block, from the feed points inward. In sign-off run signoff_l1_ae2 at
+commit aa8baae, on the base revision, the drop was 0.156% (2.808 mV) at 100.1 mW of
+block power (signoff_l1_zc at fd6db38: 0.155%, 2.781 mV at 98.84 mW). The narrowed
+revision has no figure yet.
 
 Views and Corners
 =================

@@ -88,8 +88,76 @@ wires are intact.
 The edited database of eco_l1_ae, its 2,702 changed nets and the nets of
 u_preamble/history[348] (2,709), through ``flow/eco_guides.tcl`` (6
 threads, 10 minutes: overflow 28 in the whole route, 61,601 guides written)
-and ``flow/eco_route.tcl`` (14 threads). The first attempt's iterations:
-35,943 / 13,553 / 11,773 / 6,922 / 5,274 / 4,326 / 3,930 / 3,618 / 3,375 /
-3,170, about 4 minutes each; after the tenth, 2,731 of its markers named one
-of 922 kept nets, 323 only changed nets, 101 an obstruction and 15 a supply
-net.
+and ``flow/eco_route.tcl`` (14 threads). With fresh guides the first
+iteration left more markers than on the detoured ones, since the changed
+nets now cross the hub among fixed wires:
+
+==========  =====================================================
+attempt     markers after each iteration
+==========  =====================================================
+1           35,943 / 13,553 / 11,773 / 6,922 / 5,274 / 4,326 / 3,930
+            (first run, 12 iterations a pass: ... 3,618 / 3,375 /
+            3,170 / 2,830, stopped; 2,731 of its markers named one of
+            922 kept nets)
+2           35,222 / 15,533 / 13,928 / 10,092 (stopped)
+==========  =====================================================
+
+Each iteration took about 4 minutes. After the first attempt's six
+iterations (the pass of commit aa8baae) the markers named 1,670 nets, 1,029
+of them kept until then; the second attempt routed only those, every other
+wire kept, and began where the first did (35,222, 15,533, 13,928, 10,092
+after four iterations, when it was stopped). Routing the nets that the
+markers name again moves the conflicts to other fixed wires rather than
+removing them: in the hub every rerouted net meets wires that the router
+may not move.
+
+The first attempt's database (3,930 markers) was filled and streamed
+(``flow/eco_antenna.tcl`` with no antenna round, ``flow/gds.py``) and
+judged by ``signoff run --only timing,electrical,clocks`` (not recorded,
+out folder ``ors_eco_a1``): setup -4.045 ns at ss in func (189 endpoints,
+worst u_regs counter[211] to ack_rdata[19]), hold -3.375 ns at ss on 2,500
+endpoints (u_axi read_addr[7] to u_regs counter[143]), removal -1.977 ns,
+shift recovery -3.090 ns, 480 slew and 66 capacitance pins over at ss, one
+clock leaf repeater driving 1,194 fF. Against signoff_l1_ae on the layout
+it started from (-2.835 ns, -1.239 ns on 53 endpoints) it is worse: the
+changed clock leaf nets took the whole route's guides, which run long, and
+the route still holds its markers. Neither was examined further.
+
+5 The round's edits with the clock balance (eco_l1_ae3)
+-------------------------------------------------------
+
+``flow/eco.tcl`` of commit 171425b (edits only) on the same database and
+parasitics, 2 threads, 25 minutes. The clock steps, on sign-off's
+extraction:
+
+* clock leaf repair: 50 repeaters, 18 drivers resized;
+* ``clock_balance_srams``: bank 0's SRAMs -0.894 ns and bank 1's -0.822 ns
+  from clk's register mean; one delay cell taken out of each bank's branch
+  (sram_clock_delay20596, sram_clock_delay20599), +0.058 and +0.133 ns on
+  the session's timing;
+* ``clock_balance_ports``: three u_sample_in port registers moved from
+  leaves of the output_clk gate's tree to the gate's own net (+0.83 to
+  +0.86 ns to within 0.06 ns), 31 u_axi write-data registers moved to
+  earlier leaves (+0.86 to +2.51 ns to +0.23 to +0.53 ns), and delay cells
+  added ahead of two clk and two axi_clk leaves of early registers;
+* 102 clock nets with guides over three times their span plus 200 um.
+
+Then repair_design (61 buffers, 241 resized), setup repair to -1.138 ns on
+the round's estimate (117 endpoints left, the worst rst_n to u_axi
+s_axi_bresp[1] through the test-mode reset bypass, a shift-mode path), hold
+repair to +0.051 ns (180 buffers). 974 cells changed, 375 added, 2,548
+nets to route again. Its route was not run.
+
+6 Where this leaves the round
+-----------------------------
+
+The incremental route works where the changes are sparse, but in the hub,
+where the global route stage already ended 12 gcells over, every changed
+net meets fixed wires, and neither routing the marker nets again nor more
+iterations brought the markers down below about 3,000. The round's edits
+themselves reach -1.138 ns setup and +0.051 ns hold on sign-off's
+extraction. What remains to try: a whole detailed route of the edited
+placement (about the route stage's 2 h 23 min, on guides from a whole
+global route, which eco_l1_r3 showed can give the repair back on the long
+product nets), or edits that move no cell into the hub's fixed wires (sizing
+in place, buffers outside the hub).

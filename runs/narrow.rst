@@ -170,7 +170,20 @@ bins east of x = 2,000 um (15,900 to 23,200 um2 each) and u_mac, u_vector
 and u_regs those west of it, so the overflow of route_n_b lies where the
 Jacobi engine meets the units that read its results.
 
-5 Open
+5 Detailed route without repair rounds (route_n_e)
+--------------------------------------------------
+
+route_n_d's tree (cts_n_b) through the global route stage with 25% of met1
+reserved and no repair rounds (``ROUTE_REPAIR_ROUNDS=0``, stage limit 10;
+environment settings on the committed scripts of 34bde57; 7 threads):
+overflow 0 at the first route, 3 after the clock repeaters and at the end
+of the stage, no repair. Its detailed route (7 threads, nice 19 from the
+second iteration, beside the base's ECO runs) left 121,876 violations after
+the first iteration and 104,004 after the second, against 56,426 and 31,835
+for the base's route_l1_ae, and was stopped: at that rate it would not end
+in a session. Timing was to be left to the ECO round.
+
+6 Open
 ------
 
 The revision is not routed. At a target of 0.80 the hub's logic stays out

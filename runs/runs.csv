@@ -126,3 +126,8 @@ route_l1_ah,route_reserve.rst,1,6_1_global,-2.119,,,,-0.609,12,,,,probe: the rep
 route_l1_ae,route_reserve.rst,1,6_route,-2.119,2.775,4.020,-136.243,-0.609,12,0,,,detailed route of route_l1_ae's stage database (14 threads; iterations bounded at 64): 56426 after the first iteration; 152 after the twelfth (52 min); 8 from the 29th; 1 from the 48th; 0 after the 53rd (2 h 23 min); 829 antenna nets on the wires; finish and GDS; timing on the guides' parasitics
 signoff_l1_ae,route_reserve.rst,1,signoff,-2.835,,,-320.600,-1.239,,0,,,whole sign-off of route_l1_ae by hand (-j 14; not recorded; checkout of af8cb51): SIGNOFF FAIL; routing drc and lvs clean (their pending rows now fail); setup hold recovery slew capacitance clock and antenna misses of unrepaired guides
 route_l1_ai,route_reserve.rst,1,6_0_global,,,,,,1,,,,probe: cts_l1_h with ROUTE_HUB_ADJUST over x 1750-2450 y 100-900 (met1 +0.08 met2 +0.06; 8 threads): 0 first; 1 after the clock repeaters; first repair round not ended after 38 min; stopped with the session
+eco_l1_ae,eco_incremental.rst,1,7_eco_routed,-1.138,,,-56.5,0.051,,10736,,,ECO round on route_l1_ae's final database with signoff_l1_ae's parasitics (14 threads): 984 cells changed (389 added); slack on the round's estimate; its route of the 2507 changed nets on the incremental global route's guides stood at 10736 markers after 29 iterations (shorts with fixed kept wires); restarted with the markers' nets (6011): 2558 after 11; stopped
+eco_l1_ae2,eco_incremental.rst,1,7_eco_routed,,,,,,28,3930,,,eco_l1_ae's edits on guides from a whole global route without wires (overflow 28; 14 threads): attempt 1 35943 to 3930 markers in 6 iterations; attempt 2 (the 1670 nets its markers named) 35222 / 15533 / 13928 / 10092; stopped; attempt 1 database at sign-off timing (--only): setup -4.045 hold -3.375 (2500 endpoints)
+eco_l1_ae3,eco_incremental.rst,1,7_eco_edited,-1.138,,,-56.2,0.051,,,,,edits of flow/eco.tcl of 171425b with the clock balance on the same database (2 threads; 25 min): SRAM delay cells out (banks -0.894 and -0.822 ns to +0.058 and +0.133 ns); 3 clk and 31 axi_clk port registers moved; 974 cells changed (375 added); not routed
+route_n_e,narrow.rst,1,6_route,,,,,,3,104004,,,narrowed outline: cts_n_b through the global route stage with met1 at 0.25 and no repair rounds (7 threads): overflow 0 first and 3 at the end; detailed route 121876 after the first iteration and 104004 after the second (base route_l1_ae 56426 and 31835); stopped
+signoff_l1_ae2,eco_incremental.rst,1,signoff,-2.835,,,-320.600,-1.239,,0,,,whole sign-off of route_l1_ae by hand (-j 12; --record; checkout of aa8baae with the new pending rows): SIGNOFF OPEN; 25 checks passed (routing drc lvs among them); antenna slack clocks electrical open with their rows; IR drop 0.156% at 100.1 mW

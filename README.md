@@ -11,9 +11,10 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database of route_l1_zc (the present flow's scripts of commit
-93584ab, its detailed route bounded at eleven iterations; `runs/route_antenna.rst` section 11),
-the layout that signoff_l1_zc judged: the two banks of SRAMs at the ends, the hub of logic in
+The picture shows the routed database of route_l1_ae (the present flow's scripts of commit
+1951320 with the settings that are the route stages' defaults since 171425b; its detailed
+route ended with no marker, `runs/route_reserve.rst`), the layout that signoff_l1_ae2
+judged: the two banks of SRAMs at the ends, the hub of logic in
 the centre, the register column at the west edge and the middle channels between the macro
 rows. It draws cells and macros, not wires; darker pixels hold more cell area. It was made
 by `flow/layout_png.py` on that database (as `make picture_route`). `runs/place.png` is the
@@ -26,33 +27,34 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -0.561 ns at sign-off (69 endpoints, 13.56 ns in all) on a layout whose detailed route was bounded with 1,877 markers left; -4.510 ns in signoff_l1_r3 (ECO round of the earlier flow, fe04051) | signoff_l1_zc, fd6db38 |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -2.835 ns at sign-off (442 endpoints, 320.6 ns in all) on guides that no repair session saw; -0.561 ns in signoff_l1_zc (fd6db38) on a route that kept 1,877 markers; the ECO round reached -1.138 ns on its own estimate, but its route has not ended (below) | signoff_l1_ae2, aa8baae |
 | AXI clock 37.5 MHz | >= 0 | +4.015 ns on global-route estimates after the bounded detailed route (sign-off gives one worst slack for all clocks) | route_l1_zc, 93584ab |
 | Sample clock 8 MHz | >= 0 | +7.099 ns on global-route estimates after the bounded detailed route | route_l1_zc, 93584ab |
-| Hold, every corner | >= 0 | passes at ss, tt and ff in both modes (worst +0.021 ns); removal and recovery pass | signoff_l1_zc, fd6db38 |
-| Shift mode | slack >= 0 | setup, hold, recovery and removal pass at every corner | signoff_l1_zc, fd6db38 |
+| Hold, every corner | >= 0 | -1.239 ns at ss, -0.922 ns at tt, -0.517 ns at ff in both modes (scan links u_jacobi v_im to u_vector raw1_index, capture clock pin at 2,508 ps of slew); passed in signoff_l1_zc | signoff_l1_ae2, aa8baae |
+| Shift mode | slack >= 0 | setup -1.251 ns (rst_n to u_axi s_axi_bresp[1]), recovery -0.475 ns (198 endpoints), hold as above | signoff_l1_ae2, aa8baae |
 | Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench_a, 2466a83 |
 | Logic cells | 74,000 ceiling, 37,000 planned | 67,482 | synthesis of place_l1_k, 118c5c9 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
 | Hub density before the tree | about 53% (plan) | 0.53 | place_l1_i, 12e85b9 |
 | Middle channel | design input (now >= 140 um) | 143.26 um (lower macros' pin edge under a gcell line) | route_l1_p's floorplan, 68b4fa0 |
 | Outline | 4:1; die area at most 4,008,000 um2 | die 4,003.84 x 1,000.96 um (4,007,684 um2), core 3,983.60 x 979.20 um | place_l1_k, 118c5c9 |
-| Clock matching | axi_clk and SRAMs at clk's register latency | clk to axi_clk 0.001 ns at their meeting registers; banks -0.588 ns (over the bound of 0.50, the own clock report fails) and -0.371 ns at slow, -0.213 and -0.121 ns at fast (extracted); clk mean latency 2.968 ns, skew 1.609 ns at slow | own clock report on route_l1_zc, 93584ab |
+| Clock matching | axi_clk and SRAMs at clk's register latency | banks -0.566 and -0.739 ns at slow (over the bound of 0.50, the own clock report fails), -0.191 and -0.255 ns at fast (extracted); the ECO round takes one delay cell out of each bank's branch (+0.058 and +0.133 ns on its estimate, eco_l1_ae3, not routed) | own clock report on route_l1_ae, af8cb51 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two equivalent survivors) | bench_a, 2466a83 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | bench_a, 2466a83 |
-| Scan chains | 8, one clock each | 8 chains, 8,064 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_zc, 93584ab |
+| Scan chains | 8, one clock each | 8 chains, 8,064 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_ae, af8cb51 |
 | Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check, 93584ab (RTL of 2a078e1) |
 | Global route | no overflow | 0 at the first route, 0 after the clock repeaters, 0 at the stage's end (no diodes and no repair rounds in the stage) | route_l1_r, af3d606 |
 | Global route of the present flow: repair rounds and the repair session, no diodes | no overflow, setup on the guides near 0 | overflow 0 at the first route and after the clock repeaters, 1 after each repair round, 0 after the repair session; +0.099 ns setup, +0.047 ns hold on the guides (test pins free, both corners) | route_l1_z, scripts of 28a517a with ROUTE_ANTENNA_ITERATIONS=0 (the default since 93584ab) |
-| Global route with a further reservation over the hub (probe) | as above | `ROUTE_HUB_ADJUST` box x 1,750-2,450 um, y 100-900 um, met1 +0.12, met2 +0.10, on a placement without the placer's divergence (`PLACE_KEEP_RESIZE=0`): overflow 0 at the first route and after the clock repeaters, 48 and 12 after the repair rounds (six gcells inside the box, six at or beside bank 0's mouth); the repair session stopped on GRT-0228, so the guides read -2.119 ns setup and -0.609 ns hold | route_l1_ae, scripts of 1951320 with those settings; the repair session stopped, so the detailed route took the stage's database by hand (what `ROUTE_REPAIR_SESSION=0` of d051bda does) |
-| Detailed route | no marker | present flow: 1,877 markers after eleven iterations, bounded (route_l1_zc); unbounded, 783 after sixteen iterations (3 h 53 min) and stopped (route_l1_z); the earlier flow's route ended at 0 (route_l1_r, eco_l1_r3, fe04051) | route_l1_zc and route_l1_z, 93584ab |
-| Detailed route on the reserved guides (probe) | no marker | 0 after 53 iterations (2 h 23 min): 56,426 after the first, 152 after the twelfth (52 min), 8 from the twenty-ninth, 1 from the forty-eighth, the last ones in one 50 um square of u_mac cells at bank 0's mouth; 829 antenna nets on the wires; finish and GDS written | route_l1_ae, scripts of 1951320 |
-| Sign-off of route_l1_ae's layout (probe, not recorded) | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC and LVS clean (each fails only on its pending row for signoff_l1_zc's markers, which the run asks to remove); setup -2.835 ns at ss (442 endpoints), hold -1.239 ns at ss and -0.517 ns at ff on u_jacobi v_im to u_vector raw1_index scan links, shift recovery -0.475 ns, clock slew 2,508 ps, 1,637 slew and 238 capacitance pins over at ss (worst 9.9 ns and 992 fF in u_regs), 829 antenna nets; IR drop and power pass. The guides it was routed on had no repair session (above). Own checks: scan shift and reset pass, the clock report fails at slow (banks -0.566 and -0.739 ns), the floorplan check fails on keepouts (2.5 times the cap) | signoff_l1_ae, checkout of af8cb51 (`runs/signoff_l1_ae.txt`) |
-| DRC, LVS | clean | drc: 478 rule results; lvs: 123 shorts; routing: 456 shorts, all from the bounded route's markers (signoff_l1_r3 on the earlier flow's layout passed both) | signoff_l1_zc, fd6db38 |
-| Antennas | none | 1,042 nets over the ratio (no diodes in the present flow's global route stage; 690 after the earlier flow's ECO round in signoff_l1_r3) | signoff_l1_zc, fd6db38 |
-| IR drop, power | 3% per rail | 0.155% (2.781 mV) at 98.84 mW, fed at the plan's points | signoff_l1_zc, fd6db38 |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 380 ps on 220 register clock pins at tt; axi_clk 1.418 ns at ss (15 of 95 over); clk's port registers pass | signoff_l1_zc, fd6db38 |
-| Electrical | no slew or capacitance miss; a buffer at each port | 196 slew and 44 capacitance pins over at ss, 1 capacitance pin at tt (an SRAM output); every port buffered | signoff_l1_zc, fd6db38 |
+| Global route with a further reservation over the hub | as above | `ROUTE_HUB_ADJUST` box x 1,750-2,450 um, y 100-900 um, met1 +0.12, met2 +0.10, on a placement without the placer's divergence (`PLACE_KEEP_RESIZE=0`): overflow 0 at the first route and after the clock repeaters, 48 and 12 after the repair rounds (six gcells inside the box, six at or beside bank 0's mouth); the repair session stopped on GRT-0228, so the guides read -2.119 ns setup and -0.609 ns hold | route_l1_ae, scripts of 1951320 with those settings; the repair session stopped, so the detailed route took the stage's database by hand (what `ROUTE_REPAIR_SESSION=0` of d051bda does) |
+| Detailed route | no marker | without the hub box: 1,877 markers after eleven iterations, bounded (route_l1_zc); unbounded, 783 after sixteen iterations (3 h 53 min) and stopped (route_l1_z); the earlier flow's route ended at 0 (route_l1_r, eco_l1_r3, fe04051) | route_l1_zc and route_l1_z, 93584ab |
+| Detailed route on the reserved guides (the route stages' defaults since 171425b) | no marker | 0 after 53 iterations (2 h 23 min): 56,426 after the first, 152 after the twelfth (52 min), 8 from the twenty-ninth, 1 from the forty-eighth, the last ones in one 50 um square of u_mac cells at bank 0's mouth; 829 antenna nets on the wires; finish and GDS written | route_l1_ae, scripts of 1951320 |
+| Sign-off of route_l1_ae's layout | SIGNOFF PASS | SIGNOFF OPEN (25 checks passed; antenna, slack, clocks and electrical open): routing, DRC and LVS pass; setup, hold, shift recovery, antennas, clock slew, port skew and electrical open with their pending rows (this table) | signoff_l1_ae2 (`--record`), aa8baae (`runs/signoff_l1_ae2.txt`) |
+| ECO round with an incremental route | no marker; slack >= 0 | the router keeps the wires of nets without guides, so the round routes only the nets it changed; on route_l1_ae the edits reached -1.138 ns setup and +0.051 ns hold on sign-off's extraction (984 cells changed), but kept wires are fixed for the router and the changed nets' route stood at 3,930 markers after one attempt, and the next attempt on the nets the markers named began as high (35,222); stopped. The first attempt's database read -4.045 ns setup and -3.375 ns hold at sign-off's timing (`--only`, its rerouted clock leaves long), worse than the layout it started from | eco_l1_ae, eco_l1_ae2, aa8baae (`runs/eco_incremental.rst`) |
+| DRC, LVS | clean | clean: drc 0 rule results, lvs and routing pass | signoff_l1_ae2, aa8baae |
+| Antennas | none | 829 nets over the ratio (no diodes before the ECO round, which has not ended) | signoff_l1_ae2, aa8baae |
+| IR drop, power | 3% per rail | 0.156% (2.808 mV) at 100.1 mW, fed at the plan's points | signoff_l1_ae2, aa8baae |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 2,508 ps on 246 register clock pins at tt (63 clock nets detoured round the hub by the global route); axi_clk 1.926 ns and clk 0.679 ns at ss | signoff_l1_ae2, aa8baae |
+| Electrical | no slew or capacitance miss; a buffer at each port | 1,637 slew and 238 capacitance pins over at ss (worst u_regs, 9.931 ns and 992.5 fF); every port buffered | signoff_l1_ae2, aa8baae |
 | Narrowed outline, pin displacement | zero displacement on N, S, W; east pins shifted in order | floorplan and power grid built; the check passes on them (0.000 um on N, S and W; east shifted by 158.590 um) and fails on a pin moved by one track; not yet routed | scratch build of the scripts of dc84c5e |
 | Narrowed outline, placement and global route | placed utilization within the check's 0.52; no overflow | at a placement target of 0.68: 0.534, first global route overflow 13,170 (logic spilled into the west column); at 0.80: 0.5255, overflow 89 in the hub | place_n_a/route_n_a, a2e998f; place_n_b/route_n_b, scripts of b7b8785 with the target set by hand (the default since 2247f52) |
 
@@ -63,70 +65,67 @@ change must name, in its commit message, the report, review item or failing test
 calls for it.
 
 The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
-modes, ss, tt and ff) is run signoff_l1_zc, `-j 10 --record` at commit fd6db38, by hand
-on the present flow's routed database and GDS of route_l1_zc (check lines in
-`runs/signoff_l1_zc.txt`, figures in `runs/signoff.csv`). Its layout comes from the
-committed stages: place_l1_m (scripts of a90087a) and cts_l1_e (83d15cd), then the
-global route stage and its repair session without antenna diodes (route_l1_z), then a
-detailed route bounded at eleven iterations (`ROUTE_END_ITER=10`), fill and GDS
-(`runs/route_antenna.rst` sections 10 and 11). The bound was set so that a routed database
-of the present flow reached sign-off within one session: the same route unbounded
-(route_l1_z) was at 783 markers after sixteen iterations and 3 h 53 min when it was
-stopped. The bounded route left 1,877 markers, which sign-off's routing, drc and lvs
-checks find as shorts and spacing errors, so this layout cannot be released; its
-timing rests on wires that still hold those shorts.
+modes, ss, tt and ff) is run signoff_l1_ae2, `-j 12 --record` at commit aa8baae, by
+hand on the routed database and GDS of route_l1_ae with the pending rows committed after
+it (check lines in
+`runs/signoff_l1_ae2.txt`, figures in `runs/signoff.csv`). Its layout comes from the
+present flow's stages with the settings that are now the route stages' defaults:
+place_l1_u (`PLACE_KEEP_RESIZE=0`), cts_l1_h, the global route stage with the hub box
+reservation and its two repair rounds (overflow 12 at its end), no repair session, a
+detailed route that ended with no marker after 53 iterations (2 h 23 min), fill and GDS
+(`runs/route_reserve.rst`). Verdict SIGNOFF OPEN: routing, DRC and LVS pass for the
+first time in the present flow, and every other check passes but antenna, slack, clocks
+and electrical, which stand in `signoff/pending` with their figures. Those misses come
+from guides that no repair session saw (it stopped on GRT-0228): setup -2.835 ns and hold
+-1.239 ns at ss, 1,637 slew pins over, 829 antenna nets, clock slew 2,508 ps on clock
+leaves that the global route detoured round the hub.
 
-What signoff_l1_zc shows against signoff_l1_r3 (the earlier flow's ECO round, fe04051):
-setup -0.561 ns on 69 endpoints against -4.510 ns on 517; hold, removal and shift
-recovery pass at every corner (they missed by 0.393, 0.088 and 0.148 ns); clk's port
-skew passes and axi_clk's is 1.418 ns against 1.600; 196 slew and 44 capacitance pins
-over at ss against 508 and 121, and every port is buffered; IR drop 0.155%. Clock slew
-is worse (220 pins over, 380 ps, against 80 and 326 ps) and antennas are 1,042 nets
-against 690, since the present flow places no diodes and ran no ECO round. The verdict
-with `signoff/pending` as committed is **SIGNOFF OPEN**: routing, drc, lvs, antenna,
-setup, clocks and electrical are open, each with its row; every other check passed.
+The ECO round that should repair them on sign-off's extraction now routes only the nets
+it changes, since the detailed router keeps the wires of nets without guides, and takes
+their guides from a whole global route without wires, since the global router counts a
+routed net's wires twice (`runs/eco_incremental.rst`). Its edits reached -1.138 ns setup
+and +0.051 ns hold on its estimate, but a kept wire is fixed for the router, and in the
+hub the changed nets' route did not end: 3,930 markers after one attempt, and the next
+attempt, on the nets those markers named, began as high. It is therefore not part of
+the recorded layout; an ECO probe of its first attempt's database is described in the
+record.
 
-The project's own checks on route_l1_zc's database (by hand, as `make signoff` runs them):
-the scan shift simulation passes on all eight chains and its broken variant fails; the
-four-state reset simulation passes and its broken variant fails; the clock report fails
-at slow, bank 0's SRAMs at -0.588 ns from clk's registers (bound 0.50; bank 1 -0.371 ns;
-at fast -0.213 and -0.121 ns pass); the floorplan check on the final database fails on
-keepouts, a channel at 2.3 times its density cap (limit 2.0), and passes its other
-seven checks.
+The project's own checks on route_l1_ae's database (by hand, as `make signoff` runs
+them): the scan shift simulation passes on all eight chains and its broken variant
+fails; the four-state reset simulation passes and its broken variant fails; the clock
+report fails at slow, bank 0's SRAMs -0.566 ns and bank 1's -0.739 ns from clk's
+registers (bound 0.50; at fast -0.191 and -0.255 ns pass), and its perturbed run fails
+as it must; the floorplan check on the final database fails on keepouts, a channel at 2.5
+times its density cap (limit 2.0), and passes its other checks. Both stand in
+`signoff/pending` under keys of their own.
 
 Open:
 
-* Detailed route: the present flow's route does not converge within a session. Its
-  markers stay in five 100 um squares of u_jacobi, u_vector and u_mac cells at
-  x = 1,800 to 2,300 um, y = 500 to 800 um, where the global route packs met1 and met2
-  (10 to 21 mm per 100 um bin) and leaves met3 and met4 half empty. The routes that did
-  converge (route_l1_p, route_l1_r) reserved 0.40 of met1 and 0.30 of met2; the present
-  flow reserves 0.30 and 0.20 to cut detours (runs/route_detour.rst). Reserving more
-  over the whole core overflows bank 0's mouth (route_l1_z2, route_l1_ac); a further
-  reservation over a box of the hub that keeps clear of the mouth routed first without
-  overflow, and its detailed route ended with no marker after 53 iterations in 2 h 23 min
-  (route_l1_ae, `runs/route_reserve.rst`). Its repair rounds left 12 gcells over (in
-  the box and at the mouth) and the repair session stopped on GRT-0228, so its guides were not
-  repaired (-2.119 ns setup, -0.609 ns hold on them). Its sign-off run (signoff_l1_ae,
-  not recorded) finds routing, DRC and LVS clean, but setup -2.835 ns, hold -1.239 ns,
-  1,637 slew pins over and 829 antenna nets, so it is not the flow's default, and the
-  recorded sign-off figures still come from signoff_l1_zc. place_l1_m's global placement stopped on a divergence at overflow
-  0.231 (a known limitation of the placer's revert); without the placer's kept buffers
-  (`PLACE_KEEP_RESIZE=0`, place_l1_u) it converges, but alone that did not change the
-  detailed route (route_l1_aa).
-* Timing: setup misses by 0.561 ns at ss in func (u_jacobi at_slot[42] to
-  operand_coef[2][16]) on the bounded route.
-* Antennas: 1,042 nets over the ratio; bank read data on met3 into scan inputs far from
-  their bank need a repeater near the bank.
-* Clocks: 220 register clock pins over the 150 ps slew limit at tt (worst 380 ps);
-  axi_clk's port skew 1.418 ns at ss; clk's insertion 2.968 ns mean and 1.609 ns skew
-  at slow; bank 0's SRAMs 0.588 ns early against clk's registers.
-* Electrical: 196 slew and 44 capacitance misses at ss (worst an SRAM address pin of
-  bank 0, 2.033 ns).
+* Timing repair after the route: the global route stage's repair session stopped on
+  GRT-0228 on the reserved guides, and the ECO round's incremental route does not end in
+  the hub, where every changed net meets fixed kept wires (above). A whole detailed
+  route of the ECO round's edits would take about as long as the route stage's (2 h 23
+  min) and earlier gave back the repair (eco_l1_r3); it was not run in this session.
+  Setup therefore misses by 2.835 ns at ss (u_jacobi g_rotation[1].p[0] to
+  operand_data[0][7]) and hold by 1.239 ns.
+* Antennas: 829 nets over the ratio; their diodes come in the ECO round's antenna step,
+  which was not reached.
+* Clocks: 246 register clock pins over the 150 ps slew limit at tt (worst 2,508 ps, on
+  clock nets that the global route sent round the hub); axi_clk's port skew 1.926 ns and
+  clk's 0.679 ns at ss; the SRAM banks late against clk's registers (own clock report).
+  `flow/clock_balance_lib.tcl` mends the banks and the port registers in the ECO round
+  (eco_l1_ae3, on its estimate), which has not been routed.
+* Electrical: 1,637 slew and 238 capacitance misses at ss (worst in u_regs).
 * Own checks: the clock report and the floorplan check (keepouts) fail, above.
-* No `make signoff` has run from an empty build folder. route_l1_zc's stages ran by hand
-  with the committed scripts (place and tree earlier on this machine, the global route,
-  bounded detailed route, finish and GDS in this one), and its sign-off run and own
+* place_l1_m's global placement stopped on a divergence at overflow 0.231 (a known
+  limitation of the placer's revert); without the placer's kept buffers
+  (`PLACE_KEEP_RESIZE=0`, place_l1_u) it converges, and route_l1_ae comes from that
+  placement, but its utilization (0.4673) is over the floorplan check's 0.46 at
+  placement, so the default stays 1.0 and `make signoff` does not rebuild route_l1_ae's
+  placement unless `PLACE_KEEP_RESIZE=0` is given.
+* No `make signoff` has run from an empty build folder. route_l1_ae's stages ran by hand
+  with the committed scripts (place, tree and global route in one session of this
+  machine, the detailed route, finish and GDS in the next), and its sign-off run and own
   checks by hand with the same commands as `make signoff ECO_ROUND=0`.
 * The block is larger than planned: 67,482 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
@@ -154,27 +153,22 @@ Open:
   units that read its results; the placer's routability mode did not help (place_n_f,
   place_n_g), and with 5% more of met1 free the first route had no overflow but the
   repair round found no site for a buffer and stopped on GRT-0229 (route_n_d,
-  `runs/narrow.rst` section 4). It is not routed and has no sign-off run; the views and
-  `make signoff` cover the base only.
-* Only one detailed route fits in a session here, and the present flow's does not end
-  in one (with the hub box reservation of route_l1_ae the first twelve iterations took
-  52 minutes and the route ended at 0 after 53 iterations in 2 h 23 min, above) (route_l1_s: 1,253 violations left after 13 iterations in 3.9 hours at
-  6 threads; route_l1_u with 11,803 diodes from the global route stage: 3,309 after 12
-  in 3.5 hours; route_l1_v, the same guides again: the same counts, then 2,694 after a
-  thirteenth of 61 minutes; route_l1_z without the diodes: 783 after 16 in 3 h 53 min).
-  The router gave the same counts at 10 and at 14 threads on the same guides and keeps no
-  routed wire, so
-  every ECO round and every antenna round after the route costs a whole route. The
-  markers written after each iteration show where the tail sits: met1 shorts in a few
-  100 um squares of u_jacobi and u_vector cells around x = 2,150, y = 650 um
-  (`runs/route_antenna.rst` sections 9 and 11, `flow/drc_hotspots.py`). A density cap
-  over that square during placement emptied it but sent the first global route over by
-  37 in the banks' middle channels (place_l1_s, route_l1_w), so it is not in the flow.
-  One site of padding on every cell's right in global placement (place_l1_t) took the
-  fullest bin from 0.399 to 0.304 pins per um2 with no overflow at the first route, but
-  placed utilization rose to 0.4671, over the floorplan check's 0.46, and the first
-  repair round found no site for three repeaters in u_bank0 (DPL-0036), so it is not in
-  the flow either.
+  `runs/narrow.rst` section 4). Without the repair rounds (route_n_e: 25% of met1, overflow
+  0 at the first route and 3 at the stage's end) its detailed route left 121,876
+  violations after the first iteration and 104,004 after the second, twice the base's
+  (56,426 in route_l1_ae), and was stopped (`runs/narrow.rst` section 5). It is not
+  routed and has no sign-off run; the views and `make signoff` cover the base only.
+* Only one detailed route fits in a session here. The present flow's route ends only
+  with the hub box reservation (route_l1_ae: the first twelve iterations in 52 minutes,
+  0 after 53 in 2 h 23 min); without it, route_l1_s left 1,253 violations after 13
+  iterations in 3.9 hours at 6 threads, route_l1_u with 11,803 diodes from the global
+  route stage 3,309 after 12 in 3.5 hours, and route_l1_z 783 after 16 in 3 h 53 min.
+  A detailed route keeps the wires of nets without guides and routes the rest whole, so
+  an ECO or antenna round costs a whole route unless it routes only its changed nets
+  (`runs/eco_incremental.rst`). A density cap over the hub's fullest square during
+  placement sent the first global route over by 37 in the banks' middle channels
+  (place_l1_s, route_l1_w), and one site of padding on every cell's right (place_l1_t)
+  took placed utilization over the floorplan check's 0.46, so neither is in the flow.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
   in 60 to 68% of cases; replies below about 10 LSB per channel are detected but not
@@ -197,7 +191,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes.
+check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes; on a clean clone of 171425b, whose placement default was `PLACE_KEEP_RESIZE=0`, `4 passed, 1 failed` (the floorplan check: utilization 0.4673 over 0.46, a channel at 2.1 times its cap), so the default went back to 1.0; on a clean clone of aa8baae, beside ECO and sign-off runs, `5 passed, 0 failed` in about 20 minutes.
 
 `make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
 whole `signoff run signoff/ors.toml` and the project's own checks; with `ECO_ROUND=0` it
