@@ -35,8 +35,8 @@ names them.
    * - R2
      - S
      - A reply's own data (bits 1,1,x,0,0) matches the pulse slots and opens a false second window that takes the other bank.
-     - Quiet slots are weighted negative, and a preamble inside an open window must also exceed a programmable fraction of the open window's peak.
-     - test=overlaps: a strong isolated reply opens exactly one window, and a stronger reply 30, 60 and 115 us later opens a second. The 2 us case is a listed miss (section 3).
+     - Quiet slots are weighted negative, and a preamble inside an open window must also exceed a programmable fraction of the open window's peak. A window whose peak search absorbed a second reply's preamble shows it in its quiet slots and admits only a preamble above 1.5 times its peak, up to 63 samples after it ends.
+     - test=overlaps: a strong isolated reply opens exactly one window, a stronger reply 30, 60 and 115 us later opens a second, and a stronger reply 2 us later opens one window, at the stronger reply, with no further window. The weaker reply of the 2 us case is lost (section 3).
    * - R3
      - S
      - Two lanes above the cell estimate would force one lane and miss the 10,500-cycle goal.
@@ -142,7 +142,7 @@ settled in the specification and given a test, as the table below shows.
      - S
      - An equal-strength reply that starts during another reply's data is cancelled by the open reply's bits in about two thirds of bit patterns.
      - While a window is open, the open reply's level is taken off the stronger half of each of its bits before correlating, bounded so a second reply in the same half-bit survives.
-     - test=overlaps. Measured on the model against the transmitted start: 60 to 68% of equal-strength overlaps open a window. Still open.
+     - test=overlaps. Measured on the model against the transmitted start: 59 to 67% of equal-strength overlaps open a window. Still open.
    * - C2
      - S
      - A bank released just before a detection is given a window whose first samples it never recorded.
@@ -172,9 +172,13 @@ The following weaknesses were found while testing and are not fixed.
 * A stronger reply that starts 2 us after a weaker one lies inside the weaker reply's
   64-sample peak search, so only the stronger reply gets a window and the weaker one is
   lost. The case generator reports this as a miss against the transmitted messages.
-* Equal-strength overlapping replies open a second window in 60 to 68% of cases
+* Equal-strength overlapping replies open a second window in 59 to 67% of cases
   (case C1).
-* The decoders use the top eight bits of each 16-bit stream component, so replies
-  below about 10 LSB per channel are detected but never decoded.
+* An equal-strength reply that starts 1 to 32 samples after another, inside its peak
+  search, still opens a further window in 4 of 64 pairs of the model's measurement
+  (frontend unit document, Measured behaviour).
+* Replies below 4 LSB per channel are not decoded, because the preamble detector opens
+  no window for them. From 4 LSB upward every isolated reply is decoded (decoder unit
+  document, Sensitivity).
 * No top-level run recovers a message by majority vote. The vote unit bench covers the
   vote alone.

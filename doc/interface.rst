@@ -127,11 +127,12 @@ format, fails the check and is counted in ``DECODE_FAILED``.
 Time stamp
 ----------
 
-The time stamp is the value of ``time_count`` in the clock cycle in which the sample
-at the correlation peak of the reply's preamble leaves the FIFO. The peak sample is
-the last sample of the preamble, so the window's first sample follows it. The
-latency from that sample's arrival at the ``smp_data`` pins to the stamp instant is
-given in the specification (Sample input and preamble detector).
+The time stamp is the value at the ``time_count`` pins sampled at the rising ``clk``
+edge at which the sample at the correlation peak of the reply's preamble leaves the
+FIFO. That edge comes 125 ns plus two to four ``clk`` periods after the ``smp_clk``
+edge that captured the sample at the ``smp_data`` pins, when the FIFO is empty as at
+the nominal sample rate. The peak sample is the last sample of the preamble, so the
+window's first sample follows it.
 
 Quality field
 -------------
@@ -167,10 +168,14 @@ sample. When no bank qualifies, the window is dropped and counted in
 application phase. Processing time per window is given in the specification; the
 longest is reported in ``WINDOW_CYCLES_MAX``.
 
-A preamble found while an earlier window is still open (its 960 samples not yet
-complete) opens a second window only when its correlation peak exceeds the open
-window's peak times ``OVERLAP_FRACTION`` / 256. Such a window is counted in
-``OVERLAPS`` as well as in ``WINDOWS_OPENED``. A weaker later reply is therefore not
+A preamble found while an earlier window is still open opens a second window only
+when its correlation peak exceeds the open window's peak times ``OVERLAP_FRACTION`` /
+256. A threshold crossing up to and including the window's last sample (sample P + 960,
+with P the open window's peak sample) is inside the window. Such a window is counted in
+``OVERLAPS`` as well as in ``WINDOWS_OPENED``. When the open window's preamble shows a
+second reply in its quiet slots (another reply's preamble was absorbed by its peak
+search), a later preamble must exceed 1.5 times the open window's peak instead, up to
+63 samples after the window ends (frontend unit document, Open window and overlap rule). A weaker later reply is therefore not
 separated and is lost.
 
 The application phase of a window does not start until the message of the previous
@@ -193,7 +198,8 @@ reads zero).
    =======  ==================  ======  ===========  ==========================================
    0x00     ID                  RO      0x4F525301   Block identifier and revision
    0x04     CONTROL             RW      0x00000001   [0] detection enable
-   0x08     DET_THRESHOLD       RW      0x00000200   [15:0] correlation threshold
+   0x08     DET_THRESHOLD       RW      0x00000200   [15:0] correlation threshold,
+                                                     unsigned
    0x0C     OVERLAP_FRACTION    RW      0x00000080   [7:0] fraction of the open peak, /256
    0x10     SWEEP_STOP          RW      0x00000010   [15:0] off-diagonal fraction, /65536
    0x14     STREAM2_FRACTION    RW      0x00000400   [15:0] eigenvalue ratio, /65536
@@ -219,10 +225,13 @@ reads zero).
 The bank state in ``STATUS`` uses two bits for each bank (bank 0 in bits 1:0): 0
 free, 1 filling, 2 ready, 3 busy. Counters are 32 bits wide and wrap.
 
-The two low address bits are ignored. An access to an address above 0x4C is answered
-with SLVERR, and a read of such an
-address returns zero. ``s_axi_wstrb`` selects the bytes written; a byte whose strobe
-is zero keeps its value.
+The two low address bits are ignored. An access to address 0x50 or above is answered
+with SLVERR, and a read of such an address returns zero. ``s_axi_wstrb`` selects the
+bytes written; a byte whose strobe is zero keeps its value.
+
+Write ``SWEEP_STOP``, ``STREAM2_FRACTION`` and ``ENERGY_FLOOR`` only while no bank is
+busy. They are read while a window is processed, so a write at another time may apply
+to part of the window being processed.
 
 Outcomes of Colliding Requests
 ==============================
@@ -287,7 +296,8 @@ FIFO pointers one more to settle. The minimum length of ``axi_rst_n`` is four
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* While ``axi_rst_n`` is asserted, every AXI ready and valid output is low.
+* From the second ``axi_clk`` edge after ``axi_rst_n`` falls until AWREADY and ARREADY
+  rise again, every AXI ready and valid output is low.
 * While the core is in reset, no new write address or read address is accepted. A
   write whose address was accepted before the reset still has its data accepted.
   A transaction that has not been served by the register block when the core reset
@@ -300,5 +310,5 @@ The first access after a reset ends is served normally. After ``axi_rst_n`` rise
 AWREADY and ARREADY rise at the third ``axi_clk`` edge, so an address presented in
 the first cycle is taken at the fourth edge. After ``rst_n`` rises, the core leaves
 reset at the fourth ``clk`` edge and the AXI readies rise at the next ``axi_clk``
-edge. A sample word is taken at the first ``smp_clk`` edge after the sample-side
-synchronizer releases, the second ``smp_clk`` edge after ``smp_rst_n`` rises.
+edge. The first sample word is taken at the third ``smp_clk`` edge after
+``smp_rst_n`` rises.

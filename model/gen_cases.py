@@ -66,6 +66,7 @@ OP_WAIT_IDLE = 0x41
 OP_SINK_CUT = 0x42
 OP_SINK_MARK = 0x43
 OP_SINK_COUNT = 0x44
+OP_POLL = 0x45
 OP_FIGURE = 0x50
 
 OKAY = 1 << 0
@@ -86,6 +87,8 @@ STAMP_LOW = 11
 STAMP_HIGH = 13
 
 AXI_PERIOD_NS = 2 * top.CLK_PERIOD_NS
+STATUS_WAITING = 0x40
+CLEAR_COUNTERS = 0x1FF
 MIN_CORE_RESET_NS = 500.0
 MIN_AXI_RESET_NS = 4 * AXI_PERIOD_NS + 0.01
 
@@ -304,6 +307,12 @@ class Case:
         self.step(OP_CHECK_REG, address, low, low if high is None else high)
         self.now += 12 * AXI_PERIOD_NS
 
+    def poll(self, address, value, mask, last):
+        """Reads of one register back to back until sample last, each compared."""
+        self.step(OP_POLL, address << 8, value, mask, last)
+        self.now = top.drive_time(last) + 12 * AXI_PERIOD_NS
+        self.last_sample = max(self.last_sample, last)
+
     def checkpoint(self, label, timeout_us=400, figure=False):
         """Counters, window cycles and delivered messages compared with the model."""
         name = "%s#%d" % (label, len(self.checkpoints))
@@ -483,6 +492,22 @@ def one_window_decoded(reply, exact=True):
     return test
 
 
+def single_window(first, last, peak, message):
+    """Exactly one window between first and last, at peak, and its message sent."""
+    def test(result, plan):
+        found = detections_near(plan, first, last)
+        if len(found) != 1:
+            return "%d windows" % len(found)
+        detection = found[0]["detection"]
+        if detection["peak"] not in (peak, peak + 1):
+            return "peak at %d, expected %d" % (detection["peak"], peak)
+        if detection["overlap"] or found[0]["bank"] is None:
+            return "overlap flag or no bank"
+        return require(any(value == message for _, value, _ in plan.messages()),
+                       "message not delivered")
+    return test
+
+
 def no_message_from(first, last):
     def test(result, plan):
         found = [w for w in detections_near(plan, first, last)
@@ -493,6 +518,28 @@ def no_message_from(first, last):
 
 def all_zero_never(result, plan):
     return require(all(message != 0 for _, message, _ in plan.messages()), "all-zero message")
+
+
+def stream_reply(generator, delay, amplitude, message=None, downlink=17, phases=None):
+    """Reply for modes.make_stream, equal amplitude on the four channels."""
+    return dict(message=message or crc.random_squitter(generator, downlink), delay=delay,
+                amplitude=amplitude, phases=phases or modes.random_phases(generator))
+
+
+def own_random(case, part):
+    """Generator of a part added to a run, so the run's earlier stimulus stays as it was."""
+    return random.Random(zlib.crc32(("%s %s" % (case.file, part)).encode()))
+
+
+def place_stream(case, first, replies, length, seed, sigma=0.5):
+    """Replies and noise over a whole stretch, placed into the stream as they are."""
+    case.literal(first, modes.make_stream(length, replies, sigma, seed))
+
+
+def counts_since_clear(case, counts):
+    """Counter values that the specification fixes, read after a checkpoint."""
+    for name, count in counts:
+        case.check(regs.COUNTER_BASE + 4 * top.COUNTER_INDEX[name], count)
 
 
 # ----------------------------------------------------------------------------
@@ -568,14 +615,55 @@ def case_detection():
     case.expect("reply with a burst in the window tail delivered", one_window_decoded(reply))
     start += SPACING + 1100
 
-    # a noisy reply recovered from the strongest raw channel (R12)
-    start = noisy_reply(case, start, 2) + 150
+    # a reply recovered from the strongest raw channel (R12), late enough that the
+    # STREAM2_FRACTION write falls after the burst's own window is processed
+    start = raw_channel_reply(case, start + 1100) + 150
 
     case.expect("no all-zero message", all_zero_never)
-    case.at(start - SPACING + SETTLE)
+    case.at(start - SPACING + SETTLE_ONE)
     case.checkpoint("detection")
     case.mark()
+    case.write(0x14, STREAM2_DEFAULT)
+    case.expect("STREAM2_FRACTION written while no bank is busy",
+                bank_idle_at_writes(case, 0x14))
+
+    weak_replies(case, top.sample_at(case.now) + 100)
     return case
+
+
+WEAK_EXAMPLE = (0x9200D4CFE3CCD659BAC707662B74, 16.0, (40.7, 87.3, -86.9, 115.0))
+WEAK_EXAMPLE_NOISE = 0
+WEAK_LEVELS = ((16.0, 4), (20.0, 2), (24.0, 2))
+
+
+def weak_replies(case, start):
+    """Isolated replies of 16 to 24 LSB per channel, registers at reset."""
+    case.at(start)
+    case.write(0x08, 0x200)
+    case.write(0x10, 0x10)
+    case.write(0x20, CLEAR_COUNTERS)
+    generator = own_random(case, "weak replies")
+    message, amplitude, degrees = WEAK_EXAMPLE
+    replies = [stream_reply(generator, 64, amplitude, message=message,
+                            phases=[math.radians(angle) for angle in degrees])]
+    for amplitude, count in WEAK_LEVELS:
+        for _ in range(count):
+            replies.append(stream_reply(generator, 64, amplitude,
+                                        downlink=generator.choice((17, 18))))
+    position = start + 200
+    for index, reply in enumerate(replies):
+        seed = WEAK_EXAMPLE_NOISE if index == 0 else generator.getrandbits(32)
+        place_stream(case, position, [reply], SPACING, seed)
+        peak = position + reply["delay"] + 63
+        case.expect("%g LSB reply %028x decoded" % (reply["amplitude"], reply["message"]),
+                    single_window(position, position + SPACING, peak, reply["message"]))
+        position += SPACING
+
+    case.at(position + SETTLE_ONE - SPACING)
+    case.checkpoint("weak replies")
+    case.sink_count()
+    counts_since_clear(case, (("WINDOWS_OPENED", len(replies)), ("MESSAGES_OUT", len(replies)),
+                              ("DECODE_FAILED", 0)))
 
 
 def tail_matters(case, reply):
@@ -620,36 +708,103 @@ def lag_reply(case, start, lag, tries=300):
     return start + SPACING - 150
 
 
-def noisy_reply(case, start, source, tries=400):
-    """A noisy reply whose message comes from the given quality source.
+STREAM2_RAW = 0xFFFF              # STREAM2_FRACTION that leaves stream 2 off
+STREAM2_DEFAULT = 0x400
+RAW_THRESHOLD = 0x200
+RAW_REPLY_AMPLITUDE = 16.0
+TONE_AMPLITUDE = 8.8
+TONE_CYCLES = 0.137              # per sample, off the bit rate
+TONE_END = 1150
+TONE_RAMP = 256
+RAW_NOISE = 1.5
 
-    The search runs on a short stream of its own, and the samples found are
-    placed into the run's stream as they are.
+
+def tone_and_reply(generator, length):
+    """Reply on channel 0 alone, a tone on channels 1 to 3, noise on all four.
+
+    The tone carries more power than the reply, so it takes the principal
+    eigenvector, while channel 0 stays the strongest raw channel. Its constant
+    magnitude leaves the preamble score unchanged, and it fades out over
+    TONE_RAMP samples because a sudden end correlates with the preamble taps.
     """
-    config = top.Config(threshold=0xA00, sweep_stop=0)
+    message = crc.random_squitter(generator, 17)
+    shape = modes.envelope(message, 64, length)
+    reply_gain = RAW_REPLY_AMPLITUDE * cmath.exp(1j * generator.uniform(0, 2 * math.pi))
+    tone_phases = [generator.uniform(0, 2 * math.pi) for _ in range(3)]
+    samples = []
+    for index in range(length):
+        fade = min(1.0, max(0.0, (TONE_END + TONE_RAMP - index) / TONE_RAMP))
+        turn = 2 * math.pi * TONE_CYCLES * index
+        values = [reply_gain * shape[index]]
+        values += [TONE_AMPLITUDE * fade * cmath.exp(1j * (phase + turn)) for phase in tone_phases]
+        sample = []
+        for value in values:
+            value += complex(generator.gauss(0.0, RAW_NOISE), generator.gauss(0.0, RAW_NOISE))
+            sample.append((modes.saturate(value.real), modes.saturate(value.imag)))
+        samples.append(sample)
+    return message, samples
+
+
+def bank_idle_at_writes(case, address, margin=60):
+    """Every write of the register lands while no bank is busy, in every corner."""
+    def test(result, plan):
+        cycles = [top.cycle_at(action.time_ns) + top.WRITE_LATENCY for action in case.actions
+                  if action.kind == "write" and action.arguments[0] == address]
+        for corner in result["plans"]:
+            for window in corner.windows:
+                if window.get("take") is None or window["release"] is None:
+                    continue
+                for cycle in cycles:
+                    if window["take"] - margin <= cycle <= window["release"] + margin:
+                        return "write at cycle %d, bank busy from %d to %d" % (
+                            cycle, window["take"], window["release"])
+        return True
+    return test
+
+
+def raw_channel_reply(case, start, tries=20):
+    """A weak reply whose message comes from the strongest raw channel (R12).
+
+    Stream 1 follows the tone and, with STREAM2_FRACTION at its maximum, the
+    second voter is the second-strongest raw channel, which holds the tone
+    only. The reply needs THRESHOLD at its reset value for the one channel's
+    preamble. The samples are placed into the run's stream as they are.
+    """
+    config = top.Config(threshold=RAW_THRESHOLD, sweep_stop=0, stream2_fraction=STREAM2_RAW)
+    length = TONE_END + TONE_RAMP + 64
     for attempt in range(tries):
-        trial = Case("%s-search-%d" % (case.file, attempt))
-        trial.random.seed(case.random.getrandbits(32))
-        reply = trial.reply(64, amplitude=trial.random.uniform(12, 40))
-        trial.add_noise(0, 1100, trial.random.uniform(2.0, 8.0))
-        trial.last_sample = 1100
-        samples, _, _ = trial.build()
+        generator = own_random(case, "strongest raw channel %d" % attempt)
+        message, samples = tone_and_reply(generator, length)
         detections = preamble.detect(samples, config.threshold, config.overlap_fraction)
-        found = [d for d in detections if abs(d["peak_index"] - 127) <= 1]
-        if len(found) != 1:
+        if len(detections) != 1 or abs(detections[0]["peak_index"] - 127) > 1:
             continue
-        first = found[0]["start"]
+        first = detections[0]["start"]
         outcome = top.process_window(samples[first:first + 960], config, 0)
-        if outcome["message"] == reply.message and outcome["source"] == source:
-            case.literal(start - 64, samples)
-            case.expect("quality source %d from a noisy reply" % source,
-                        lambda result, plan, m=reply.message: require(
-                            any(message == m for _, message, _ in plan.messages()),
-                            "not delivered"))
-            return start + SPACING - 150
-    case.expect("quality source %d from a noisy reply" % source,
-                lambda result, plan: "none found in %d tries" % tries)
-    return start
+        if outcome["message"] == message and outcome["source"] == 2:
+            break
+    else:
+        case.expect("quality source 2 from a reply under a tone",
+                    lambda result, plan: "none found in %d tries" % tries)
+        return start
+
+    case.literal(start - 64, samples)
+    case.at(start - 200)
+    case.write(0x08, RAW_THRESHOLD)
+    case.at(start + 140)
+    case.write(0x08, 0xA00)
+    case.at(start + 850)
+    case.write(0x14, STREAM2_RAW)
+
+    def from_raw_channel(result, plan):
+        windows = detections_near(plan, start - 64, start - 64 + length)
+        if len(windows) != 1:
+            return "%d windows" % len(windows)
+        found = [quality for _, value, quality in plan.messages() if value == message]
+        if len(found) != 1:
+            return "%d messages" % len(found)
+        return require(found[0] >> 14 == 2, "quality source %d" % (found[0] >> 14))
+    case.expect("quality source 2 from a reply under a tone", from_raw_channel)
+    return start + SPACING - 150
 
 
 # ----------------------------------------------------------------------------
@@ -669,8 +824,15 @@ def case_overlaps():
             if len(found) != 1 or not found[0]["detection"]["overlap"]:
                 return "no overlap window for the stronger reply"
             return require(len(windows_of(plan, first, slack=1)) == 1, "first reply has no window")
-        case.expect("R2 stronger reply %d us later opens a second window" % offset_us,
-                    opens_second)
+
+        # 2 us later the stronger preamble falls inside the first one's peak search
+        if offset_us == 2:
+            case.expect("R2 stronger reply 2 us later takes the only window",
+                        single_window(start, start + 960 + 2 * PROCESS, second.start + 63,
+                                      second.message))
+        else:
+            case.expect("R2 stronger reply %d us later opens a second window" % offset_us,
+                        opens_second)
         case.expect("R2 stronger reply %d us later is delivered" % offset_us,
                     lambda result, plan, second=second: require(delivered(plan, second),
                                                                  "not delivered"))
@@ -708,7 +870,50 @@ def case_overlaps():
     case.expect("no all-zero message", all_zero_never)
     case.at(start)
     case.checkpoint("overlaps")
+    case.mark()
+
+    close_pairs(case, top.sample_at(case.now) + 100)
     return case
+
+
+PAIR_THRESHOLD = 1024
+PAIR_QUIET = 1300
+
+# Messages, phases and noise of each pair come from its seed. Without the
+# mixed-window guard, each of these pairs opens an overlap window on the weaker
+# reply's data, between 96 and 888 samples after the stronger reply's peak.
+PAIR_SEEDS = (6, 21, 45, 10, 16, 52, 30, 37)
+
+
+def close_pairs(case, start):
+    """Stronger reply 2 us after a weaker one, each pair followed by quiet.
+
+    The quiet lets each pair's window be processed before the next pair's
+    window is ready, so no window waits for the sequencer.
+    """
+    case.at(start)
+    case.write(0x08, PAIR_THRESHOLD)
+    case.write(0x18, 0x1000)
+    case.write(0x20, CLEAR_COUNTERS)
+    position = start + 200
+    for index, seed in enumerate(PAIR_SEEDS):
+        generator = random.Random(seed)
+        weaker = stream_reply(generator, 64, preamble.amplitude_for(4, 0.0))
+        stronger = stream_reply(generator, 64 + 16, preamble.amplitude_for(8, 0.0))
+        length = stronger["delay"] + REPLY_SPAN + PAIR_QUIET
+        place_stream(case, position, [weaker, stronger], length, generator.getrandbits(32))
+        case.expect("pair %d opens one window, at the stronger reply" % index,
+                    single_window(position, position + length,
+                                  position + stronger["delay"] + 63, stronger["message"]))
+        position += length
+
+    case.at(position - length + SETTLE_ONE)
+    case.checkpoint("close pairs")
+    case.sink_count()
+    pairs = len(PAIR_SEEDS)
+    counts_since_clear(case, (("WINDOWS_OPENED", pairs), ("OVERLAPS", 0),
+                              ("WINDOWS_DROPPED", 0), ("MESSAGES_OUT", pairs),
+                              ("DECODE_FAILED", 0)))
 
 
 def fraction_pair(case, tries=200):
@@ -1017,15 +1222,67 @@ def case_drops_final():
 # Back-pressure: C5, R11
 # ----------------------------------------------------------------------------
 
+def offered(plan, window):
+    """Cycle in which the vote offers the window's message to the queue."""
+    outcome = window["outcome"]
+    if window["release"] is None or outcome is None or outcome["message"] is None:
+        return None
+    timing = plan.timing
+    return window["release"] + (timing.vote_fail if outcome["vote_recovered"]
+                                else timing.vote_pass)
+
+
+def status_idle_vote(reply, last):
+    """The reply's message leaves before the last STATUS read, in every corner."""
+    def test(result, plan):
+        for corner in result["plans"]:
+            found = [w for w in windows_of(corner, reply, slack=1) if w["departure"] is not None]
+            if len(found) != 1:
+                return "%d messages from the reply" % len(found)
+            if found[0]["departure"] + 20 > top.cycle_at(top.drive_time(last)):
+                return "message leaves at cycle %d, after the reads" % found[0]["departure"]
+        return True
+    return test
+
+
+def vote_waiting_at(cycle):
+    """A message is offered and not yet taken by the queue, in every corner."""
+    def test(result, plan):
+        for corner in result["plans"]:
+            if not any(offered(corner, w) is not None and offered(corner, w) + 20 < cycle
+                       and w["enqueue"] is not None and w["enqueue"] > cycle + 20
+                       for w in corner.windows):
+                return "no message waits for the queue at cycle %d" % cycle
+        return True
+    return test
+
+
 def case_backpressure():
     case = Case("backpressure")
-    prologue(case, [(0x18, 0x200)])
+    prologue(case)
+
+    # STATUS[6] low while the queue has room, registers at reset
+    lone = case.reply(200, channel_gains=gains(60.0, case.random, spread=0.0))
+    last = lone.start + REPLY_SPAN + PROCESS + 200
+    case.at(lone.start)
+    case.poll(0x1C, 0, STATUS_WAITING, last)
+    case.expect("STATUS[6] reads cover the reply until its message leaves",
+                status_idle_vote(lone, last))
+    case.expect("lone reply delivered", one_window_decoded(lone))
+
+    case.write(0x18, 0x200)
     case.ready(1)
-    base = 200
+    base = last + 200
     replies = []
     for index in range(6):
         replies.append(case.reply(base + 1300 * index, amplitude=case.random.uniform(30, 60)))
     release = base + 1300 * 6 + 2 * PROCESS
+
+    # STATUS[6] high while the port is stalled and a third message waits
+    case.at(release - 100)
+    case.expect("a message waits for the queue at the STATUS read",
+                vote_waiting_at(top.cycle_at(case.now) + 40))
+    case.read(0x1C, STATUS_WAITING, STATUS_WAITING)
     case.at(release)
     case.ready(0)
     for index in range(3):

@@ -138,6 +138,7 @@ module ors #(
   logic [3:0]  bank_state;
   logic [1:0]  queue_level;
   logic        vote_busy;
+  logic        vote_waiting;
   logic        ev_window_opened;
   logic        ev_overlap;
   logic        ev_dropped;
@@ -422,7 +423,8 @@ module ors #(
   // --------------------------------------------------------------------------
 
   // Decoder inputs: stream 1, stream 2 or the second raw channel, and the
-  // strongest raw channel. Raw samples are sign-extended and shifted left 4.
+  // strongest raw channel. Raw samples are sign-extended and shifted left 4,
+  // the streams' scale of 16 per input LSB.
   logic [2:0][15:0]  decoder_re;
   logic [2:0][15:0]  decoder_im;
   logic [15:0]       raw1_re_wide;
@@ -542,6 +544,9 @@ module ors #(
     .queue_level (queue_level)
   );
 
+  // Vote holds a message the full queue cannot take
+  assign vote_waiting = push_valid & ~push_ready;
+
   // --------------------------------------------------------------------------
   // Register block
   // --------------------------------------------------------------------------
@@ -608,7 +613,7 @@ module ors #(
     .cfg_energy_floor     (cfg_energy_floor),
     .bank_state           (bank_state),
     .queue_level          (queue_level),
-    .vote_busy            (vote_busy),
+    .vote_waiting         (vote_waiting),
     .ev_window_opened     (ev_window_opened),
     .ev_overlap           (ev_overlap),
     .ev_dropped           (ev_dropped),

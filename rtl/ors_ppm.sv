@@ -21,36 +21,39 @@ module ors_ppm (
   localparam logic [9:0]  LAST_SAMPLE = 10'd895;
 
   // --------------------------------------------------------------------------
-  // Stage 1: absolute values of the truncated components
+  // Stage 1: component levels
   // --------------------------------------------------------------------------
 
-  logic [7:0] top_re;
-  logic [7:0] top_im;
-  logic [7:0] abs_re;
-  logic [7:0] abs_im;
-  logic       abs_valid;
+  // A component is taken as in >>> 4 (a raw sample or a stream in input LSB),
+  // folded with the ones' complement and saturated to 255. The fold gives
+  // floor(|v|), so noise just below zero reads 0 and no carry chain is needed.
+  function automatic logic [7:0] component_level(input logic [11:0] scaled);
+    logic [10:0] folded;
+    folded = scaled[10:0] ^ {11{scaled[11]}};
+    component_level = (|folded[10:8]) ? 8'd255 : folded[7:0];
+  endfunction
 
-  assign top_re = in_re[15:8];
-  assign top_im = in_im[15:8];
+  logic [7:0] level_re;
+  logic [7:0] level_im;
+  logic       level_valid;
 
-  // The low bytes are dropped by the truncation rule.
+  // The low nibbles lie below one input LSB.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] dropped_bits;
-  assign dropped_bits = {in_re[7:0], in_im[7:0]};
+  logic [7:0] dropped_bits;
+  assign dropped_bits = {in_re[3:0], in_im[3:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      abs_valid <= 1'b0;
+      level_valid <= 1'b0;
     end else begin
-      abs_valid <= in_valid;
+      level_valid <= in_valid;
     end
   end
 
-  // An 8-bit negate of -128 gives 8'h80, which is the wanted 128.
   always_ff @(posedge clk) begin
-    abs_re <= top_re[7] ? (8'd0 - top_re) : top_re;
-    abs_im <= top_im[7] ? (8'd0 - top_im) : top_im;
+    level_re <= component_level(in_re[15:4]);
+    level_im <= component_level(in_im[15:4]);
   end
 
   // --------------------------------------------------------------------------
@@ -59,22 +62,22 @@ module ors_ppm (
 
   logic [7:0] larger;
   logic [6:0] smaller_half;
-  logic [7:0] magnitude;
+  logic [8:0] magnitude;
   logic       magnitude_valid;
 
-  assign larger       = (abs_re >= abs_im) ? abs_re : abs_im;
-  assign smaller_half = (abs_re >= abs_im) ? abs_im[7:1] : abs_re[7:1];
+  assign larger       = (level_re >= level_im) ? level_re : level_im;
+  assign smaller_half = (level_re >= level_im) ? level_im[7:1] : level_re[7:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
     end else begin
-      magnitude_valid <= abs_valid & ~dec_start;
+      magnitude_valid <= level_valid & ~dec_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    magnitude <= larger + {1'b0, smaller_half};
+    magnitude <= {1'b0, larger} + {2'b0, smaller_half};
   end
 
   // --------------------------------------------------------------------------
@@ -87,10 +90,10 @@ module ors_ppm (
   logic        last_take;
   logic [9:0]  sample_count;
   logic [2:0]  phase;
-  logic [10:0] difference;
-  logic [10:0] difference_base;
-  logic [10:0] difference_next;
-  logic [17:0] energy_sum;
+  logic [11:0] difference;
+  logic [11:0] difference_base;
+  logic [11:0] difference_next;
+  logic [18:0] energy_sum;
   logic        decided_bit;
 
   assign phase       = sample_count[2:0];
@@ -98,10 +101,10 @@ module ors_ppm (
   assign bit_take    = sample_take & (phase == 3'd7);
   assign last_take   = sample_take & (sample_count == LAST_SAMPLE);
 
-  assign difference_base = (phase == 3'd0) ? 11'd0 : difference;
+  assign difference_base = (phase == 3'd0) ? 12'd0 : difference;
   assign difference_next = phase[2] ? (difference_base - {3'd0, magnitude})
                                     : (difference_base + {3'd0, magnitude});
-  assign decided_bit     = ~difference_next[10] & (difference_next != 11'd0);
+  assign decided_bit     = ~difference_next[11] & (difference_next != 12'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,7 +129,7 @@ module ors_ppm (
   always_ff @(posedge sample_clk) begin
     if (dec_start) begin
       sample_count <= 10'd0;
-      energy_sum   <= 18'd0;
+      energy_sum   <= 19'd0;
     end else begin
       sample_count <= sample_count + 10'd1;
       energy_sum   <= energy_sum + {10'd0, magnitude};
@@ -185,7 +188,13 @@ module ors_ppm (
     end
   end
 
+  // Energy is reported in steps of 16 input LSB, the unit of ENERGY_FLOOR.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] energy_fraction;
+  assign energy_fraction = energy_sum[3:0];
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign cand   = shift;
-  assign energy = {14'd0, energy_sum};
+  assign energy = {17'd0, energy_sum[18:4]};
 
 endmodule

@@ -24,6 +24,7 @@ module ors_preamble (
   localparam int HISTORY         = 64;
   localparam int WINDOW_SAMPLES  = 960;
   localparam int DATA_SAMPLES    = 896;
+  localparam int GUARD_END       = 1023;
 
   // --------------------------------------------------------------------------
   // Step sequencer
@@ -329,6 +330,7 @@ module ors_preamble (
   logic        searching;
   logic [5:0]  search_count;
   logic        search_overlap;
+  logic        search_limited;
   logic        search_end;
   logic        candidate_strict;
   logic [6:0]  since_candidate;
@@ -339,7 +341,7 @@ module ors_preamble (
   logic [16:0] overlap_limit;
   logic        search_last;
   logic        above_limit;
-  logic        before_corrected;
+  logic        strict_span;
   logic        above_threshold;
   logic        above_candidate;
   logic        blocked;
@@ -356,6 +358,8 @@ module ors_preamble (
   logic [15:0] window_peak;
   logic [6:0]  window_corrected;
   logic        window_overlap;
+  logic        window_mixed;
+  logic        window_tail;
   logic [11:0] first_half;
   logic [11:0] second_half;
   logic        bit_complete;
@@ -381,7 +385,10 @@ module ors_preamble (
   logic        window_clk;
   logic        half_clk;
 
+  // A mixed window keeps counting for 63 samples after it closes, because
+  // the reply it absorbed can still fill the oldest slots until then.
   assign position_next  = window_position + 10'd1;
+  assign window_tail    = window_mixed && (window_position != 10'(GUARD_END));
   assign open_next      = window_open && (position_next < 10'(WINDOW_SAMPLES));
   assign data_sample    = open_next && (position_next < 10'(DATA_SAMPLES));
 
@@ -447,7 +454,7 @@ module ors_preamble (
       window_overlap   <= search_overlap;
       bit_complete     <= 1'b0;
     end else begin
-      if (window_open) begin
+      if (window_open || window_tail) begin
         window_position <= position_next;
       end
       window_open <= open_next;
@@ -606,38 +613,45 @@ module ors_preamble (
   // step 6, so these terms are registered in every cycle and are current
   // again by the next step 6. The limits are settled long before any search
   // can end, which is at least 64 samples after the detection that set them.
+  // A peak under 42 x level marks the window mixed, since the quiet slots then
+  // hold a second reply. The flag is read first in the step 3 after the detection.
   assign overlap_limit = candidate_strict ? strict_limit : {1'b0, window_limit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search_last      <= 1'b0;
-      strict_limit     <= 17'd0;
-      above_limit      <= 1'b0;
-      before_corrected <= 1'b0;
+      search_last  <= 1'b0;
+      strict_limit <= 17'd0;
+      above_limit  <= 1'b0;
+      window_mixed <= 1'b0;
+      strict_span  <= 1'b0;
     end else begin
-      search_last      <= searching && (search_count == 6'd63);
-      strict_limit     <= {1'b0, window_peak} + {2'b00, window_peak[15:1]};
-      above_limit      <= {1'b0, candidate_peak} > overlap_limit;
-      before_corrected <= window_open && ({1'b0, window_position} < {4'd0, window_corrected} + 11'd63);
+      search_last  <= searching && (search_count == 6'd63);
+      strict_limit <= {1'b0, window_peak} + {2'b00, window_peak[15:1]};
+      above_limit  <= {1'b0, candidate_peak} > overlap_limit;
+      window_mixed <= window_peak < {1'b0, window_level, 5'd0} + {3'd0, window_level, 3'd0}
+                                  + {5'd0, window_level, 1'b0};
+      strict_span  <= (window_open && ({1'b0, window_position} < {4'd0, window_corrected} + 11'd63))
+                   || (window_mixed && (window_open || window_tail || search_limited));
     end
   end
 
   assign search_end      = search_last;
   assign above_threshold = score > $signed({1'b0, cfg_threshold});
   assign above_candidate = score > $signed({1'b0, candidate_peak});
-  assign detect_now      = step6 && cfg_enable && search_end && (!search_overlap || above_limit);
+  assign detect_now      = step6 && cfg_enable && search_end && (!search_limited || above_limit);
   assign blocked         = detect_now ? search_overlap : (window_open && window_overlap);
   assign crossing        = step6 && cfg_enable && (!searching || search_end) && !blocked
                         && above_threshold;
   assign take            = crossing || (step6 && cfg_enable && searching && !search_end && above_candidate);
   assign lag             = since_candidate;
-  assign strict_next     = detect_now || before_corrected;
+  assign strict_next     = detect_now || strict_span;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       searching        <= 1'b0;
       search_count     <= 6'd0;
       search_overlap   <= 1'b0;
+      search_limited   <= 1'b0;
       candidate_strict <= 1'b0;
       since_candidate  <= 7'd0;
     end else if (step6) begin
@@ -645,6 +659,7 @@ module ors_preamble (
         searching      <= 1'b1;
         search_count   <= 6'd0;
         search_overlap <= window_open || detect_now;
+        search_limited <= window_open || detect_now || window_tail;
       end else if (search_end || !cfg_enable) begin
         searching      <= 1'b0;
       end else if (searching) begin

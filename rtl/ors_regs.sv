@@ -25,7 +25,7 @@ module ors_regs (
   output logic [31:0] cfg_energy_floor,
   input  logic [3:0]  bank_state,
   input  logic [1:0]  queue_level,
-  input  logic        vote_busy,
+  input  logic        vote_waiting,
   input  logic        ev_window_opened,
   input  logic        ev_overlap,
   input  logic        ev_dropped,
@@ -233,7 +233,7 @@ module ors_regs (
         ADDR_SWEEP_STOP: read_value = {16'd0, cfg_sweep_stop};
         ADDR_STREAM2:    read_value = {16'd0, cfg_stream2_fraction};
         ADDR_FLOOR:      read_value = cfg_energy_floor;
-        ADDR_STATUS:     read_value = {25'd0, vote_busy, queue_level, bank_state};
+        ADDR_STATUS:     read_value = {25'd0, vote_waiting, queue_level, bank_state};
         ADDR_CLEAR:      read_value = 32'd0;
         ADDR_CYC_LAST:   read_value = window_cycles_last;
         ADDR_CYC_MAX:    read_value = window_cycles_max;

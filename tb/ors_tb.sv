@@ -49,6 +49,7 @@ module ors_tb;
   localparam logic [31:0] OP_SINK_CUT     = 32'h42;
   localparam logic [31:0] OP_SINK_MARK    = 32'h43;
   localparam logic [31:0] OP_SINK_COUNT   = 32'h44;
+  localparam logic [31:0] OP_POLL         = 32'h45;
   localparam logic [31:0] OP_FIGURE       = 32'h50;
 
   // --------------------------------------------------------------------------
@@ -709,6 +710,9 @@ module ors_tb;
     logic [31:0] other;
     int pc;
     int polls;
+    int misses;
+    real first_miss_us;
+    logic [31:0] first_miss;
     #0.5;
     // missing case files leave the script empty, which must not pass
     if (script[0][159:128] != OP_HEADER) begin
@@ -798,6 +802,25 @@ module ors_tb;
             if (value[6:0] != 7'h0)
               repeat (40) @(posedge axi_clk);
           end
+        end
+        OP_POLL: begin
+          polls = 0;
+          misses = 0;
+          while (sample_index < int'(d)) begin
+            read_register(a[15:8], value);
+            polls = polls + 1;
+            if ((value & c) != (b & c)) begin
+              if (misses == 0) begin
+                first_miss_us = $realtime / 1000.0;
+                first_miss = value;
+              end
+              misses = misses + 1;
+            end
+          end
+          if (misses != 0)
+            fail($sformatf("register %02h reads %08h at %0.3f us, expected %08h mask %08h %s",
+                           a[15:8], first_miss, first_miss_us, b, c,
+                           $sformatf("(%0d of %0d reads)", misses, polls)));
         end
         OP_SINK_CUT: begin
           skip_to(a, "missing");

@@ -158,7 +158,8 @@ and ``msg_ready`` are both high. ``push_ready`` is a flip-flop that is high whil
 words are held, so it never depends on ``push_valid``. A word can enter and leave in the same
 cycle, which gives one word per cycle when the port is never stalled. While ``msg_valid`` is
 high and ``msg_ready`` low, ``msg_data`` holds its value. ``queue_level`` (0 to 2) feeds
-STATUS. A core reset empties the queue and holds ``msg_valid`` and ``push_ready`` low.
+STATUS, and bit 6 of STATUS is ``push_valid`` high with ``push_ready`` low (the vote waits for
+the queue). A core reset empties the queue and holds ``msg_valid`` and ``push_ready`` low.
 
 Cell counts
 -----------

@@ -165,7 +165,7 @@ the decoders.
 ``WINDOW_CYCLES_LAST`` takes it in the cycle after the release, and ``WINDOW_CYCLES_MAX`` takes
 it when it is larger than the value held. ``cycles_max_clear`` clears the maximum. A clear in the
 release cycle acts first, so the maximum then reads the new value. The figures for six sweeps
-(J = 1,231, V = 41) are given below.
+(J = 1,240, V = 41) are given below.
 
 .. list-table::
    :header-rows: 1
@@ -181,25 +181,25 @@ release cycle acts first, so the maximum then reads the new value. The figures f
      - 8
      - 9,607
      - 7,689
-     - 18,571
+     - 18,580
    * - 2
      - 5
      - 4
      - 4,807
      - 3,849
-     - 9,931
+     - 9,940
    * - 3
      - 4
      - 3
      - 3,847
      - 2,889
-     - 8,011
+     - 8,020
    * - 4
      - 3
      - 2
      - 2,887
      - 1,929
-     - 6,091
+     - 6,100
 
 ``ev_full_sweep`` pulses in the cycle after ``jac_done`` when ``sweeps_used`` is 6. With
 ``vote_start``, ``vote_stamp`` and ``vote_overlap`` present the window's stamp and overlap flag
@@ -233,6 +233,13 @@ The exact sum lies in -2^27 to 2^27, so only the positive limit can be reached, 
 2^27 >>> 12 = 32,768, which saturates to 32,767. ``app_raw1`` and ``app_raw2`` carry the raw
 samples of channels ``raw1_index`` and ``raw2_index`` with the same timing. The products are
 exact, so the order of the sum and the lane count do not change any result.
+
+Because the weights carry 16 fraction bits, y_m is the weighted sum in input LSB times 16. With
+unit-norm weights a reply of A LSB on every channel gives a stream of up to 2A LSB, so y_m stays
+within about 32 x 181 = 5,793. The decoders take a stream and a raw channel shifted left by 4 at
+the same scale and keep every input LSB (PPM Decoders and Vote, Decoder arithmetic). With the registers at reset, isolated replies with 0.5 LSB rms noise are decoded from
+4 LSB per channel upward and are not decoded below it, where the preamble detector opens no
+window, as measured with ``python3 -m ors_model.ppm measure`` from ``model/``.
 
 The lane and array pipeline is given below, counted from the cycle of ``rd_valid``.
 

@@ -18,18 +18,28 @@ A decoder takes one sample per ``in_valid``, at most one per cycle. Window sampl
 sample after ``dec_start``, counting a sample presented in the ``dec_start`` cycle as sample 0.
 Only samples 0 to 895 are used. Samples 896 to 959 are accepted and ignored.
 
-Each 16-bit component is truncated to its top byte, a signed value t in -128 to 127 (for a raw
-channel, which enters as the 8-bit sample shifted left by 4, t equals the sample shifted right
-arithmetically by 4). The magnitude is::
+Both input kinds carry four bits below one input LSB. A stream from the MAC array is the
+weighted sum of the channels in input LSB times 16, and a raw channel enters as its 8-bit sample
+shifted left by 4. Each 16-bit component c is therefore shifted right arithmetically by 4 and
+folded to a level::
 
-   m = max(|t_re|, |t_im|) + (min(|t_re|, |t_im|) >> 1)
+   t = c >>> 4
+   a = t          for t >= 0
+   a = -t - 1     for t < 0   (ones' complement, the bitwise inverse of t)
+   a = min(a, 255)
 
-with ``|-128| = 128``, so m lies in 0 to 192. This is the rule of the preamble detector applied to
-one channel.
+The level equals floor(|c| / 16) within one count, so noise just below zero reads 0 and not 1.
+For a raw channel a is the sample's magnitude, less 1 for a negative sample. The limit of 255 is
+reached only by a stream component beyond 255 input LSB, which needs about full-scale samples on
+every channel. The magnitude is::
+
+   m = max(a_re, a_im) + (min(a_re, a_im) >> 1)
+
+so m lies in 0 to 382. This is the rule of the preamble detector applied to one channel.
 
 Bit k (k = 0 to 111) is taken from samples 8k to 8k + 7. The decoder keeps the running
-difference of the first half (samples 8k to 8k + 3) and the second half (8k + 4 to 8k + 7) in an
-11-bit signed register, range -768 to 768. The bit is 1 when the difference is greater than
+difference of the first half (samples 8k to 8k + 3) and the second half (8k + 4 to 8k + 7) in a
+12-bit signed register, range -1,528 to 1,528. The bit is 1 when the difference is greater than
 zero and 0 otherwise, so a tie gives 0. Bit 0 is the first received bit and ends in ``cand[111]``.
 
 The CRC register is cleared by ``dec_start`` and divides the bit sequence by the generator
@@ -42,8 +52,57 @@ whole candidate, and ``crc_ok`` is set when all of the following hold:
 - the candidate is not all zero.
 
 The third condition follows from the second, so no separate logic is built for it.
-``energy`` is the sum of the 896 magnitudes, at most 172,032, held in 18 bits and zero-extended
-to 32.
+The 896 magnitudes are summed in a 19-bit register (at most 342,272). ``energy`` is this sum
+shifted right by 4 and zero-extended to 32 bits, so its unit is 16 input LSB for a stream and a
+raw channel alike, which is the unit of ``cfg_energy_floor``.
+
+Sensitivity
+-----------
+
+With the registers at reset, isolated DF17 and DF18 replies of equal amplitude on the four
+channels, random channel phases and Gaussian noise of 0.5 LSB rms on every I and Q are decoded
+from 4 LSB per channel upward. Below 4 LSB they are not decoded because the preamble detector
+opens no window for them (1 of 32 replies at 3 LSB, none at 2 LSB), while a window opened at the
+first data bit is still decoded at 1 LSB (31 of 32). The figures are measured on the bit-exact
+model with ``python3 -m ors_model.ppm measure`` from ``model/`` and are listed below for 32
+replies per level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Amplitude per channel (LSB)
+     - 2
+     - 3
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 16
+     - 20
+     - 24
+   * - Windows opened
+     - 0
+     - 1
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
+   * - Replies decoded
+     - 0
+     - 1
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
 
 Decoder timing
 --------------
@@ -56,7 +115,7 @@ The decoder is a three-stage pipeline and holds no sample buffer. The stages are
    * - Stage
      - Work
    * - 1
-     - Absolute values of the truncated components
+     - Component levels (shift, fold and limit)
    * - 2
      - Magnitude
    * - 3
@@ -267,10 +326,12 @@ Verification
 The unit testbenches ``tb/unit/ors_ppm_tb.sv`` and ``tb/unit/ors_vote_tb.sv`` compare the RTL
 with vectors written by the model (``python3 -m ors_model.ppm DIR`` and
 ``python3 -m ors_model.vote DIR`` from ``model/``, read through ``+vectors=DIR``). The decoder
-vectors hold clean and noisy replies on stream and raw-channel inputs, full-scale and random
-samples, an all-zero window, half-bit ties, a 56-bit reply and a full-scale tail after sample
-895, with sample gaps of 1 to 8 cycles and ``dec_start`` alone, with the first sample, or after
-a stale sample. The vote vectors hold one, two and three candidates in error, two and three
+vectors hold clean and noisy replies on stream and raw-channel inputs, weak replies (streams of
+8 to 32 input LSB and raw channels of 4 to 16 LSB, both with 0.5 LSB noise), a stream with
+pulses at (403, 353) at the decoder input, components at the edges of the level fold and of the
+limit, full-scale and random samples, an all-zero window, half-bit ties, a 56-bit reply and a
+full-scale tail after sample 895, with sample gaps of 1 to 8 cycles and ``dec_start`` alone,
+with the first sample, or after a stale sample. The vote vectors hold one, two and three candidates in error, two and three
 passing candidates with different messages, the energy floor at, below and above decoder 1's
 energy, silent and 56-bit candidates, and a full queue held for up to 200 cycles while
 ``vote_busy`` and ``push_data`` are checked.

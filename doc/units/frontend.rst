@@ -309,6 +309,8 @@ A confirmation opens a window over samples P + 1 to P + 960 (window positions 0 
 takes the place of any window still open. It records level = pulse(P) >> 4, the peak C(P), the
 normal limit (C(P) x ``cfg_overlap_fraction``) >> 8, computed by shift and add over the next
 ten cycles, and the first corrected position j0 = (lag + 8) rounded down to a multiple of 8.
+A threshold crossing at any sample up to and including P + 960 is inside the window, so the
+search it starts is an overlap search, and its detection carries ``det_overlap``.
 
 A search that started inside an open window is confirmed only if its peak exceeds a limit. When
 the candidate's 64-sample span reaches window data that was not corrected (candidate position
@@ -316,6 +318,24 @@ the candidate's 64-sample span reaches window data that was not corrected (candi
 +3 slots and corrected bits in its quiet slots can score up to about 0.9 of the open preamble.
 Otherwise the normal limit applies. While the open window was itself confirmed as an overlap,
 no search starts. Both banks are filling then, so a third window could not be stored.
+
+A second reply can lose its preamble inside the peak search of another one, either because a
+stronger reply up to 63 samples later wins the search or because the reply itself starts later
+and scores lower. The window then opens for the winner alone, and the residual removes only the
+winner's level, so the data of the lost reply stays in the history and can score above the
+normal limit. Such a window is recognized at confirmation by the energy in the quiet slots of
+the peak span. A clean preamble scores close to 48 x level, and the window is marked mixed when
+
+   C(P) < 42 x level
+
+that is, when the twelve quiet slots hold more than about 3/8 of the pulse slot sum. The rule applies
+to every window, whether or not it was confirmed as an overlap. In a mixed window every
+candidate must exceed C(P) + (C(P) >> 1). The lost reply can end up to 63 samples after the
+winner, so the rule also covers samples P + 961 to P + 1023 after a mixed window closes. A
+search that starts there is not an overlap search, but it is confirmed only above the same
+higher limit. Noise and half-sample phase lower the ratio of a clean reply, but it stays above
+42 except, rarely, for replies close to the threshold. Such a reply is then treated as mixed and
+admits only overlapping replies above the higher limit.
 
 Residual
 ~~~~~~~~
@@ -337,10 +357,12 @@ opens stay uncorrected, which is what the higher limit covers.
 Measured behaviour
 ~~~~~~~~~~~~~~~~~~
 
-The figures below are from the model (``python3 -m ors_model.preamble measure 8``) with
-threshold 1,024, fraction 128 and noise 0.5 LSB per component. A multiple of the threshold is
-the noiseless peak score of the reply at its sample phase. The unit testbench checks the RTL
-against the model on a subset of these streams.
+The figures below are from the model (``python3 -m ors_model.preamble measure 8``, run in
+``model``) with threshold 1,024, fraction 128 and noise 0.5 LSB per component. A multiple of the
+threshold is the noiseless peak score of the reply at its sample phase. Every window beyond the
+expected ones is counted as a further window. The unit testbench checks the RTL against the
+model on a subset of these streams, which includes eight pairs at 2 us and five equal-strength
+pairs 4 to 32 samples apart.
 
 .. list-table::
    :header-rows: 1
@@ -348,19 +370,26 @@ against the model on a subset of these streams.
    * - Case
      - Result
    * - Isolated reply at 1.2x, 2x, 4x, 16x threshold, eight sample phases, eight offsets
-     - Window start at P + 1 equal to the first data sample in 64 of 64 at every level, exactly
-       one window in 64 of 64
+     - Window start at P + 1 on the first sample that the first data half-bit covers for at least
+       half of its period in 64 of 64 at every level (at exactly one half, either sample next to
+       the half-bit's start counts), exactly one window in 64 of 64
    * - Reply at 8x over one at 4x, starting 30, 60 or 115 us later
      - Second window at the later reply's start with the overlap flag in 40 of 40 each, no
        further window
-   * - Same, 2 us later
-     - 0 of 40. The stronger preamble falls inside the first reply's peak search and wins it, so
-       one window opens, at the stronger reply
+   * - Same, 2 us later, 48 pairs
+     - One window, at the stronger reply, in 48 of 48, no further window. The stronger preamble
+       wins the first reply's peak search
+   * - Equal-strength reply at 4x starting 1 to 32 samples after the first, two pairs each
+     - A further window in 4 of 64
    * - Equal-strength reply at 4x starting on each of the 112 bit boundaries of the first
        reply's data
-     - Window at the second reply's start in 269 of 448 (60%)
+     - Window at the second reply's start in 266 of 448 (59%)
    * - Same, second reply starting at every third sample of the first reply's data
-     - Window at the second reply's start in 203 of 299 (68%)
+     - Window at the second reply's start in 199 of 299 (67%)
 
 A weaker later reply is lost when it scores below the limit, and a stronger reply within the
-peak search of an earlier one replaces it.
+peak search of an earlier one replaces it. The further windows that remain with equal-strength
+pairs come from two sources. Some pairs leave too little energy in the quiet slots to be marked
+mixed, mostly when the second reply starts 1 or 28 samples after the first, so that its pulses
+fall into the pulse slots. In others the two replies add in phase to more than 1.5 times the
+window's peak.

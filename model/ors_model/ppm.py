@@ -17,13 +17,22 @@ HALF_BIT = 4
 # Decoder
 # ----------------------------------------------------------------------------
 
-def truncate(component):
-    return component >> 8
+INPUT_SHIFT = 4
+COMPONENT_LIMIT = 255
+ENERGY_SHIFT = 4
+
+
+def component_level(component):
+    """Ones' complement magnitude of component >>> 4, saturated to 255."""
+    scaled = component >> INPUT_SHIFT
+    if scaled < 0:
+        scaled = ~scaled
+    return min(scaled, COMPONENT_LIMIT)
 
 
 def magnitude(real, imag):
-    first = abs(truncate(real))
-    second = abs(truncate(imag))
+    first = component_level(real)
+    second = component_level(imag)
     return max(first, second) + (min(first, second) >> 1)
 
 
@@ -52,7 +61,7 @@ def decode(samples):
     crc_ok = (register == 0
               and crc.downlink_format(candidate) in crc.VALID_FORMATS
               and candidate != 0)
-    return {"cand": candidate, "crc_ok": crc_ok, "energy": energy}
+    return {"cand": candidate, "crc_ok": crc_ok, "energy": energy >> ENERGY_SHIFT}
 
 
 # ----------------------------------------------------------------------------
@@ -146,6 +155,25 @@ def test_windows(generator):
         add("noisy raw", reply_stream(crc.random_squitter(generator), 70, noise, generator,
                                       raw=True), gap=generator.choice((1, 2, 3, 4, 8)))
 
+    # weak replies, streams in input LSB x 16
+    for level in (512, 256, 128):
+        add("weak stream", reply_stream(crc.random_squitter(generator, 18), level, 8, generator),
+            gap=generator.choice((1, 2, 3)), start_mode=generator.randint(0, 2))
+    for level in (16, 6, 4):
+        add("weak raw", reply_stream(crc.random_squitter(generator, 17), level, 0.5, generator,
+                                     raw=True), gap=generator.choice((1, 2)),
+            start_mode=generator.randint(0, 2))
+    example = build_stream(pulse_pattern(0x9200D4CFE3CCD659BAC707662B74, crc.MESSAGE_BITS),
+                           536, 8, generator, phase=math.atan2(353, 403))
+    add("pulses at (403, 353)", example, start_mode=1)
+
+    # component level limits
+    limits = (0, 15, 16, 17, -1, -15, -16, -17, -32, -33, 4079, 4080, 4095, 4096, -4080,
+              -4081, -4096, -4097, -4112, -4113, 2047, -2048, 32767, -32768)
+    samples = [(generator.choice(limits), generator.choice(limits))
+               for _ in range(WINDOW_SAMPLES)]
+    add("level limits", samples, gap=random_gaps(1, 2))
+
     # special cases
     add("all zero", [(0, 0)] * WINDOW_SAMPLES)
     add("noise only stream", build_stream([], 0, 3000, generator), gap=2)
@@ -187,9 +215,73 @@ def write_vectors(directory, seed=2026):
     return windows
 
 
+# ----------------------------------------------------------------------------
+# Sensitivity measurement
+# ----------------------------------------------------------------------------
+
+MEASURE_LEVELS = (2, 3, 4, 6, 8, 10, 12, 16, 20, 24)
+MEASURE_WINDOW_LEVELS = (1, 2, 3)
+MEASURE_NOISE = 0.5
+MEASURE_SPACING = 2400
+EXAMPLE_MESSAGE = 0x9200D4CFE3CCD659BAC707662B74
+EXAMPLE_PHASES = (40.7, 87.3, -86.9, 115.0)
+
+
+def measure_stream(replies, seed):
+    """Messages of the whole block for isolated replies, registers at reset."""
+    from . import modes, top
+
+    length = MEASURE_SPACING * (len(replies) + 1)
+    samples = modes.make_stream(length, replies, MEASURE_NOISE, seed)
+    plan = top.Model(samples, []).run(top.Timing())
+    sent = {reply["delay"] + modes.PREAMBLE_SAMPLES - 1: reply["message"] for reply in replies}
+    decoded = sum(1 for peak, message, _ in plan.messages() if sent.get(peak) == message)
+    return decoded, len(plan.detections)
+
+
+def measure(seed=11, replies=32):
+    """Decoded replies per level (DF17 and DF18 mixed) and for the example reply."""
+    import random
+
+    from . import modes, top
+
+    generator = random.Random(seed)
+    results = []
+    for level in MEASURE_LEVELS:
+        batch = [dict(message=crc.random_squitter(generator, 17 + index % 2),
+                      delay=100 + MEASURE_SPACING * index, amplitude=level,
+                      phases=modes.random_phases(generator)) for index in range(replies)]
+        decoded, windows = measure_stream(batch, generator.getrandbits(32))
+        results.append(("A = %d LSB" % level, decoded, windows, replies))
+    phases = [math.radians(angle) for angle in EXAMPLE_PHASES]
+    batch = [dict(message=EXAMPLE_MESSAGE, delay=100 + MEASURE_SPACING * index, amplitude=16,
+                  phases=phases) for index in range(replies)]
+    decoded, windows = measure_stream(batch, generator.getrandbits(32))
+    results.append(("example", decoded, windows, replies))
+
+    # decoders alone, window opened at the first data sample
+    for level in MEASURE_WINDOW_LEVELS:
+        decoded = 0
+        for index in range(replies):
+            message = crc.random_squitter(generator, 17 + index % 2)
+            reply = dict(message=message, delay=0, amplitude=level,
+                         phases=modes.random_phases(generator))
+            samples = modes.make_stream(modes.PREAMBLE_SAMPLES + WINDOW_SAMPLES, [reply],
+                                        MEASURE_NOISE, generator.getrandbits(32))
+            outcome = top.process_window(samples[modes.PREAMBLE_SAMPLES:], top.Config())
+            decoded += outcome["message"] == message
+        results.append(("window A = %g" % level, decoded, replies, replies))
+    return results
+
+
 if __name__ == "__main__":
     import sys
 
-    for name, samples, gaps, start_mode in write_vectors(sys.argv[1]):
-        outcome = decode(samples)
-        print("%-24s crc_ok %d energy %6d" % (name, outcome["crc_ok"], outcome["energy"]))
+    if sys.argv[1] == "measure":
+        print("%-12s %8s %8s %8s" % ("level", "decoded", "windows", "replies"))
+        for name, decoded, windows, replies in measure():
+            print("%-12s %8d %8d %8d" % (name, decoded, windows, replies))
+    else:
+        for name, samples, gaps, start_mode in write_vectors(sys.argv[1]):
+            outcome = decode(samples)
+            print("%-24s crc_ok %d energy %6d" % (name, outcome["crc_ok"], outcome["energy"]))

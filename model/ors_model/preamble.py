@@ -12,6 +12,8 @@ BIT_SAMPLES = 8
 HALF_BIT = 4
 WEAK_LIMIT = 3
 STRONG_LIMIT = 5
+MIXED_RATIO = 42
+GUARD_END = 1023
 
 
 # ----------------------------------------------------------------------------
@@ -49,6 +51,7 @@ class Detector:
         self.searching = False
         self.search_count = 0
         self.search_overlap = False
+        self.search_limited = False
         self.candidate_peak = 0
         self.candidate_pulse = 0
         self.candidate_index = 0
@@ -62,6 +65,7 @@ class Detector:
         self.window_limit = 0
         self.window_corrected = 0
         self.window_overlap = False
+        self.window_mixed = False
         self.first_half = 0
         self.second_half = 0
         self.bit_complete = False
@@ -79,9 +83,9 @@ class Detector:
         history.insert(0, value)
         history.pop()
 
-        # window position and half-bit sums
+        # window position and half-bit sums, a mixed window counting on through its tail
         fix = False
-        if self.window_open:
+        if self.window_open or self.in_tail():
             self.window_position += 1
             if self.window_position >= WINDOW_SAMPLES:
                 self.window_open = False
@@ -122,7 +126,7 @@ class Detector:
             self.search_count += 1
             if self.search_count == SEARCH_SAMPLES:
                 self.searching = False
-                if not self.search_overlap or self.candidate_peak > self.overlap_limit():
+                if not self.search_limited or self.candidate_peak > self.overlap_limit():
                     detection = self.confirm()
             elif score > self.candidate_peak:
                 self.take_candidate(score)
@@ -133,6 +137,7 @@ class Detector:
             self.searching = True
             self.search_count = 0
             self.search_overlap = self.window_open
+            self.search_limited = self.window_open or self.in_tail()
             self.take_candidate(score)
         return detection
 
@@ -140,9 +145,13 @@ class Detector:
         self.candidate_peak = score
         self.candidate_pulse = self.pulse_sum
         self.candidate_index = self.index
-        # a span that reaches uncorrected data of the open reply needs a stronger peak
-        self.candidate_strict = (self.window_open and
-                                 self.window_position < self.window_corrected + HISTORY - 1)
+        # a span that reaches uncorrected data needs a stronger peak
+        self.candidate_strict = ((self.window_open and
+                                  self.window_position < self.window_corrected + HISTORY - 1) or
+                                 (self.window_mixed and self.search_limited))
+
+    def in_tail(self):
+        return self.window_mixed and self.window_position < GUARD_END
 
     def overlap_limit(self):
         if self.candidate_strict:
@@ -158,6 +167,9 @@ class Detector:
         self.window_limit = (self.candidate_peak * self.overlap_fraction) >> 8
         self.window_corrected = (lag + BIT_SAMPLES) & ~(BIT_SAMPLES - 1)
         self.window_overlap = self.search_overlap
+        # Quiet slots above 3/8 of the pulse slots show a second reply in the
+        # peak span, whose data the residual never removes.
+        self.window_mixed = self.candidate_peak < MIXED_RATIO * self.window_level
         self.bit_complete = False
         return {
             "index": self.index,
@@ -187,6 +199,7 @@ TEST_THRESHOLD = 1024
 TEST_FRACTION = 0x80
 TEST_NOISE = 0.5
 GAP_SAMPLES = 1100
+PAIR_QUIET = 2600
 PHASES = (0.0, 0.25, 0.5, 0.75)
 
 
@@ -197,7 +210,10 @@ def amplitude_for(multiple, phase):
 
 
 def expected_start(delay):
-    """First data sample of a reply; a half-sample phase may land on either side."""
+    """First sample covered by the first data half-bit for at least half its period.
+
+    At exactly one half both samples next to the half-bit's start are returned.
+    """
     base = int(delay) + 64
     fraction = delay - int(delay)
     if fraction == 0.5:
@@ -224,6 +240,20 @@ def scenario_streams(generator):
                       amplitude=amplitude_for(8, 0), phases=modes.random_phases(generator))
         scenarios.append(("stronger at %d us" % microseconds, [first, second],
                           100 + 8 * microseconds + GAP_SAMPLES))
+    for pair in range(8):
+        first = dict(message=modes.random_df17(generator), delay=100,
+                     amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
+        second = dict(message=modes.random_df17(generator), delay=116,
+                      amplitude=amplitude_for(8, 0), phases=modes.random_phases(generator))
+        scenarios.append(("stronger at 2 us, pair %d" % pair, [first, second],
+                          180 + 896 + PAIR_QUIET))
+    for offset in (4, 12, 20, 24, 32):
+        first = dict(message=modes.random_df17(generator), delay=100,
+                     amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
+        second = dict(message=modes.random_df17(generator), delay=100 + offset,
+                      amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
+        scenarios.append(("equal at %d samples" % offset, [first, second],
+                          100 + offset + GAP_SAMPLES))
     for bit in range(4, 112, 9):
         first = dict(message=modes.random_df17(generator), delay=100,
                      amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
@@ -310,15 +340,28 @@ def measure(seed=7, trials=4):
                 single += len(found) == 1
                 right += len(found) >= 1 and found[0]["start"] in expected_start(delay)
         results["isolated %gx" % multiple] = (right, single, total)
+    # At 2 us the stronger preamble wins the first search, so one window is expected.
     for microseconds in (2, 30, 60, 115):
-        second = extra = 0
-        for _ in range(5 * trials):
+        later = 164 + 8 * microseconds
+        expected = 1 if microseconds == 2 else 2
+        pairs = 6 * trials if microseconds == 2 else 5 * trials
+        right = extra = 0
+        for _ in range(pairs):
             found = run([reply(100, 4), reply(100 + 8 * microseconds, 8)], 1300 + 8 * microseconds)
-            second += (len(found) >= 2 and found[0]["start"] == 164
-                       and any(item["start"] == 164 + 8 * microseconds and item["overlap"]
-                               for item in found))
-            extra += max(0, len(found) - 2)
-        results["stronger at %d us" % microseconds] = (second, extra, 5 * trials)
+            if expected == 1:
+                right += len(found) >= 1 and found[0]["start"] == later
+            else:
+                right += (len(found) >= 2 and found[0]["start"] == 164
+                          and any(item["start"] == later and item["overlap"] for item in found))
+            extra += max(0, len(found) - expected)
+        results["stronger at %d us" % microseconds] = (right, extra, pairs)
+    opened = total = 0
+    for offset in range(1, 33):
+        for _ in range(trials // 4):
+            found = run([reply(100, 4), reply(100 + offset, 4)], 1300 + offset)
+            total += 1
+            opened += len(found) > 1
+    results["equal within search"] = (opened, total)
     opened = total = 0
     for bit in range(112):
         for _ in range(trials // 2):

@@ -70,7 +70,7 @@ REGISTERS = (
     Register(0x18, "ENERGY_FLOOR",     RW,  0x00001000, (Field("FLOOR", 31, 0),)),
     Register(0x1C, "STATUS",           RO,  0x00000000, (Field("BANK_STATE", 3, 0),
                                                           Field("QUEUE_LEVEL", 5, 4),
-                                                          Field("VOTE_BUSY", 6, 6))),
+                                                          Field("VOTE_WAITING", 6, 6))),
     Register(0x20, "COUNTER_CLEAR",    WC, 0x00000000, (Field("CLEAR", 9, 0),)),
 ) + tuple(
     Register(COUNTER_BASE + 4 * index, name, RO, 0x00000000)

@@ -177,7 +177,7 @@ module ors_axi_tb;
     .cfg_energy_floor     (cfg_energy_floor),
     .bank_state           (status[3:0]),
     .queue_level          (status[5:4]),
-    .vote_busy            (status[6]),
+    .vote_waiting         (status[6]),
     .ev_window_opened     (events[0]),
     .ev_overlap           (events[1]),
     .ev_dropped           (events[2]),

@@ -20,6 +20,14 @@ BUILD = ROOT / "build" / "unit"
 VECTORS = BUILD / "vectors"
 THREAD_BUDGET = 4
 
+def shown(path):
+    """Path relative to the project when it lies inside it."""
+    try:
+        return path.relative_to(ROOT)
+    except ValueError:
+        return path
+
+
 # ----------------------------------------------------------------------------
 # Vector sets
 # ----------------------------------------------------------------------------
@@ -159,10 +167,10 @@ def generate_vectors(name, keep, timeout):
         command = [sys.executable] + [part.format(out=VECTORS) for part in arguments]
         error = run_logged(command, log_path, timeout, environment)
         if error:
-            return f"vector generation {name}: {error} (see {log_path.relative_to(ROOT)})"
+            return f"vector generation {name}: {error} (see {shown(log_path)})"
     for path in outputs:
         if not path.exists():
-            return f"vector generation {name}: {path.relative_to(ROOT)} not written"
+            return f"vector generation {name}: {shown(path)} not written"
     return ""
 
 
@@ -197,7 +205,7 @@ def run_bench(bench, kit, threads, timeout):
                "--Mdir", str(directory / "obj"), *bench.parameters, *map(str, sources)]
     error = run_logged(command, build_log, timeout)
     if error:
-        return "FAIL", f"build {error} (see {build_log.relative_to(ROOT)})", time.monotonic() - started
+        return "FAIL", f"build {error} (see {shown(build_log)})", time.monotonic() - started
 
     run_log = directory / "run.log"
     command = [str(directory / "obj" / f"V{bench.top}")]
@@ -210,7 +218,7 @@ def run_bench(bench, kit, threads, timeout):
         return "FAIL", f"run {error}, last line '{verdict}'", elapsed
     if verdict == "BENCH PASS":
         return "PASS", "", elapsed
-    return "FAIL", f"last line '{verdict}' (see {run_log.relative_to(ROOT)})", elapsed
+    return "FAIL", f"last line '{verdict}' (see {shown(run_log)})", elapsed
 
 
 # ----------------------------------------------------------------------------
@@ -227,7 +235,13 @@ def main():
     parser.add_argument("--keep-vectors", action="store_true",
                         help="reuse vectors already in build/unit/vectors")
     parser.add_argument("--list", action="store_true", help="list the benches and exit")
+    parser.add_argument("--build", metavar="DIR", help="build folder (default build/unit)")
     arguments = parser.parse_args()
+
+    global BUILD, VECTORS
+    if arguments.build:
+        BUILD = Path(arguments.build).resolve()
+        VECTORS = BUILD / "vectors"
 
     if arguments.list:
         for bench in BENCHES:
