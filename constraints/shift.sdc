@@ -20,6 +20,14 @@ set_clock_uncertainty -setup 0.8  [get_clocks axi_clk]
 set_clock_uncertainty -setup 2.5  [get_clocks smp_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk axi_clk smp_clk}]
 
+# The chip may deliver clk and axi_clk up to pin_skew apart. An inter-clock
+# uncertainty replaces each clock's own, so these hold that allowance on top.
+set pin_skew 0.25
+set_clock_uncertainty -setup [expr {0.8 + $pin_skew}] -from [get_clocks clk]     -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {0.4 + $pin_skew}] -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold  [expr {0.05 + $pin_skew}] -from [get_clocks clk]     -to [get_clocks axi_clk]
+set_clock_uncertainty -hold  [expr {0.05 + $pin_skew}] -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -60,9 +68,10 @@ set outside [at_mean_arrival smp_clk]
 set_input_delay {*}$outside -max 20.0 $sample_inputs
 set_input_delay {*}$outside -min 0.0  $sample_inputs
 
-# The sample FIFO crosses to clk only through its Gray write pointer and
-# overflow toggle, both synchronized, and through words that they qualify.
-# Bound the transfer to one clk period and leave hold to the synchronizers.
+# The sample FIFO crosses to clk only through its Gray write pointer and its
+# 8-bit Gray drop count, each through a two-flop synchronizer, and through
+# words that the pointer qualifies. Bound the transfer to one clk period and
+# leave hold to the synchronizers.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk]
 

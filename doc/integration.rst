@@ -196,8 +196,11 @@ Clocks
 Three clocks enter the block. ``axi_clk`` is derived outside the block by dividing the
 source of ``clk`` by two, and its rising edges must be aligned with rising edges of
 ``clk`` at the block pins, because paths between the two clocks are timed as
-synchronous paths. ``smp_clk`` is asynchronous to both and crosses only through the
-sample FIFO. The clocks and the uncertainties used at sign-off are given below.
+synchronous paths. The block tolerates up to 0.25 ns of skew between the ``clk`` and
+``axi_clk`` pins in either direction, and sign-off adds that figure to the uncertainty of
+every path between the two clocks. ``smp_clk`` is asynchronous to both and crosses only
+through the sample FIFO. The clocks and the uncertainties used at sign-off are given
+below.
 
 .. table:: Clocks
 
@@ -208,6 +211,10 @@ sample FIFO. The clocks and the uncertainties used at sign-off are given below.
    axi_clk   W     37.5 MHz   26.666 ns    40 ns         0.8 / 0.05
    smp_clk   N     8 MHz      125.0 ns     40 ns         2.5 / 0.05
    ========  ====  =========  ===========  ============  =========================
+
+Paths from ``clk`` to ``axi_clk`` are timed with 1.05 ns of setup uncertainty and paths
+from ``axi_clk`` to ``clk`` with 0.65 ns, and both directions with 0.30 ns of hold
+uncertainty, which is each clock's own figure plus the pin skew.
 
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) all three clocks run at 25 MHz from
 their pins and are timed together.
@@ -240,8 +247,9 @@ routed yet and has no figures.
    clk registers less bank 1 SRAMs                0.359 ns      0.134 ns      0.50 ns
    =============================================  ============  ============  =======
 
-The rising edges of ``axi_clk`` and ``clk`` must be aligned at the block pins, which
-means that the chip delivers both clocks with the same insertion delay. Inside the
+The rising edges of ``axi_clk`` and ``clk`` must be aligned at the block pins within
+0.25 ns, which means that the chip delivers both clocks with the same insertion delay
+within that figure. Inside the
 block, ``axi_clk`` is delayed at its root until its registers on the paths to and from
 ``clk`` see the latency of ``clk`` there, within the bound above.
 
@@ -435,7 +443,7 @@ The models are written from a copy of ``constraints/func.sdc`` without
 ``set_driving_cell``, to avoid folding the delay of a driver into the arcs from the
 inputs. They cover functional mode only, with ``scan_en`` and ``test_mode`` at 0. The
 SRAM has a typical view only, so both models use it, with the 10% derate of the SDC on
-its delays.
+its delays, and their timing is an estimate.
 
 Note that the SDC copies source ``sdc.tcl`` of the sign-off tool for the procedure
 ``at_mean_arrival``. They can therefore be read only where that tool is installed.

@@ -136,7 +136,7 @@ Clocks and Resets
 Three clocks enter the block. ``axi_clk`` is ``clk`` divided by two outside the block,
 with rising edges aligned at the boundary, so paths between the two are timed as
 synchronous paths. ``smp_clk`` is asynchronous to both and crosses only through the
-sample FIFO, whose Gray pointers and overflow toggle pass through two-flop
+sample FIFO, whose Gray pointers and Gray drop count pass through two-flop
 synchronizers.
 
 .. table:: Clocks
