@@ -139,12 +139,13 @@ modes  = ["func"]
 reason = "each reset pin enters every domain through its own two-flop reset synchronizer"
 
 # Synthesis shares the top bit of each Gray pointer with the equal top bit of
-# its binary count, so the counts are named too. The drop count's top Gray
-# bit drives the wire drop_binary[7] alone and takes that name in the netlist.
+# its binary count, so those two count bits are named too. The drop count's
+# top Gray bit drives the wire drop_binary[7] alone and takes that name in the
+# netlist.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_sample_in.write_gray", "u_sample_in.write_count", "u_sample_in.read_gray",
-          "u_sample_in.read_count", "u_sample_in.drop_gray", "u_sample_in.drop_binary"]
+from   = ["u_sample_in.write_gray", "u_sample_in.write_count[3]", "u_sample_in.read_gray",
+          "u_sample_in.read_count[3]", "u_sample_in.drop_gray", "u_sample_in.drop_binary[7]"]
 reason = "Gray-coded FIFO pointers and the Gray count of dropped words, each through a two-flop synchronizer"
 
 [[crossing]]
