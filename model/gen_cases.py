@@ -606,6 +606,9 @@ def case_detection():
     for wanted in (0x3D, 0x3A, 0x36, 0x2C, 0x1E):
         start = lag_reply(case, start, wanted) + 150
 
+    # a pulse ahead of the preamble starts the peak search early
+    start = early_search_reply(case, start) + 150
+
     # a burst in the window's last eight samples, which only a bank that records
     # until the 960th sample holds; the burst opens a window of its own
     reply = case.reply(start, amplitude=22)
@@ -618,6 +621,9 @@ def case_detection():
     # a reply recovered from the strongest raw channel (R12), late enough that the
     # STREAM2_FRACTION write falls after the burst's own window is processed
     start = raw_channel_reply(case, start + 1100) + 150
+
+    # a message that only the majority of the three candidates recovers
+    start = majority_reply(case, start)
 
     case.expect("no all-zero message", all_zero_never)
     case.at(start - SPACING + SETTLE_ONE)
@@ -704,6 +710,52 @@ def lag_reply(case, start, lag, tries=300):
     case.literal(start - 64, samples)
     case.expect("reply detected with lag %d (wanted %d)" % (found, lag),
                 lambda result, plan, m=message: require(
+                    any(value == m for _, value, _ in plan.messages()), "not delivered"))
+    return start + SPACING - 150
+
+
+def early_search_reply(case, start, tries=400):
+    """Reply whose search starts at a lone pulse, with lag bit 1 clear.
+
+    Clean replies give lags with bit 1 set (26, 34, 62) or have their peak one
+    sample late (61, 33), so their windows still decode when started two
+    samples early. This reply's window must start exactly at the peak.
+    """
+    config = top.Config(threshold=0xA00, sweep_stop=0)
+    generator = own_random(case, "early search")
+    for attempt in range(tries):
+        trial = Case("%s-early-%d" % (case.file, attempt))
+        trial.random.seed(generator.getrandbits(32))
+        reply = trial.reply(64, score=trial.random.uniform(1.5, 5.0) * config.threshold,
+                            phase=trial.random.random())
+        trial.add_noise(0, 1100, trial.random.uniform(0.5, 2.0))
+        trial.last_sample = 1100
+        samples, _, _ = trial.build()
+        first = trial.random.randint(20, 60)
+        size = trial.random.uniform(0.3, 1.5)
+        pulse = [(modes.saturate((gain * size).real), modes.saturate((gain * size).imag))
+                 for gain in reply.gains]
+        samples[first:first + modes.PULSE_SAMPLES] = [pulse] * modes.PULSE_SAMPLES
+
+        detections = preamble.detect(samples, config.threshold, config.overlap_fraction)
+        if len(detections) != 1 or abs(detections[0]["peak_index"] - 127) > 1:
+            continue
+        if detections[0]["lag"] & 2:
+            continue
+        begin = detections[0]["start"]
+        if top.process_window(samples[begin:begin + 960], config, 0)["message"] != reply.message:
+            continue
+        if top.process_window(samples[begin - 2:begin + 958], config, 0)["message"] is None:
+            break
+    else:
+        case.expect("reply after a lone pulse",
+                    lambda result, plan: "none found in %d tries" % tries)
+        return start
+
+    lag = detections[0]["lag"]
+    case.literal(start - 64, samples)
+    case.expect("reply after a lone pulse, lag %d, decoded" % lag,
+                lambda result, plan, m=reply.message: require(
                     any(value == m for _, value, _ in plan.messages()), "not delivered"))
     return start + SPACING - 150
 
@@ -805,6 +857,67 @@ def raw_channel_reply(case, start, tries=20):
         return require(found[0] >> 14 == 2, "quality source %d" % (found[0] >> 14))
     case.expect("quality source 2 from a reply under a tone", from_raw_channel)
     return start + SPACING - 150
+
+
+VOTE_AMPLITUDE = 24.0
+VOTE_SCALE = (1.0, 0.85, 0.5, 0.5)       # channel 0 strongest, channel 1 second
+VOTE_RAW_ERROR = 1.6                     # wrong-half pulses, in units of the channel's gain
+VOTE_STREAM_ERROR = 6.4
+
+
+def majority_samples(generator):
+    """Reply whose three candidates each carry one wrong bit, at three different bits.
+
+    With stream 2 off, decoder 1 takes channel 1 and decoder 2 takes channel 0.
+    A pulse in the wrong half of one bit on channel 0 alone, and of another bit
+    on channel 1 alone, turns that raw channel's bit but not stream 1's. A
+    pulse on channels 2 and 3 in the wrong half of a third bit turns stream 1's
+    bit only, because the raw candidates never see those channels.
+    """
+    message = crc.random_squitter(generator, 17)
+    length = modes.PREAMBLE_SAMPLES + REPLY_SPAN + 200
+    shape = modes.envelope(message, modes.PREAMBLE_SAMPLES, length)
+    channel_gains = [VOTE_AMPLITUDE * scale * cmath.exp(1j * generator.uniform(0, 2 * math.pi))
+                     for scale in VOTE_SCALE]
+    fields = [[value * gain for value in shape] for gain in channel_gains]
+    bits = generator.sample(range(8, 104), 3)
+    errors = ((bits[0], (0,), VOTE_RAW_ERROR), (bits[1], (1,), VOTE_RAW_ERROR),
+              (bits[2], (2, 3), VOTE_STREAM_ERROR))
+    data = 2 * modes.PREAMBLE_SAMPLES
+    for bit, channels, size in errors:
+        value = (message >> (crc.MESSAGE_BITS - 1 - bit)) & 1
+        first = data + modes.BIT_SAMPLES * bit + modes.PULSE_SAMPLES * value
+        for channel in channels:
+            for index in range(first, first + modes.PULSE_SAMPLES):
+                fields[channel][index] += size * channel_gains[channel]
+
+    samples = []
+    for index in range(length):
+        sample = []
+        for field in fields:
+            value = field[index] + complex(generator.gauss(0.0, 0.5), generator.gauss(0.0, 0.5))
+            sample.append((modes.saturate(value.real), modes.saturate(value.imag)))
+        samples.append(sample)
+    return message, bits, samples
+
+
+def majority_reply(case, start):
+    """Vote-recovered message, placed while STREAM2_FRACTION leaves stream 2 off."""
+    message, bits, samples = majority_samples(own_random(case, "majority vote"))
+    case.literal(start - modes.PREAMBLE_SAMPLES, samples)
+
+    def recovered(result, plan):
+        windows = detections_near(plan, start - 64, start + REPLY_SPAN)
+        if len(windows) != 1 or windows[0]["outcome"] is None:
+            return "%d windows" % len(windows)
+        outcome = windows[0]["outcome"]
+        if any(outcome["crc_ok"]):
+            return "a candidate passes %s" % outcome["crc_ok"]
+        return require(outcome["source"] == 3 and outcome["message"] == message,
+                       "source %s" % outcome["source"])
+    case.expect("candidates wrong in bits %d, %d and %d, majority delivered" % tuple(bits),
+                recovered)
+    return start + SPACING
 
 
 # ----------------------------------------------------------------------------
@@ -1066,6 +1179,7 @@ def case_registers():
 
     # energy floor at and one above a window's stream-2 energy
     mark = floor_boundary(case, mark + 300)
+    mark = floor_boundary(case, mark + 300, skip=FLOOR_SECOND, offsets=(1,))
 
     # FIFO overflow: clk stopped for 24 sample periods while the FIFO (8 words)
     # and the input register hold what they can; nothing follows in the model
@@ -1085,13 +1199,20 @@ def plain_energy(window, config):
     return ppm.decode([mac.demix(sample, w2) for sample in window])["energy"]
 
 
-def floor_window(case, tries=200):
+# The fifth window of the search has a stream-2 energy that also rises with
+# errors of a few LSB in the Jacobi phase factors and in the order of the
+# re-orthogonalization writes, which the first one does not show.
+FLOOR_SECOND = 4
+
+
+def floor_window(case, tries=200, skip=0):
     """Overlap pair whose first window decodes from stream 2 alone.
 
     The window's stream-2 energy must move with the re-orthogonalization, so
     its compare with ENERGY_FLOOR rests on the last bits of the Jacobi and
     vector unit results. Weak replies keep the block exponent below 10, so the
-    low covariance bits reach the scaled matrix too.
+    low covariance bits reach the scaled matrix too. The first skip windows
+    that qualify are passed over.
     """
     config = top.Config()
     for attempt in range(tries):
@@ -1116,17 +1237,21 @@ def floor_window(case, tries=200):
             continue
         if plain_energy(window, config) == decoded[1]["energy"]:
             continue
+        if skip:
+            skip -= 1
+            continue
         return samples, decoded[1]["energy"], first.message
     return None, None, None
 
 
-def floor_boundary(case, start):
+def floor_boundary(case, start, skip=0, offsets=(0, 1)):
     """The same window with ENERGY_FLOOR at its stream-2 energy and one above."""
-    samples, energy, message = floor_window(case)
+    samples, energy, message = floor_window(case, skip=skip)
     if samples is None:
         case.expect("window decoded from stream 2 alone", lambda result, plan: "none found")
         return start
-    for floor, counted in ((energy, True), (energy + 1, False)):
+    for offset in offsets:
+        floor, counted = energy + offset, offset == 0
         case.at(start)
         case.write(0x18, floor)
         case.literal(start + 100, samples)

@@ -51,3 +51,68 @@ Two control mutants survive and change no output under any input.
 The run of commit 2466a83 on a clean clone caught 30 of 30 in the draw over all
 modules and 18 of 20 in control, with the two equivalent survivors above.
 Coverage in the same run was 99.4% of lines and 98.6% of branches.
+
+5 Survivors after the decoder and detector changes
+--------------------------------------------------
+
+The decoders now keep every input LSB and the preamble detector has the mixed-window rule, so
+several older cases no longer show their mutants. The run ``signoff run signoff/ors.toml -j 4
+--only lock,design,bench,coverage,mutants`` on the previous bench caught 25 of 30 in the draw
+over all modules and 17 of 20 in control. Each of the five survivors of the draw over all
+modules was read at its line, and a case that changes the ports under it was added to an
+existing run. The table lists them by their number in that draw.
+
+======  ==========================================  ===============================================
+Mutant  Effect                                      Case added
+======  ==========================================  ===============================================
+4       Each w2 element takes the correction of     test=registers, a second overlap window with
+        the next element in the                     ENERGY_FLOOR one above its stream-2 energy
+        re-orthogonalization (vector unit write
+        offset 30 instead of 26)
+7       Window start two samples early when bit 1   test=detection, a reply after a lone pulse that
+        of ``det_lag`` is clear                     starts the peak search early (lag 28)
+14      Source 3 outputs candidate 0 and source 0   test=detection, a reply whose three candidates
+        outputs the majority                        are each wrong in a different bit
+22      Phase factor's imaginary part off by 32     as for 4
+        LSB in one coefficient of the phase step
+29      Phase factor's real part of rotation 0      as for 4
+        loses bit 9
+======  ==========================================  ===============================================
+
+No earlier case delivered a vote-recovered message, and every source-0 window had candidate 0
+equal to the majority, so the vote's output selection was never seen. The new reply is placed
+while STREAM2_FRACTION is 0xFFFF, which gives decoder 1 channel 1 and decoder 2 channel 0. A
+pulse in the wrong half of one bit on channel 0 alone and of a second bit on channel 1 alone
+turns only that raw candidate's bit. A pulse on channels 2 and 3 in the wrong half of a third
+bit turns only stream 1's bit. No candidate passes and the majority is delivered with source 3.
+
+Clean replies are detected with lags 26, 34 and 62, which have bit 1 set, or with lags 33 and
+61, whose peak falls one sample late. Their windows still decode when they start two samples
+early, so the lag cases of the detection run did not show mutant 7. A lone pulse ahead of the
+preamble starts the search earlier and gives lag 28 with the peak in place. The reply is chosen
+so that its window, started two samples early, gives no message.
+
+The first energy-floor window keeps its stream-2 energy of 913 under mutants 4, 22 and 29.
+A second window from the same search (its fifth) has energy 1223, which rises by 1 under
+mutants 4 and 22 and by 28 under mutant 29, so with ENERGY_FLOOR at 1224 the mutants count
+stream 2 and the real design does not. The window was picked by applying the three changes to a
+copy of the model, and the mutant runs confirm it. Only the floor one above the energy is
+placed for it, to keep the run short.
+
+The results of the runs before and after the new cases are compared in the table below.
+
+=========================  ========  ========
+Figure                     Before    After
+=========================  ========  ========
+Draw over all modules      25 of 30  30 of 30
+Control logic              17 of 20  17 of 20
+Lines covered              99.4%     99.6%
+Branches covered           98.6%     98.8%
+Bench runs, total          47 s      40 s
+=========================  ========  ========
+
+The same command on the new bench caught all five, and the check proved mutant 0 equivalent. The
+control survivors are 93 and 98, which section 3 shows to be equivalent, and 96 (the clear of
+rotation 1's phase factor when ``twice_r`` is 0 stuck off), which was not looked at. The bench
+times are the simulators' wall times summed over the 12 runs. They vary with the load of the
+machine, and the new cases add about 1.2 ms of simulated time (detection from 9 to 10 ms).
