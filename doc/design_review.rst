@@ -171,7 +171,7 @@ The following weaknesses were found while testing and are not fixed.
 
 * A stronger reply that starts 2 us after a weaker one lies inside the weaker reply's
   64-sample peak search, so only the stronger reply gets a window and the weaker one is
-  lost. The case generator reports this as a miss against the transmitted messages.
+  lost. test=overlaps requires exactly one window, at the stronger reply, in that case.
 * Equal-strength overlapping replies open a second window in 59 to 67% of cases
   (case C1).
 * An equal-strength reply that starts 1 to 32 samples after another, inside its peak

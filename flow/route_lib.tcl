@@ -353,7 +353,9 @@ proc route_global {congestion overflow_limit label kept {mode whole}} {
 # short, and their misses here come from the clock arrivals. Returns the
 # overflow of the incremental route.
 proc repair_round {block tie_master congestion label kept} {
-  global_route -start_incremental
+  # Without -allow_congestion here the resizer's incremental reroutes stop
+  # on GRT-0232 in the hub (route_l1_aj's first try).
+  global_route -start_incremental -allow_congestion
   set before [placement_snapshot $block]
   repair_design
   repair_timing -setup -setup_margin 0.10 -repair_tns 100
