@@ -221,12 +221,11 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 # ----------------------------------------------------------------------------
 
 # Sign-off's timing of the finished database gives the parasitics that the
-# ECO round repairs on. The round writes 7_eco, which sign-off then judges.
-# Its detailed route routes only the nets that the edits changed (and those
-# that their markers name), keeping every other wire. With ECO_ROUND=0
-# sign-off, the own checks, the pictures and the views take the finished
-# route (6_final) instead.
-ECO_ROUND  ?= 1
+# ECO round repairs on. The round writes 7_eco. Its detailed route routes
+# only the nets that the edits changed (and those that their markers name),
+# keeping every other wire, and did not end in the hub, so the layout is the
+# finished route (6_final) and the round runs only with ECO_ROUND=1.
+ECO_ROUND  ?= 0
 FINAL_NAME := $(if $(filter 0,$(ECO_ROUND)),6_final,7_eco)
 FINAL_DB   := $(BUILD_DIR)/$(FINAL_NAME).odb
 FINAL_GDS  := $(BUILD_DIR)/$(FINAL_NAME).gds

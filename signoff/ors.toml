@@ -10,8 +10,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 synth = "build/ors/1_synth.v"
-odb   = "build/ors/7_eco.odb"
-gds   = "build/ors/7_eco.gds"
+odb   = "build/ors/6_final.odb"
+gds   = "build/ors/6_final.gds"
 views = "build/ors/views"
 
 [files]
