@@ -180,5 +180,3 @@ The following weaknesses were found while testing and are not fixed.
 * Replies below 4 LSB per channel are not decoded, because the preamble detector opens
   no window for them. From 4 LSB upward every isolated reply is decoded (decoder unit
   document, Sensitivity).
-* No top-level run recovers a message by majority vote. The vote unit bench covers the
-  vote alone.

@@ -228,23 +228,24 @@ clock of the port over the registers of the block. The clock tree of the chip mu
 therefore treat each clock pin as a sink with the insertion delay given below, so that
 the registers on both sides of a port see the same edge.
 
-The figures come from the clock report (``flow/clock_report.tcl``) that ``make signoff``
-ran at commit fe04051 on the routed database of the ECO round eco_l1_r3, with extracted
-parasitics. They are figures of the base revision. The narrowed revision has not been
-routed yet and has no figures.
+The figures come from the clock report (``flow/clock_report.tcl``, as ``make signoff``
+runs it) on the routed database of route_l1_aj, the layout of commit 34a1581, with
+extracted parasitics. They are figures of the base revision, and those of the SRAM rows
+are estimates, because the SRAM has a typical view only. The narrowed revision has not
+been routed yet and has no figures.
 
-.. table:: Clock latency, run eco_l1_r3, base revision
+.. table:: Clock latency, run route_l1_aj, base revision
 
    =============================================  ============  ============  =======
    Quantity                                       ss_100C_1v60  ff_n40C_1v95  Bound
    =============================================  ============  ============  =======
-   clk, mean latency of its registers             3.673 ns      ..            ..
-   clk, skew of its registers                     2.597 ns      ..            ..
-   axi_clk, skew of its registers                 0.787 ns      ..            ..
-   smp_clk, skew of its registers                 0.114 ns      ..            ..
-   clk less axi_clk at the registers they share   0.123 ns      0.049 ns      0.25 ns
-   clk registers less bank 0 SRAMs                -0.360 ns     -0.112 ns     0.50 ns
-   clk registers less bank 1 SRAMs                0.359 ns      0.134 ns      0.50 ns
+   clk, mean latency of its registers             3.134 ns      1.185 ns      ..
+   clk, skew of its registers                     1.382 ns      0.526 ns      ..
+   axi_clk, skew of its registers                 0.732 ns      0.261 ns      ..
+   smp_clk, skew of its registers                 0.254 ns      0.078 ns      ..
+   clk less axi_clk at the registers they share   -0.296 ns     -0.105 ns     0.25 ns
+   clk registers less bank 0 SRAMs                -0.414 ns     -0.147 ns     0.50 ns
+   clk registers less bank 1 SRAMs                -0.402 ns     -0.127 ns     0.50 ns
    =============================================  ============  ============  =======
 
 The rising edges of ``axi_clk`` and ``clk`` must be aligned at the block pins within

@@ -131,3 +131,9 @@ eco_l1_ae2,eco_incremental.rst,1,7_eco_routed,,,,,,28,3930,,,eco_l1_ae's edits o
 eco_l1_ae3,eco_incremental.rst,1,7_eco_edited,-1.138,,,-56.2,0.051,,,,,edits of flow/eco.tcl of 171425b with the clock balance on the same database (2 threads; 25 min): SRAM delay cells out (banks -0.894 and -0.822 ns to +0.058 and +0.133 ns); 3 clk and 31 axi_clk port registers moved; 974 cells changed (375 added); not routed
 route_n_e,narrow.rst,1,6_route,,,,,,3,104004,,,narrowed outline: cts_n_b through the global route stage with met1 at 0.25 and no repair rounds (7 threads): overflow 0 first and 3 at the end; detailed route 121876 after the first iteration and 104004 after the second (base route_l1_ae 56426 and 31835); stopped
 signoff_l1_ae2,eco_incremental.rst,1,signoff,-2.835,,,-320.600,-1.239,,0,,,whole sign-off of route_l1_ae by hand (-j 12; --record; checkout of aa8baae with the new pending rows): SIGNOFF OPEN; 25 checks passed (routing drc lvs among them); antenna slack clocks electrical open with their rows; IR drop 0.156% at 100.1 mW
+place_l1_x,route_rtl_c5547e1.rst,1,4_place,-4.860,6.795,11.747,-617.815,0.309,,,68474,,RTL of c5547e1 and SDC of b93a6ef (PLACE_KEEP_RESIZE=0; 7 threads); synthesis 68474 cells; converged
+cts_l1_j,route_rtl_c5547e1.rst,1,5_cts,-0.126,6.064,7.719,-0.404,0.037,,,,,tree stage on place_l1_x (7 threads)
+route_l1_aj,route_rtl_c5547e1.rst,1,6_0_global,,,,,,58,,,,global route stage on cts_l1_j (7 threads): first try stopped on GRT-0232 in repair round 1; with -allow_congestion on the rounds' incremental start (34a1581): 0 first; 1 after the clock repeaters; 30 and 58 after the rounds; over the limit 40; database taken on by hand
+route_l1_aj,route_rtl_c5547e1.rst,1,6_route,-0.948,3.631,6.673,-20.778,-0.408,,0,,,detailed route of route_l1_aj's stage database (14 threads): 52210 after the first iteration; 126 after the twelfth; 2 from the 31st to the 42nd; 0 after the 43rd (2 h 26 min); 782 antenna nets; finish and GDS; timing on the guides' parasitics
+signoff_l1_aj1,route_rtl_c5547e1.rst,1,signoff,-1.492,,,-72.980,-0.285,,0,67758,,whole sign-off of route_l1_aj by hand (-j 11; not recorded; route_l1_ae's pending rows): SIGNOFF FAIL on a pending row that covered nothing (pulse width) and on the record check against route_l1_ae's figures
+signoff_l1_aj,route_rtl_c5547e1.rst,1,signoff,-1.492,,,-72.980,-0.285,,0,67758,,whole sign-off of route_l1_aj by hand (-j 11; --record; checkout of 8e678a1): SIGNOFF OPEN; 25 checks passed (routing drc lvs among them); antenna slack clocks electrical open with one row per failing item; IR drop 0.156% at 99.4 mW

@@ -11,14 +11,14 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database of route_l1_ae (the present flow's scripts of commit
-1951320 with the settings that are the route stages' defaults since 171425b; its detailed
-route ended with no marker, `runs/route_reserve.rst`), the layout that signoff_l1_ae2
-judged: the two banks of SRAMs at the ends, the hub of logic in
-the centre, the register column at the west edge and the middle channels between the macro
-rows. It draws cells and macros, not wires; darker pixels hold more cell area. It was made
-by `flow/layout_png.py` on that database (as `make picture_route`). `runs/place.png` is the
-placed database of place_l1_m (`make picture`, scripts of a90087a).
+The picture shows the routed database of route_l1_aj (the RTL and scripts of 34a1581;
+its detailed route ended with no marker, `runs/route_rtl_c5547e1.rst`), the layout that
+signoff_l1_aj judged: the two banks of SRAMs at the ends, the hub of logic in the
+centre, the register column at the west edge and the middle channels between the macro
+rows. It draws cells and macros, not wires; darker pixels hold more cell area. It was
+made by `flow/layout_png.py` on that database (as `make picture_route`).
+`runs/place.png` is the placed database of place_l1_m (`make picture`, scripts of
+a90087a).
 
 ## Targets and results
 
@@ -27,107 +27,100 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -2.835 ns at sign-off (442 endpoints, 320.6 ns in all) on guides that no repair session saw; -0.561 ns in signoff_l1_zc (fd6db38) on a route that kept 1,877 markers; the ECO round reached -1.138 ns on its own estimate, but its route has not ended (below) | signoff_l1_ae2, aa8baae |
-| AXI clock 37.5 MHz | >= 0 | +4.015 ns on global-route estimates after the bounded detailed route (sign-off gives one worst slack for all clocks) | route_l1_zc, 93584ab |
-| Sample clock 8 MHz | >= 0 | +7.099 ns on global-route estimates after the bounded detailed route | route_l1_zc, 93584ab |
-| Hold, every corner | >= 0 | -1.239 ns at ss, -0.922 ns at tt, -0.517 ns at ff in both modes (scan links u_jacobi v_im to u_vector raw1_index, capture clock pin at 2,508 ps of slew); passed in signoff_l1_zc | signoff_l1_ae2, aa8baae |
-| Shift mode | slack >= 0 | setup -1.251 ns (rst_n to u_axi s_axi_bresp[1]), recovery -0.475 ns (198 endpoints), hold as above | signoff_l1_ae2, aa8baae |
-| Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench_a, 2466a83 |
-| Logic cells | 74,000 ceiling, 37,000 planned | 67,482 | synthesis of place_l1_k, 118c5c9 |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -1.492 ns at sign-off, an estimate (SRAM typical view, derated 10%): 157 endpoints, 72.98 ns in all, worst u_jacobi at_slot[1] to operand_coef[2][17]; the route's guides had no repair session and no ECO round followed | signoff_l1_aj, layout and RTL of 34a1581 |
+| AXI clock 37.5 MHz | >= 0 | +3.631 ns on the guides' parasitics after the detailed route, with 0.25 ns of pin skew to clk in the uncertainty (sign-off gives one worst slack for all clocks) | route_l1_aj, 34a1581 |
+| Sample clock 8 MHz | >= 0 | +6.673 ns on the guides' parasitics after the detailed route | route_l1_aj, 34a1581 |
+| Hold, every corner | >= 0 | estimates (SRAM typical view, derated 10%): -0.285 ns at ss (30 endpoints), -0.239 ns at tt (62), -0.178 ns at ff (91), in both modes; worst u_mac raw_delay[149] to app_raw2_re[5] | signoff_l1_aj, layout and RTL of 34a1581 |
+| Shift mode | slack >= 0 | estimates (SRAM typical view): setup passes; recovery -0.335 ns (231 endpoints, rst_n through the test-mode reset bypass); hold as above | signoff_l1_aj, layout and RTL of 34a1581 |
+| Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench of signoff_l1_aj, 34a1581 |
+| Logic cells | 74,000 ceiling, 37,000 planned | 67,758 logic cells in the final netlist, 68,466 cells in synthesis (sign-off's counts) | signoff_l1_aj, layout and RTL of 34a1581 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
 | Hub density before the tree | about 53% (plan) | 0.53 | place_l1_i, 12e85b9 |
 | Middle channel | design input (now >= 140 um) | 143.26 um (lower macros' pin edge under a gcell line) | route_l1_p's floorplan, 68b4fa0 |
 | Outline | 4:1; die area at most 4,008,000 um2 | die 4,003.84 x 1,000.96 um (4,007,684 um2), core 3,983.60 x 979.20 um | place_l1_k, 118c5c9 |
-| Clock matching | axi_clk and SRAMs at clk's register latency | banks -0.566 and -0.739 ns at slow (over the bound of 0.50, the own clock report fails), -0.191 and -0.255 ns at fast (extracted); the ECO round takes one delay cell out of each bank's branch (+0.058 and +0.133 ns on its estimate, eco_l1_ae3, not routed) | own clock report on route_l1_ae, af8cb51 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two equivalent survivors) | bench_a, 2466a83 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.6% of branches | bench_a, 2466a83 |
-| Scan chains | 8, one clock each | 8 chains, 8,064 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_ae, af8cb51 |
-| Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check, 93584ab (RTL of 2a078e1) |
-| Global route | no overflow | 0 at the first route, 0 after the clock repeaters, 0 at the stage's end (no diodes and no repair rounds in the stage) | route_l1_r, af3d606 |
-| Global route of the present flow: repair rounds and the repair session, no diodes | no overflow, setup on the guides near 0 | overflow 0 at the first route and after the clock repeaters, 1 after each repair round, 0 after the repair session; +0.099 ns setup, +0.047 ns hold on the guides (test pins free, both corners) | route_l1_z, scripts of 28a517a with ROUTE_ANTENNA_ITERATIONS=0 (the default since 93584ab) |
-| Global route with a further reservation over the hub | as above | `ROUTE_HUB_ADJUST` box x 1,750-2,450 um, y 100-900 um, met1 +0.12, met2 +0.10, on a placement without the placer's divergence (`PLACE_KEEP_RESIZE=0`): overflow 0 at the first route and after the clock repeaters, 48 and 12 after the repair rounds (six gcells inside the box, six at or beside bank 0's mouth); the repair session stopped on GRT-0228, so the guides read -2.119 ns setup and -0.609 ns hold | route_l1_ae, scripts of 1951320 with those settings; the repair session stopped, so the detailed route took the stage's database by hand (what `ROUTE_REPAIR_SESSION=0` of d051bda does) |
-| Detailed route | no marker | without the hub box: 1,877 markers after eleven iterations, bounded (route_l1_zc); unbounded, 783 after sixteen iterations (3 h 53 min) and stopped (route_l1_z); the earlier flow's route ended at 0 (route_l1_r, eco_l1_r3, fe04051) | route_l1_zc and route_l1_z, 93584ab |
-| Detailed route on the reserved guides (the route stages' defaults since 171425b) | no marker | 0 after 53 iterations (2 h 23 min): 56,426 after the first, 152 after the twelfth (52 min), 8 from the twenty-ninth, 1 from the forty-eighth, the last ones in one 50 um square of u_mac cells at bank 0's mouth; 829 antenna nets on the wires; finish and GDS written | route_l1_ae, scripts of 1951320 |
-| Sign-off of route_l1_ae's layout | SIGNOFF PASS | SIGNOFF OPEN (25 checks passed; antenna, slack, clocks and electrical open): routing, DRC and LVS pass; setup, hold, shift recovery, antennas, clock slew, port skew and electrical open with their pending rows (this table) | signoff_l1_ae2 (`--record`), aa8baae (`runs/signoff_l1_ae2.txt`) |
-| ECO round with an incremental route | no marker; slack >= 0 | the router keeps the wires of nets without guides, so the round routes only the nets it changed; on route_l1_ae the edits reached -1.138 ns setup and +0.051 ns hold on sign-off's extraction (984 cells changed), but kept wires are fixed for the router and the changed nets' route stood at 3,930 markers after one attempt, and the next attempt on the nets the markers named began as high (35,222); stopped. The first attempt's database read -4.045 ns setup and -3.375 ns hold at sign-off's timing (`--only`, its rerouted clock leaves long), worse than the layout it started from | eco_l1_ae, eco_l1_ae2, aa8baae (`runs/eco_incremental.rst`) |
-| DRC, LVS | clean | clean: drc 0 rule results, lvs and routing pass | signoff_l1_ae2, aa8baae |
-| Antennas | none | 829 nets over the ratio (no diodes before the ECO round, which has not ended) | signoff_l1_ae2, aa8baae |
-| IR drop, power | 3% per rail | 0.156% (2.808 mV) at 100.1 mW, fed at the plan's points | signoff_l1_ae2, aa8baae |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 2,508 ps on 246 register clock pins at tt (63 clock nets detoured round the hub by the global route); axi_clk 1.926 ns and clk 0.679 ns at ss | signoff_l1_ae2, aa8baae |
-| Electrical | no slew or capacitance miss; a buffer at each port | 1,637 slew and 238 capacitance pins over at ss (worst u_regs, 9.931 ns and 992.5 fF); every port buffered | signoff_l1_ae2, aa8baae |
+| Clock matching | axi_clk and SRAMs at clk's register latency | estimates (SRAM typical view): at slow clk less axi_clk -0.296 ns at their meeting registers (bound 0.25, the own clock report fails), banks -0.414 and -0.402 ns (bound 0.50); at fast -0.105, -0.147 and -0.127 ns (extracted) | own clock report on route_l1_aj, 34a1581 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (two equivalent survivors and one more in control) | mutant check of a02d64f (`runs/mutants.rst` section 5) |
+| Coverage | 90% of lines and branches | 99.56% of lines, 98.77% of branches | same run, a02d64f |
+| Scan chains | 8, one clock each | 8 chains, 8,075 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_aj, 34a1581 |
+| Four-state reset check | no unknown control output | none unknown in 511 samples; the broken variant fails | own reset check, 34a1581 |
+| Global route with the hub box reservation (the route stages' defaults) | no overflow | overflow 0 at the first route, 1 after the clock repeaters, 30 after the first repair round and 58 after the second, single tracks inside the hub box; over the stage's limit (40 for this run, 12 by default), so the detailed route took the stage's database by hand | route_l1_aj, 34a1581 (`runs/route_rtl_c5547e1.rst`) |
+| Detailed route | no marker | 0 after 43 iterations (2 h 26 min at 14 threads): 52,210 after the first, 126 after the twelfth, 2 from the thirty-first to the forty-second; finish and GDS written | route_l1_aj, 34a1581 |
+| Sign-off of route_l1_aj's layout | SIGNOFF PASS | SIGNOFF OPEN (25 checks passed; antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure): routing, DRC and LVS pass | signoff_l1_aj (`--record`), layout of 34a1581, checkout of 8e678a1 (`runs/signoff_l1_aj.txt`) |
+| ECO round with an incremental route (not used by the present layout) | no marker; slack >= 0 | on route_l1_ae the edits reached -1.138 ns setup and +0.051 ns hold on sign-off's extraction, but kept wires are fixed for the router and the changed nets' route stood at 3,930 markers after one attempt; stopped | eco_l1_ae, eco_l1_ae2, aa8baae (`runs/eco_incremental.rst`) |
+| DRC, LVS | clean | clean: drc 0 rule results (SRAMs as black boxes, density not checked), lvs and routing pass | signoff_l1_aj, layout and RTL of 34a1581 |
+| Antennas | none | 782 nets over the ratio (no diodes: the ECO round's antenna step is not in the build) | signoff_l1_aj, layout and RTL of 34a1581 |
+| IR drop, power | 3% per rail | 0.156% (2.808 mV) at 99.4 mW, fed at the plan's points; estimates, since the SRAM's power is only its Liberty's | signoff_l1_aj, layout and RTL of 34a1581 |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 527.8 ps on 190 register clock pins at tt (63 clock nets detoured round the hub by the global route); port skew at ss axi_clk 1.348 ns and clk 0.948 ns, at tt clk 0.502 ns (estimates, SRAM typical view) | signoff_l1_aj, layout and RTL of 34a1581 |
+| Electrical | no slew or capacitance miss; a buffer at each port | slew over at 1,458 pins at ss, 24 at tt, 3 at ff (worst u_vote/_1043_/A 4.561 ns); capacitance over at 208 pins at ss and 4 at tt (worst u_jacobi/_32100_/Y 255.5 fF); fanout and port buffers pass | signoff_l1_aj, layout and RTL of 34a1581 |
 | Narrowed outline, pin displacement | zero displacement on N, S, W; east pins shifted in order | floorplan and power grid built; the check passes on them (0.000 um on N, S and W; east shifted by 158.590 um) and fails on a pin moved by one track; not yet routed | scratch build of the scripts of dc84c5e |
 | Narrowed outline, placement and global route | placed utilization within the check's 0.52; no overflow | at a placement target of 0.68: 0.534, first global route overflow 13,170 (logic spilled into the west column); at 0.80: 0.5255, overflow 89 in the hub | place_n_a/route_n_a, a2e998f; place_n_b/route_n_b, scripts of b7b8785 with the target set by hand (the default since 2247f52) |
 
 ## Status
 
-The RTL is frozen at commit 2a078e1: `rtl/` has not changed since, and any later RTL
-change must name, in its commit message, the report, review item or failing test that
-calls for it.
+The RTL was frozen at commit 2a078e1. It changed once since, at c5547e1, for three tests
+that failed on it (STATUS[6] set while the vote only waited for its bank, a false
+overlap window inside a pair whose stronger reply starts 2 us after a weaker one, and
+16 LSB replies that the decoders' top-byte truncation left undecoded), each named in
+that commit's message with its mend. The constraints gained 0.25 ns of pin skew
+between `clk` and `axi_clk` at b93a6ef. Any later RTL change must name, in its commit
+message, the report, review item or failing test that calls for it.
 
 The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
-modes, ss, tt and ff) is run signoff_l1_ae2, `-j 12 --record` at commit aa8baae, by
-hand on the routed database and GDS of route_l1_ae with the pending rows committed after
-it (check lines in
-`runs/signoff_l1_ae2.txt`, figures in `runs/signoff.csv`). Its layout comes from the
-present flow's stages with the settings that are now the route stages' defaults:
-place_l1_u (`PLACE_KEEP_RESIZE=0`), cts_l1_h, the global route stage with the hub box
-reservation and its two repair rounds (overflow 12 at its end), no repair session, a
-detailed route that ended with no marker after 53 iterations (2 h 23 min), fill and GDS
-(`runs/route_reserve.rst`). Verdict SIGNOFF OPEN: routing, DRC and LVS pass for the
-first time in the present flow, and every other check passes but antenna, slack, clocks
-and electrical, which stand in `signoff/pending` with their figures. Those misses come
-from guides that no repair session saw (it stopped on GRT-0228): setup -2.835 ns and hold
--1.239 ns at ss, 1,637 slew pins over, 829 antenna nets, clock slew 2,508 ps on clock
-leaves that the global route detoured round the hub.
+modes, ss, tt and ff) is run signoff_l1_aj, `-j 11 --record` at commit 8e678a1, by
+hand on the routed database and GDS of route_l1_aj with the pending rows of that
+commit (check lines in `runs/signoff_l1_aj.txt`, figures in `runs/signoff.csv`). route_l1_aj is the layout of
+the RTL of c5547e1, made by `make gds` with `PLACE_KEEP_RESIZE=0` and the route stages'
+defaults at commit 34a1581, except that its global route stage ended at overflow 58
+(over its limit) and the detailed route took that database by hand
+(`runs/route_rtl_c5547e1.rst`). The detailed route ended with no marker after 43
+iterations (2 h 26 min). Verdict SIGNOFF OPEN: 25 checks pass, routing, DRC and LVS
+among them. Antenna, slack, clocks and electrical stand in `signoff/pending`, in rows
+keyed to the failing items, each naming every item it covers with its figure: setup
+-1.492 ns and hold -0.285 ns at ss (estimates, since the SRAM has a typical view only),
+shift recovery -0.335 ns, 782 antenna nets, 1,458 slew pins over at ss, clock slew
+527.8 ps at tt, and the port skew of both clocks. Those misses come from guides that no
+repair session saw, and no ECO round repaired the routed layout.
 
-The ECO round that should repair them on sign-off's extraction now routes only the nets
-it changes, since the detailed router keeps the wires of nets without guides, and takes
-their guides from a whole global route without wires, since the global router counts a
-routed net's wires twice (`runs/eco_incremental.rst`). Its edits reached -1.138 ns setup
-and +0.051 ns hold on its estimate, but a kept wire is fixed for the router, and in the
-hub the changed nets' route did not end: 3,930 markers after one attempt, and the next
-attempt, on the nets those markers named, began as high. It is therefore not part of
-the recorded layout; an ECO probe of its first attempt's database is described in the
-record.
+The ECO round (`make eco`, judged by `make signoff ECO_ROUND=1`: `flow/eco.tcl`, `flow/eco_guides.tcl`,
+`flow/eco_route.tcl`, `flow/eco_antenna.tcl`, `flow/clock_balance_lib.tcl`) is not part
+of the build: its incremental route did not end in the hub on route_l1_ae at commit
+aa8baae, where it last ran (`runs/eco_incremental.rst`), and it has not run on
+route_l1_aj. `make signoff` therefore judges the finished route (`6_final`).
 
-The project's own checks on route_l1_ae's database (by hand, as `make signoff` runs
+The project's own checks on route_l1_aj's database (by hand, as `make signoff` runs
 them): the scan shift simulation passes on all eight chains and its broken variant
 fails; the four-state reset simulation passes and its broken variant fails; the clock
-report fails at slow, bank 0's SRAMs -0.566 ns and bank 1's -0.739 ns from clk's
-registers (bound 0.50; at fast -0.191 and -0.255 ns pass), and its perturbed run fails
-as it must; the floorplan check on the final database fails on keepouts, a channel at 2.5
-times its density cap (limit 2.0), and passes its other checks. Both stand in
-`signoff/pending` under keys of their own.
+report fails at slow, clk less axi_clk -0.296 ns at their meeting registers (bound
+0.25), while the SRAM banks pass at both corners and every figure passes at fast, and
+its perturbed run fails as it must; the floorplan check on the final database fails on
+keepouts, a channel at 2.4 times its density cap (limit 2.0), and passes its other
+checks. Both stand in `signoff/pending` under keys of their own.
 
 Open:
 
-* Timing repair after the route: the global route stage's repair session stopped on
-  GRT-0228 on the reserved guides, and the ECO round's incremental route does not end in
-  the hub, where every changed net meets fixed kept wires (above). A whole detailed
-  route of the ECO round's edits would take about as long as the route stage's (2 h 23
-  min) and earlier gave back the repair (eco_l1_r3); it was not run in this session.
-  Setup therefore misses by 2.835 ns at ss (u_jacobi g_rotation[1].p[0] to
-  operand_data[0][7]) and hold by 1.239 ns.
-* Antennas: 829 nets over the ratio; their diodes come in the ECO round's antenna step,
-  which was not reached.
-* Clocks: 246 register clock pins over the 150 ps slew limit at tt (worst 2,508 ps, on
-  clock nets that the global route sent round the hub); axi_clk's port skew 1.926 ns and
-  clk's 0.679 ns at ss; the SRAM banks late against clk's registers (own clock report).
-  `flow/clock_balance_lib.tcl` mends the banks and the port registers in the ECO round
-  (eco_l1_ae3, on its estimate), which has not been routed.
-* Electrical: 1,637 slew and 238 capacitance misses at ss (worst in u_regs).
+* Timing repair after the route: route_l1_aj's guides had no repair session (it stopped
+  on GRT-0228 on the reserved guides of route_l1_ae), and the ECO round's incremental
+  route does not end in the hub, where every changed net meets fixed kept wires. Setup
+  therefore misses by 1.492 ns at ss (u_jacobi at_slot[1] to operand_coef[2][17]) and
+  hold by 0.285 ns (u_mac raw_delay[149] to app_raw2_re[5]).
+* Antennas: 782 nets over the ratio; their diodes would come in the ECO round's antenna
+  step.
+* Clocks: 190 register clock pins over the 150 ps slew limit at tt (worst 527.8 ps);
+  the global route still sends 63 clock nets round the hub. Port skew at ss: axi_clk
+  1.348 ns, clk 0.948 ns. The own clock report's clk less axi_clk at slow is -0.296 ns
+  (bound 0.25). `flow/clock_balance_lib.tcl` balances port registers in the ECO round,
+  which has not run on this layout.
+* Electrical: 1,458 slew and 208 capacitance misses at ss (worst u_vote/_1043_/A and
+  u_jacobi/_32100_/Y).
 * Own checks: the clock report and the floorplan check (keepouts) fail, above.
-* place_l1_m's global placement stopped on a divergence at overflow 0.231 (a known
-  limitation of the placer's revert); without the placer's kept buffers
-  (`PLACE_KEEP_RESIZE=0`, place_l1_u) it converges, and route_l1_ae comes from that
-  placement, but its utilization (0.4673) is over the floorplan check's 0.46 at
-  placement, so the default stays 1.0 and `make signoff` does not rebuild route_l1_ae's
-  placement unless `PLACE_KEEP_RESIZE=0` is given.
-* No `make signoff` has run from an empty build folder. route_l1_ae's stages ran by hand
-  with the committed scripts (place, tree and global route in one session of this
-  machine, the detailed route, finish and GDS in the next), and its sign-off run and own
-  checks by hand with the same commands as `make signoff ECO_ROUND=0`.
-* The block is larger than planned: 67,482 logic cells against the plan's 37,000,
+* The global route stage of route_l1_aj ended at overflow 58, over its default limit of
+  12, so `make signoff` from an empty build folder stops at that stage unless
+  `ROUTE_OVERFLOW_LIMIT` is raised and the stage's database taken on, as this run did by
+  hand. The placement needs `PLACE_KEEP_RESIZE=0` (the default 1.0 stopped place_l1_m
+  on a divergence at overflow 0.231, a known limitation of the placer's revert); at 0
+  the placed utilization (0.4673 in place_l1_u) is over the floorplan check's 0.46, so
+  the default stays 1.0 for CI. No `make signoff` has run from an empty build folder.
+* The block is larger than planned: 67,758 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580, within the
   one-lane goal of 19,950.
@@ -159,8 +152,8 @@ Open:
   (56,426 in route_l1_ae), and was stopped (`runs/narrow.rst` section 5). It is not
   routed and has no sign-off run; the views and `make signoff` cover the base only.
 * Only one detailed route fits in a session here. The present flow's route ends only
-  with the hub box reservation (route_l1_ae: the first twelve iterations in 52 minutes,
-  0 after 53 in 2 h 23 min); without it, route_l1_s left 1,253 violations after 13
+  with the hub box reservation (route_l1_ae: 0 after 53 iterations in 2 h 23 min;
+  route_l1_aj: 0 after 43 in 2 h 26 min); without it, route_l1_s left 1,253 violations after 13
   iterations in 3.9 hours at 6 threads, route_l1_u with 11,803 diodes from the global
   route stage 3,309 after 12 in 3.5 hours, and route_l1_z 783 after 16 in 3 h 53 min.
   A detailed route keeps the wires of nets without guides and routes the rest whole, so
@@ -171,9 +164,11 @@ Open:
   took placed utilization over the floorplan check's 0.46, so neither is in the flow.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
-  in 60 to 68% of cases; replies below about 10 LSB per channel are detected but not
-  decoded. No top-level run recovers a message by majority vote. The design review
-  lists these.
+  in 59 to 67% of cases, and an equal-strength reply inside another's peak search
+  still opens a further window in 4 of 64 pairs; replies below 4 LSB per channel open
+  no window and are not decoded, and every isolated reply from 4 LSB upward is decoded
+  (model measurements, `python3 -m ors_model.preamble measure 8` and
+  `python3 -m ors_model.ppm measure` in `model/`). The design review lists these.
 
 ## Tools
 
@@ -191,12 +186,12 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes; on a clean clone of 171425b, whose placement default was `PLACE_KEEP_RESIZE=0`, `4 passed, 1 failed` (the floorplan check: utilization 0.4673 over 0.46, a channel at 2.1 times its cap), so the default went back to 1.0; on a clean clone of aa8baae, beside ECO and sign-off runs, `5 passed, 0 failed` in about 20 minutes; on a clean clone of 892ea72, `5 passed, 0 failed` in about 17 minutes.
+check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes; on a clean clone of 171425b, whose placement default was `PLACE_KEEP_RESIZE=0`, `4 passed, 1 failed` (the floorplan check: utilization 0.4673 over 0.46, a channel at 2.1 times its cap), so the default went back to 1.0; on a clean clone of aa8baae, beside ECO and sign-off runs, `5 passed, 0 failed` in about 20 minutes; on a clean clone of 892ea72, `5 passed, 0 failed` in about 17 minutes; on a clean clone of 34a1581 (the RTL of c5547e1), at 2 placement threads beside a detailed route, `5 passed, 0 failed` in 24 minutes; on a clean clone of 8e678a1, at 4 placement threads beside a sign-off run, `5 passed, 0 failed` in 25 minutes.
 
-`make signoff` builds everything from synthesis to the ECO round's GDS and then runs the
-whole `signoff run signoff/ors.toml` and the project's own checks; with `ECO_ROUND=0` it
-takes the finished route (`6_final`) instead of the ECO round's database. The ECO round
-(`make eco`) repairs the finished route on sign-off's extraction (`flow/eco.tcl`), takes
+`make signoff` builds everything from synthesis to the finished route's GDS (`6_final`)
+and then runs the whole `signoff run signoff/ors.toml` and the project's own checks;
+with `ECO_ROUND=1` it takes the ECO round's database (`7_eco`) instead. The ECO round
+(`make eco`, not part of the build since 8e678a1) repairs the finished route on sign-off's extraction (`flow/eco.tcl`), takes
 guides for the nets it changed from a whole global route without wires
 (`flow/eco_guides.tcl`), routes only those nets and the kept nets that their markers name
 (`flow/eco_route.tcl`, up to six attempts of `ECO_PASS_ITER` iterations, 6), then places
