@@ -35,8 +35,8 @@ names them.
    * - R2
      - S
      - A reply's own data (bits 1,1,x,0,0) matches the pulse slots and opens a false second window that takes the other bank.
-     - Quiet slots are weighted negative, and a preamble inside an open window must also exceed a programmable fraction of the open window's peak. A window whose peak search absorbed a second reply's preamble shows it in its quiet slots and admits only a preamble above 1.5 times its peak, up to 63 samples after it ends.
-     - test=overlaps: a strong isolated reply opens exactly one window, a stronger reply 30, 60 and 115 us later opens a second, and a stronger reply 2 us later opens one window, at the stronger reply, with no further window. The weaker reply of the 2 us case is lost (section 3).
+     - Quiet slots are weighted negative, and a preamble inside an open window must also exceed a programmable fraction of the open window's peak. A window whose peak search absorbed a second reply's preamble (a runner-up score of the search, or energy in its quiet slots) admits only a preamble above 1.5 times its peak. After a window, while the last 64 samples still carry data, a preamble must exceed the window's limit, so the data of a reply that got no window opens none.
+     - test=overlaps: a strong isolated reply opens exactly one window, a stronger reply 30, 60 and 115 us later opens a second, and a stronger reply 2 us later opens one window, at the stronger reply, with no further window. The weaker reply of the 2 us case is lost (section 3). Replies refused by the limit, equal-strength replies absorbed by a peak search, and a reply absorbed by the 2 us search open no window in their data, and a reply after such data opens its own.
    * - R3
      - S
      - Two lanes above the cell estimate would force one lane and miss the 10,500-cycle goal.
@@ -175,8 +175,16 @@ The following weaknesses were found while testing and are not fixed.
 * Equal-strength overlapping replies open a second window in 59 to 67% of cases
   (case C1).
 * An equal-strength reply that starts 1 to 32 samples after another, inside its peak
-  search, still opens a further window in 4 of 64 pairs of the model's measurement
-  (frontend unit document, Measured behaviour).
+  search, opens a further window in 1 of 64 pairs of the model's measurement (a pair
+  1 sample apart), and a reply refused by the limit opened an overlap window in 1 of 48
+  trios, because its preamble added to the open reply's data passed the limit (frontend
+  unit document, Measured behaviour).
+* A reply inside a window whose peak search absorbed another reply must exceed 1.5 times
+  the window's peak, so an equal-strength reply there is lost (a window at it in 1 of 48
+  trios of the measurement). A reply that starts less than 64 samples after another
+  reply's data ends, while a window's tail lasts, must exceed the window's limit too, and
+  a reply that starts in a tail below the limit leaves data that can open a window once
+  the tail ends at position 1,983.
 * Replies below 4 LSB per channel are not decoded, because the preamble detector opens
   no window for them. From 4 LSB upward every isolated reply is decoded (decoder unit
   document, Sensitivity).

@@ -172,11 +172,21 @@ A preamble found while an earlier window is still open opens a second window onl
 when its correlation peak exceeds the open window's peak times ``OVERLAP_FRACTION`` /
 256. A threshold crossing up to and including the window's last sample (sample P + 960,
 with P the open window's peak sample) is inside the window. Such a window is counted in
-``OVERLAPS`` as well as in ``WINDOWS_OPENED``. When the open window's preamble shows a
-second reply in its quiet slots (another reply's preamble was absorbed by its peak
-search), a later preamble must exceed 1.5 times the open window's peak instead, up to
-63 samples after the window ends (frontend unit document, Open window and overlap rule). A weaker later reply is therefore not
-separated and is lost.
+``OVERLAPS`` as well as in ``WINDOWS_OPENED``. Near the window's start, while the
+correlator still holds bits of the window's own reply that the detector has not yet
+removed, the limit is 1.5 times the open window's peak. The limit is 1.5 times the peak
+in the whole window as well when its peak search absorbed a second reply's preamble
+(frontend unit document, Replies without a window). A weaker later reply is therefore
+not separated and is lost.
+
+After a window ends, the data of a reply that started inside it and got no window of its
+own can run on for up to 1,023 samples. For as long as one of the last 64 samples has a
+magnitude above ``DET_THRESHOLD`` / 64 (the window's tail), a preamble opens a window only
+above the same limit as inside the window; such a window is not an overlap. Once 64
+quiet samples have passed, or after a window whose last 64 samples were quiet, a preamble
+above ``DET_THRESHOLD`` opens a window. The data of a reply without a window therefore
+opens no window in the cases that the frontend unit document measures; its table lists
+the remaining ones.
 
 The application phase of a window does not start until the message of the previous
 window, if any, has entered the output queue. While the queue stays full, the bank

@@ -986,6 +986,8 @@ def case_overlaps():
     case.mark()
 
     close_pairs(case, top.sample_at(case.now) + 100)
+    case.mark()
+    unfollowed_data(case, top.sample_at(case.now) + 100)
     return case
 
 
@@ -1027,6 +1029,107 @@ def close_pairs(case, start):
     counts_since_clear(case, (("WINDOWS_OPENED", pairs), ("OVERLAPS", 0),
                               ("WINDOWS_DROPPED", 0), ("MESSAGES_OUT", pairs),
                               ("DECODE_FAILED", 0)))
+
+
+# Seeds of streams that the detector of c5547e1 failed (a window in the data of
+# a reply that got no window, or no window at the later reply); each stream
+# passes with the present detector.
+REFUSED_SEEDS = (1, 2, 3, 5)
+ABSORBED_EQUAL_SEEDS = (1, 17)
+ABSORBED_THIRD_SEEDS = (1, 2)
+# Seed of a chain of replies whose data keeps a window's tail active up to its cap.
+TAIL_CAP_SEED = 1
+UNFOLLOWED_QUIET = 3000
+
+
+def window_then_later(case, position, generator, replies, opened, later, label):
+    """Replies placed from position: one window at opened, then one at later.
+
+    Returns the stretch's length (the later reply, its data and the quiet).
+    """
+    length = later["delay"] + REPLY_SPAN + UNFOLLOWED_QUIET
+    place_stream(case, position, replies, length, generator.getrandbits(32))
+    case.expect("%s: one window at the first window's reply" % label,
+                single_window(position, position + later["delay"] - 1,
+                              position + opened["delay"] + 63, opened["message"]))
+    case.expect("%s: no window in unfollowed data, one at the later reply" % label,
+                single_window(position + later["delay"], position + length,
+                              position + later["delay"] + 63, later["message"]))
+    return length
+
+
+def unfollowed_data(case, start):
+    """Replies whose data runs on without a window of their own.
+
+    A weaker reply refused by the overlap limit inside a window, then a strong
+    reply after its data; an equal-strength reply absorbed by the peak search;
+    a reply absorbed by the 2 us search, then a third reply after the window.
+    Registers at reset except DET_THRESHOLD = 1,024.
+    """
+    case.at(start)
+    case.write(0x08, PAIR_THRESHOLD)
+    case.write(0x18, 0x1000)
+    case.write(0x20, CLEAR_COUNTERS)
+    position = start + 200
+    windows = 0
+    for index, seed in enumerate(REFUSED_SEEDS):
+        generator = random.Random(seed)
+        first = stream_reply(generator, 64, preamble.amplitude_for(8, 0.0))
+        offset = generator.randint(264, 944)
+        refused = stream_reply(generator, 64 + offset,
+                               preamble.amplitude_for(generator.uniform(2, 3.5), 0.0))
+        later = stream_reply(generator, 64 + offset + generator.randint(980, 1020),
+                             preamble.amplitude_for(8, 0.0))
+        position += window_then_later(case, position, generator, [first, refused, later],
+                                      first, later, "refused reply %d" % index)
+        windows += 2
+    for index, seed in enumerate(ABSORBED_EQUAL_SEEDS):
+        generator = random.Random(1000 + seed)
+        distance = (1, 28, 29)[seed % 3]
+        first = stream_reply(generator, 64, preamble.amplitude_for(4, 0.0))
+        second = stream_reply(generator, 64 + distance, preamble.amplitude_for(4, 0.0))
+        length = second["delay"] + REPLY_SPAN + UNFOLLOWED_QUIET
+        place_stream(case, position, [first, second], length, generator.getrandbits(32))
+        case.expect("equal pair %d, %d samples apart: one window" % (index, distance),
+                    lambda result, plan, first=position, last=position + length: require(
+                        len(detections_near(plan, first, last)) == 1,
+                        "%d windows" % len(detections_near(plan, first, last))))
+        windows += 1
+        position += length
+    for index, seed in enumerate(ABSORBED_THIRD_SEEDS):
+        generator = random.Random(2000 + seed)
+        weaker = stream_reply(generator, 64, preamble.amplitude_for(4, 0.0))
+        stronger = stream_reply(generator, 80, preamble.amplitude_for(8, 0.0))
+        third = stream_reply(generator, 80 + generator.randint(1024, 1032),
+                             preamble.amplitude_for(8, 0.0))
+        position += window_then_later(case, position, generator, [weaker, stronger, third],
+                                      stronger, third, "2 us trio %d" % index)
+        windows += 2
+
+    # A reply refused near the window's end and a second one starting as its data
+    # ends (both below the limit) keep the samples active past the tail's cap at
+    # position 1,983; the tail ends there, and the second reply's data is then
+    # judged by DET_THRESHOLD alone.
+    generator = random.Random(3000 + TAIL_CAP_SEED)
+    first = stream_reply(generator, 64, preamble.amplitude_for(8, 0.0))
+    refused = stream_reply(generator, 64 + 950, preamble.amplitude_for(3, 0.0))
+    chained = stream_reply(generator, 64 + 950 + 955, preamble.amplitude_for(3, 0.0))
+    length = chained["delay"] + REPLY_SPAN + UNFOLLOWED_QUIET
+    place_stream(case, position, [first, refused, chained], length, generator.getrandbits(32))
+    cap = position + first["delay"] + 63 + 1983
+    case.expect("tail cap: one window up to position 1,983 of the first reply's window",
+                single_window(position, cap, position + first["delay"] + 63, first["message"]))
+    case.expect("tail cap: a window after the cap",
+                lambda result, plan, first=cap + 1, last=position + length: require(
+                    len(detections_near(plan, first, last)) >= 1, "no window after the cap"))
+    windows += 2
+    position += length
+
+    case.at(position + PROCESS)
+    case.checkpoint("unfollowed data")
+    case.sink_count()
+    counts_since_clear(case, (("WINDOWS_OPENED", windows), ("OVERLAPS", 0),
+                              ("WINDOWS_DROPPED", 0)))
 
 
 def fraction_pair(case, tries=200):

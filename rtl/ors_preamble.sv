@@ -24,7 +24,8 @@ module ors_preamble (
   localparam int HISTORY         = 64;
   localparam int WINDOW_SAMPLES  = 960;
   localparam int DATA_SAMPLES    = 896;
-  localparam int GUARD_END       = 1023;
+  localparam int TAIL_END        = 1983;
+  localparam int QUIET_RUN       = 64;
 
   // --------------------------------------------------------------------------
   // Step sequencer
@@ -332,6 +333,12 @@ module ors_preamble (
   logic        search_overlap;
   logic        search_limited;
   logic        search_end;
+  logic [15:0] before_peak;
+  logic [15:0] after_peak;
+  logic        separated;
+  logic        absorbed;
+  logic        above_tail_limit;
+  logic        tail_gate;
   logic        candidate_strict;
   logic [6:0]  since_candidate;
   logic [31:0] arrival_stamp;
@@ -342,6 +349,7 @@ module ors_preamble (
   logic        search_last;
   logic        above_limit;
   logic        strict_span;
+  logic [16:0] normal_limit;
   logic        above_threshold;
   logic        above_candidate;
   logic        blocked;
@@ -353,17 +361,20 @@ module ors_preamble (
   logic        detect_clk;
 
   logic        window_open;
-  logic [9:0]  window_position;
+  logic [10:0] window_position;
   logic [9:0]  window_level;
   logic [15:0] window_peak;
   logic [6:0]  window_corrected;
   logic        window_overlap;
-  logic        window_mixed;
+  logic        window_absorbed;
   logic        window_tail;
+  logic [6:0]  quiet_run;
+  logic [6:0]  quiet_next;
+  logic        tail_next;
   logic [11:0] first_half;
   logic [11:0] second_half;
   logic        bit_complete;
-  logic [9:0]  position_next;
+  logic [10:0] position_next;
   logic        open_next;
   logic        data_sample;
   logic signed [12:0] first_lead;
@@ -385,12 +396,18 @@ module ors_preamble (
   logic        window_clk;
   logic        half_clk;
 
-  // A mixed window keeps counting for 63 samples after it closes, because
-  // the reply it absorbed can still fill the oldest slots until then.
-  assign position_next  = window_position + 10'd1;
-  assign window_tail    = window_mixed && (window_position != 10'(GUARD_END));
-  assign open_next      = window_open && (position_next < 10'(WINDOW_SAMPLES));
-  assign data_sample    = open_next && (position_next < 10'(DATA_SAMPLES));
+  // After a window closes, its tail lasts while the last 64 samples hold a
+  // magnitude above threshold >> 6, since a reply that started inside the
+  // window can still fill the span with data, and at most up to position
+  // 1,983, where such data has left the span. A window whose last 64 samples
+  // were quiet gets no tail.
+  assign position_next  = window_position + 11'd1;
+  assign open_next      = window_open && (position_next < 11'(WINDOW_SAMPLES));
+  assign data_sample    = open_next && (position_next < 11'(DATA_SAMPLES));
+  assign quiet_next     = (magnitude > cfg_threshold[15:6]) ? 7'd0
+                        : (quiet_run == 7'(QUIET_RUN)) ? quiet_run : quiet_run + 7'd1;
+  assign tail_next      = ((window_open && !open_next && (quiet_run != 7'(QUIET_RUN))) || window_tail)
+                       && (quiet_next != 7'(QUIET_RUN)) && (position_next < 11'(TAIL_END));
 
   assign first_stronger      = first_lead > $signed({3'b000, magnitude});
   assign second_below_weak   = $signed({3'b000, magnitude}) < weak_room;
@@ -437,27 +454,34 @@ module ors_preamble (
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open      <= 1'b0;
-      window_position  <= 10'd0;
+      window_position  <= 11'd0;
       window_level     <= 10'd0;
       window_peak      <= 16'd0;
       window_corrected <= 7'd0;
       window_overlap   <= 1'b0;
+      window_absorbed  <= 1'b0;
+      window_tail      <= 1'b0;
+      quiet_run        <= 7'(QUIET_RUN);
       bit_complete     <= 1'b0;
       fix_low          <= 1'b0;
       fix_high         <= 1'b0;
     end else if (detect_now) begin
       window_open      <= 1'b1;
-      window_position  <= {3'd0, lag};
+      window_position  <= {4'd0, lag};
       window_level     <= candidate_level;
       window_peak      <= candidate_peak;
       window_corrected <= (lag + 7'd8) & 7'h78;
       window_overlap   <= search_overlap;
+      window_absorbed  <= absorbed;
+      window_tail      <= 1'b0;
       bit_complete     <= 1'b0;
     end else begin
       if (window_open || window_tail) begin
         window_position <= position_next;
       end
       window_open <= open_next;
+      window_tail <= tail_next;
+      quiet_run   <= quiet_next;
       if (data_sample && (position_next[2:0] == 3'd0)) begin
         bit_complete <= 1'b1;
       end
@@ -476,7 +500,7 @@ module ors_preamble (
 
   ors_clock_gate u_half_gate (
     .clk_in  (clk),
-    .enable  ((step4 || step5) && window_open && (window_position < 10'(DATA_SAMPLES))),
+    .enable  ((step4 || step5) && window_open && (window_position < 11'(DATA_SAMPLES))),
     .scan_en (scan_en),
     .clk_out (half_clk)
   );
@@ -613,38 +637,48 @@ module ors_preamble (
   // step 6, so these terms are registered in every cycle and are current
   // again by the next step 6. The limits are settled long before any search
   // can end, which is at least 64 samples after the detection that set them.
-  // A peak under 42 x level marks the window mixed, since the quiet slots then
-  // hold a second reply. The flag is read first in the step 3 after the detection.
-  assign overlap_limit = candidate_strict ? strict_limit : {1'b0, window_limit};
+  // A window absorbed a second reply when its search held a score four or more
+  // samples from the peak above half of it before the peak or above three
+  // quarters of it after, or when the peak is under 42 x level, since the
+  // quiet slots then hold a second reply. Such a window and its tail take the
+  // higher limit.
+  assign normal_limit  = window_absorbed ? strict_limit : {1'b0, window_limit};
+  assign overlap_limit = candidate_strict ? strict_limit : normal_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_last  <= 1'b0;
       strict_limit <= 17'd0;
       above_limit  <= 1'b0;
-      window_mixed <= 1'b0;
+      absorbed     <= 1'b0;
       strict_span  <= 1'b0;
     end else begin
       search_last  <= searching && (search_count == 6'd63);
       strict_limit <= {1'b0, window_peak} + {2'b00, window_peak[15:1]};
       above_limit  <= {1'b0, candidate_peak} > overlap_limit;
-      window_mixed <= window_peak < {1'b0, window_level, 5'd0} + {3'd0, window_level, 3'd0}
-                                  + {5'd0, window_level, 1'b0};
-      strict_span  <= (window_open && ({1'b0, window_position} < {4'd0, window_corrected} + 11'd63))
-                   || (window_mixed && (window_open || window_tail || search_limited));
+      absorbed     <= (before_peak > {1'b0, candidate_peak[15:1]})
+                   || ({1'b0, after_peak} > {1'b0, candidate_peak} - {3'd0, candidate_peak[15:2]})
+                   || ({1'b0, candidate_peak} < {2'b00, candidate_level, 5'd0}
+                                               + {4'd0, candidate_level, 3'd0}
+                                               + {6'd0, candidate_level, 1'b0});
+      strict_span  <= window_open && (window_position < {4'd0, window_corrected} + 11'd63);
     end
   end
 
-  assign search_end      = search_last;
-  assign above_threshold = score > $signed({1'b0, cfg_threshold});
-  assign above_candidate = score > $signed({1'b0, candidate_peak});
-  assign detect_now      = step6 && cfg_enable && search_end && (!search_limited || above_limit);
-  assign blocked         = detect_now ? search_overlap : (window_open && window_overlap);
-  assign crossing        = step6 && cfg_enable && (!searching || search_end) && !blocked
-                        && above_threshold;
-  assign take            = crossing || (step6 && cfg_enable && searching && !search_end && above_candidate);
-  assign lag             = since_candidate;
-  assign strict_next     = detect_now || strict_span;
+  // In a window's tail a search starts only above the window's limit.
+  assign search_end       = search_last;
+  assign above_threshold  = score > $signed({1'b0, cfg_threshold});
+  assign above_candidate  = score > $signed({1'b0, candidate_peak});
+  assign above_tail_limit = score > $signed({1'b0, normal_limit});
+  assign separated        = since_candidate >= 7'd3;
+  assign detect_now       = step6 && cfg_enable && search_end && (!search_limited || above_limit);
+  assign blocked          = detect_now ? search_overlap : (window_open && window_overlap);
+  assign tail_gate        = window_tail && !detect_now && !above_tail_limit;
+  assign crossing         = step6 && cfg_enable && (!searching || search_end) && !blocked
+                         && above_threshold && !tail_gate;
+  assign take             = crossing || (step6 && cfg_enable && searching && !search_end && above_candidate);
+  assign lag              = since_candidate;
+  assign strict_next      = detect_now || strict_span;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -654,16 +688,29 @@ module ors_preamble (
       search_limited   <= 1'b0;
       candidate_strict <= 1'b0;
       since_candidate  <= 7'd0;
+      before_peak      <= 16'd0;
+      after_peak       <= 16'd0;
     end else if (step6) begin
       if (crossing) begin
         searching      <= 1'b1;
         search_count   <= 6'd0;
         search_overlap <= window_open || detect_now;
-        search_limited <= window_open || detect_now || window_tail;
+        search_limited <= window_open || detect_now;
+        before_peak    <= 16'd0;
+        after_peak     <= 16'd0;
       end else if (search_end || !cfg_enable) begin
         searching      <= 1'b0;
       end else if (searching) begin
         search_count   <= search_count + 6'd1;
+        // runner-up scores four or more samples before and after the candidate
+        if (above_candidate) begin
+          if (separated && (candidate_peak > before_peak)) begin
+            before_peak <= candidate_peak;
+          end
+          after_peak <= 16'd0;
+        end else if (separated && (score > $signed({1'b0, after_peak}))) begin
+          after_peak <= score[15:0];
+        end
       end
       if (take) begin
         candidate_strict <= strict_next;

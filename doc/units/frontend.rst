@@ -176,16 +176,16 @@ Each sample is computed in seven steps on shared adders, as given below. Step 0 
    * - 2
      - Magnitude completed; pulse sum taps 31 and 35; oldest magnitude taken off the total sum
    * - 3
-     - History shift, pulse sum taps 23 and 27, window position, correction decision against
-       limits registered in the cycles before
+     - History shift, pulse sum taps 23 and 27, window position, quiet run and tail, correction
+       decision against limits registered in the cycles before
    * - 4
      - Residual written back into the newest bit, removed amounts registered, low six bits of
        the half-bit sums, first part of the score (4 x pulse sum - total sum - magnitude)
    * - 5
      - High six bits of the half-bit sums, score from its first part and the removed amounts
    * - 6
-     - Total sum rewritten as 4 x pulse sum - score; search, candidate, confirmation and window
-       opening
+     - Total sum rewritten as 4 x pulse sum - score; search, candidate, runner-up scores,
+       confirmation and window opening
 
 Every step flag is decoded one cycle ahead into its own register, and the comparisons of the
 search are registered each cycle from inputs that change only in steps 3 and 6. The split
@@ -319,23 +319,48 @@ the candidate's 64-sample span reaches window data that was not corrected (candi
 Otherwise the normal limit applies. While the open window was itself confirmed as an overlap,
 no search starts. Both banks are filling then, so a third window could not be stored.
 
-A second reply can lose its preamble inside the peak search of another one, either because a
-stronger reply up to 63 samples later wins the search or because the reply itself starts later
-and scores lower. The window then opens for the winner alone, and the residual removes only the
-winner's level, so the data of the lost reply stays in the history and can score above the
-normal limit. Such a window is recognized at confirmation by the energy in the quiet slots of
-the peak span. A clean preamble scores close to 48 x level, and the window is marked mixed when
+Replies without a window
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-   C(P) < 42 x level
+A reply can get no window of its own. Its preamble is lost inside another reply's peak
+search (a stronger reply up to 63 samples later wins, or the reply starts later and scores
+lower), or its search inside a window is refused by the limit, or the window's residual
+removes so much of its preamble that it never crosses the threshold. Its data stays in the
+history. On its own it scores up to two thirds of its preamble (Scores of a reply's own
+data), and more where the residual has removed part of it or where it adds to bits of the
+open reply that the residual skipped. Two rules keep such data from opening windows.
 
-that is, when the twelve quiet slots hold more than about 3/8 of the pulse slot sum. The rule applies
-to every window, whether or not it was confirmed as an overlap. In a mixed window every
-candidate must exceed C(P) + (C(P) >> 1). The lost reply can end up to 63 samples after the
-winner, so the rule also covers samples P + 961 to P + 1023 after a mixed window closes. A
-search that starts there is not an overlap search, but it is confirmed only above the same
-higher limit. Noise and half-sample phase lower the ratio of a clean reply, but it stays above
-42 except, rarely, for replies close to the threshold. Such a reply is then treated as mixed and
-admits only overlapping replies above the higher limit.
+*Absorbed reply.* During a peak search the detector keeps two runner-up scores: the
+highest candidate that was replaced by a candidate at least four samples later (before the
+peak), and the highest score at least four samples after the present candidate (after the
+peak), which starts again at zero with each new candidate. Both start at zero with the
+search. At confirmation the window is marked absorbed when
+
+   before > C(P) >> 1, or after > C(P) - (C(P) >> 2), or C(P) < 42 x level
+
+A single clean reply's own scores four or more samples from its peak stay near 0.42 of the
+peak before it (at P - 28) and near two thirds after it (its first data bits), so the first
+two terms mark a second preamble in the search. The third marks a second reply whose pulses
+fill the winner's quiet slots, which a clean preamble keeps close to zero: it scores close
+to 48 x level, and the term fires when the twelve quiet slots hold more than about 3/8 of
+the pulse slot sum. In an absorbed window every candidate must exceed the early limit
+C(P) + (C(P) >> 1), and so must a crossing in its tail.
+
+*Tail.* A reply that started inside the window can run on after the window closes. After
+the window's last sample (P + 960) the window has a tail, during which its position counts
+on, for as long as one of the last 64 samples has a magnitude above ``cfg_threshold`` >> 6,
+and at most up to position 1,983 (sample P + 1,983), after which the data of any reply that
+started inside the window has left the span. Data that can reach the threshold scores at
+most 32 x level, so its pulse samples are at least ``cfg_threshold`` / 32, twice the quiet
+bound. The run of quiet samples is counted in every sample, so a window whose last 64
+samples were quiet has no tail. In the tail a score starts a search only when it exceeds
+the window's limit as well as ``cfg_threshold`` (the normal limit, or the early limit in an
+absorbed window). Such a search is not an overlap search, and its candidate is confirmed
+at the search end like any search outside a window. A confirmation ends the tail. Without
+a window or a tail, a score above ``cfg_threshold`` starts a search. The tail also ends at
+position 1,983 when the samples are still active, for instance when a reply that started in
+the tail below the limit is still sending data; that data is then judged by
+``cfg_threshold`` alone and can open a window (test=overlaps holds such a chain).
 
 Residual
 ~~~~~~~~
@@ -361,8 +386,9 @@ The figures below are from the model (``python3 -m ors_model.preamble measure 8`
 ``model``) with threshold 1,024, fraction 128 and noise 0.5 LSB per component. A multiple of the
 threshold is the noiseless peak score of the reply at its sample phase. Every window beyond the
 expected ones is counted as a further window. The unit testbench checks the RTL against the
-model on a subset of these streams, which includes eight pairs at 2 us and five equal-strength
-pairs 4 to 32 samples apart.
+model on a subset of these streams, which includes eight pairs at 2 us, equal-strength pairs
+1 to 32 samples apart, two refused replies followed by a reply after their data, and two 2 us
+pairs followed by a third reply.
 
 .. list-table::
    :header-rows: 1
@@ -380,16 +406,32 @@ pairs 4 to 32 samples apart.
      - One window, at the stronger reply, in 48 of 48, no further window. The stronger preamble
        wins the first reply's peak search
    * - Equal-strength reply at 4x starting 1 to 32 samples after the first, two pairs each
-     - A further window in 4 of 64
+     - A further window in 1 of 64
    * - Equal-strength reply at 4x starting on each of the 112 bit boundaries of the first
        reply's data
      - Window at the second reply's start in 266 of 448 (59%)
    * - Same, second reply starting at every third sample of the first reply's data
      - Window at the second reply's start in 199 of 299 (67%)
+   * - Reply at 8x; a reply at 2x to 3.5x starting 264 to 944 samples later; a reply at 8x
+       starting 980 to 1,020 samples after the second (after its last data sample); 48 trios
+     - Windows at the first and third replies, the third without the overlap flag, and no other
+       window in 47 of 48; 1 further window in all
+   * - Reply at 4x, reply at 8x 16 samples later, third reply at 8x starting 300 to 600
+       samples after the second (inside its window); 48 trios
+     - One window at the stronger of the pair, no further window; a window at the third reply
+       in 1 of 48
+   * - Same, third reply starting 1,024 to 1,032 samples after the second (after its window)
+     - Window at the third reply without the overlap flag in 48 of 48, no further window
 
 A weaker later reply is lost when it scores below the limit, and a stronger reply within the
-peak search of an earlier one replaces it. The further windows that remain with equal-strength
-pairs come from two sources. Some pairs leave too little energy in the quiet slots to be marked
-mixed, mostly when the second reply starts 1 or 28 samples after the first, so that its pulses
-fall into the pulse slots. In others the two replies add in phase to more than 1.5 times the
-window's peak.
+peak search of an earlier one replaces it. The further window with equal-strength pairs in the
+peak search came from a pair 1 sample apart, which neither runner-up nor the quiet slots mark.
+In the refused-reply trio that missed, the second reply's preamble added to the first reply's
+data scored 6,163 against the normal limit of 3,957, so the second reply opened an overlap
+window, inside which the third reply's search could not start. A third reply inside a window
+that absorbed a reply must exceed 1.5 times the window's peak, which an equal-strength reply
+does not reach. The limit is not lower because bits of the open reply that the residual skips
+leave data that scored up to 1.66 times the window's peak in such windows (in model runs of
+equal-strength pairs 1 to 32 samples apart, made while choosing the rule, not in this
+measurement). A reply that starts less than 64 samples after another reply's data ends, while
+a tail lasts, needs the window's limit as well.

@@ -13,7 +13,9 @@ HALF_BIT = 4
 WEAK_LIMIT = 3
 STRONG_LIMIT = 5
 MIXED_RATIO = 42
-GUARD_END = 1023
+SEPARATION = 3
+QUIET_RUN = 64
+TAIL_END = 1983
 
 
 # ----------------------------------------------------------------------------
@@ -56,6 +58,10 @@ class Detector:
         self.candidate_pulse = 0
         self.candidate_index = 0
         self.candidate_strict = False
+        self.since_candidate = -1
+        # runner-up scores of the search, before and after the candidate
+        self.before_peak = 0
+        self.after_peak = 0
 
         # open window
         self.window_open = False
@@ -65,7 +71,9 @@ class Detector:
         self.window_limit = 0
         self.window_corrected = 0
         self.window_overlap = False
-        self.window_mixed = False
+        self.window_absorbed = False
+        self.tail = False
+        self.quiet_run = QUIET_RUN
         self.first_half = 0
         self.second_half = 0
         self.bit_complete = False
@@ -83,12 +91,22 @@ class Detector:
         history.insert(0, value)
         history.pop()
 
-        # window position and half-bit sums, a mixed window counting on through its tail
+        # quiet run: samples too weak to belong to data that can reach the threshold
+        quiet_before = self.quiet_run
+        if value > self.threshold >> 6:
+            self.quiet_run = 0
+        elif self.quiet_run < QUIET_RUN:
+            self.quiet_run += 1
+
+        # window position and half-bit sums; after the window, a tail while data goes on
         fix = False
-        if self.window_open or self.in_tail():
+        if self.window_open or self.tail:
             self.window_position += 1
-            if self.window_position >= WINDOW_SAMPLES:
+            if self.window_open and self.window_position >= WINDOW_SAMPLES:
                 self.window_open = False
+                self.tail = quiet_before < QUIET_RUN
+        if self.tail and (self.quiet_run == QUIET_RUN or self.window_position >= TAIL_END):
+            self.tail = False
         if self.window_open and self.window_position < DATA_SAMPLES:
             phase = self.window_position % BIT_SAMPLES
             if phase == 0:
@@ -120,43 +138,58 @@ class Detector:
 
         # search end and confirmation
         detection = None
+        self.since_candidate = min(self.since_candidate + 1, 127)
         if not self.enable:
             self.searching = False
         if self.searching:
             self.search_count += 1
             if self.search_count == SEARCH_SAMPLES:
                 self.searching = False
-                if not self.search_limited or self.candidate_peak > self.overlap_limit():
+                limit_pass = not self.search_limited or self.candidate_peak > self.overlap_limit()
+                if limit_pass:
                     detection = self.confirm()
             elif score > self.candidate_peak:
+                if self.since_candidate >= SEPARATION and self.candidate_peak > self.before_peak:
+                    self.before_peak = self.candidate_peak
+                self.after_peak = 0
                 self.take_candidate(score)
+            elif self.since_candidate >= SEPARATION and score > self.after_peak:
+                self.after_peak = score
 
-        # threshold crossing, none while an overlap window is open
+        # threshold crossing, none while an overlap window is open, and in a
+        # window's tail only above the window's limit
         blocked = self.window_open and self.window_overlap
-        if self.enable and not self.searching and not blocked and score > self.threshold:
+        guarded = self.tail and score <= self.normal_limit()
+        if (self.enable and not self.searching and not blocked and score > self.threshold
+                and not guarded):
             self.searching = True
             self.search_count = 0
             self.search_overlap = self.window_open
-            self.search_limited = self.window_open or self.in_tail()
+            self.search_limited = self.window_open
+            self.before_peak = 0
+            self.after_peak = 0
             self.take_candidate(score)
         return detection
 
     def take_candidate(self, score):
         self.candidate_peak = score
+        self.since_candidate = -1
         self.candidate_pulse = self.pulse_sum
         self.candidate_index = self.index
         # a span that reaches uncorrected data needs a stronger peak
-        self.candidate_strict = ((self.window_open and
-                                  self.window_position < self.window_corrected + HISTORY - 1) or
-                                 (self.window_mixed and self.search_limited))
+        self.candidate_strict = (self.window_open and
+                                 self.window_position < self.window_corrected + HISTORY - 1)
 
-    def in_tail(self):
-        return self.window_mixed and self.window_position < GUARD_END
+
+    def normal_limit(self):
+        if self.window_absorbed:
+            return self.window_peak + (self.window_peak >> 1)
+        return self.window_limit
 
     def overlap_limit(self):
         if self.candidate_strict:
             return self.window_peak + (self.window_peak >> 1)
-        return self.window_limit
+        return self.normal_limit()
 
     def confirm(self):
         lag = self.index - (self.candidate_index + 1)
@@ -167,9 +200,13 @@ class Detector:
         self.window_limit = (self.candidate_peak * self.overlap_fraction) >> 8
         self.window_corrected = (lag + BIT_SAMPLES) & ~(BIT_SAMPLES - 1)
         self.window_overlap = self.search_overlap
-        # Quiet slots above 3/8 of the pulse slots show a second reply in the
-        # peak span, whose data the residual never removes.
-        self.window_mixed = self.candidate_peak < MIXED_RATIO * self.window_level
+        self.tail = False
+        # A runner-up of the search four or more samples from the peak, above half
+        # of it before the peak or above three quarters after it, or quiet slots
+        # above 3/8 of the pulse slots, show a second reply absorbed by the search.
+        self.window_absorbed = (self.before_peak > (self.candidate_peak >> 1) or
+                                self.after_peak > self.candidate_peak - (self.candidate_peak >> 2) or
+                                self.candidate_peak < MIXED_RATIO * self.window_level)
         self.bit_complete = False
         return {
             "index": self.index,
@@ -254,6 +291,34 @@ def scenario_streams(generator):
                       amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
         scenarios.append(("equal at %d samples" % offset, [first, second],
                           100 + offset + GAP_SAMPLES))
+    # a weaker reply refused inside a window, whose data runs on after the window
+    # closes, and a reply after that data
+    for offset, multiple in ((500, 3.0), (700, 2.2)):
+        first = dict(message=modes.random_df17(generator), delay=100,
+                     amplitude=amplitude_for(8, 0), phases=modes.random_phases(generator))
+        second = dict(message=modes.random_df17(generator), delay=100 + offset,
+                      amplitude=amplitude_for(multiple, 0), phases=modes.random_phases(generator))
+        third = dict(message=modes.random_df17(generator), delay=100 + offset + 1000,
+                     amplitude=amplitude_for(8, 0), phases=modes.random_phases(generator))
+        scenarios.append(("refused at %d, reply after its data" % offset, [first, second, third],
+                          100 + offset + 1000 + GAP_SAMPLES))
+    # a reply absorbed by the 2 us search, and a third reply inside and after the window
+    for offset in (450, 1028):
+        first = dict(message=modes.random_df17(generator), delay=100,
+                     amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
+        second = dict(message=modes.random_df17(generator), delay=116,
+                      amplitude=amplitude_for(8, 0), phases=modes.random_phases(generator))
+        third = dict(message=modes.random_df17(generator), delay=116 + offset,
+                     amplitude=amplitude_for(8, 0), phases=modes.random_phases(generator))
+        scenarios.append(("2 us pair, third at %d" % offset, [first, second, third],
+                          116 + offset + GAP_SAMPLES))
+    for offset in (1, 28, 29):
+        first = dict(message=modes.random_df17(generator), delay=100,
+                     amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
+        second = dict(message=modes.random_df17(generator), delay=100 + offset,
+                      amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
+        scenarios.append(("equal at %d samples" % offset, [first, second],
+                          100 + offset + GAP_SAMPLES + 200))
     for bit in range(4, 112, 9):
         first = dict(message=modes.random_df17(generator), delay=100,
                      amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
@@ -377,6 +442,28 @@ def measure(seed=7, trials=4):
         total += 1
         opened += any(item["start"] == delay + 64 for item in found)
     results["equal any offset"] = (opened, total)
+    # a weaker reply refused inside a window, then a strong reply after its data
+    right = extra = 0
+    pairs = 6 * trials
+    for _ in range(pairs):
+        second = 100 + generator.randint(264, 944)
+        third = second + generator.randint(980, 1020)
+        found = run([reply(100, 8), reply(second, generator.uniform(2, 3.5)), reply(third, 8)],
+                    third + 3000)
+        right += [(item["start"], item["overlap"]) for item in found] == [(164, False),
+                                                                           (third + 64, False)]
+        extra += sum(item["start"] not in (164, third + 64) for item in found)
+    results["refused, later reply"] = (right, extra, pairs)
+    # a 4x reply absorbed by the 2 us search of an 8x one, and a third 8x reply
+    for name, low, high, overlap in (("inside", 300, 600, True), ("after", 1024, 1032, False)):
+        right = extra = 0
+        for _ in range(6 * trials):
+            third = 116 + generator.randint(low, high)
+            found = run([reply(100, 4), reply(116, 8), reply(third, 8)], third + 1300)
+            right += any(item["start"] == third + 64 and item["overlap"] == overlap
+                         for item in found)
+            extra += sum(item["start"] not in (180, third + 64) for item in found)
+        results["2 us, third %s" % name] = (right, extra, 6 * trials)
     return results
 
 
