@@ -57,13 +57,15 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 ## Status
 
-The RTL was frozen at commit 2a078e1. It changed once since, at c5547e1, for three tests
-that failed on it (STATUS[6] set while the vote only waited for its bank, a false
-overlap window inside a pair whose stronger reply starts 2 us after a weaker one, and
-16 LSB replies that the decoders' top-byte truncation left undecoded), each named in
-that commit's message with its mend. The constraints gained 0.25 ns of pin skew
-between `clk` and `axi_clk` at b93a6ef. Any later RTL change must name, in its commit
-message, the report, review item or failing test that calls for it.
+The RTL was frozen at commit 2a078e1. It changed since at c5547e1 and at dae09b0, each
+time for tests that failed on it, which that commit's message names with the mends. The
+constraints gained 0.25 ns of pin skew between `clk` and `axi_clk` at b93a6ef. Any later
+RTL change must name, in its commit message, the report, review item or failing test
+that calls for it.
+
+The layout, sign-off and own checks below are of the RTL of c5547e1. The RTL of dae09b0
+(the preamble detector's window tail and absorbed-reply mark) has not been laid out or
+signed off yet.
 
 The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
 modes, ss, tt and ff) is run signoff_l1_aj, `-j 11 --record` at commit 8e678a1, by
@@ -164,11 +166,15 @@ Open:
   took placed utilization over the floorplan check's 0.46, so neither is in the flow.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
   search, so the weaker reply is lost; equal-strength overlaps open a second window
-  in 59 to 67% of cases, and an equal-strength reply inside another's peak search
-  still opens a further window in 4 of 64 pairs; replies below 4 LSB per channel open
-  no window and are not decoded, and every isolated reply from 4 LSB upward is decoded
-  (model measurements, `python3 -m ors_model.preamble measure 8` and
-  `python3 -m ors_model.ppm measure` in `model/`). The design review lists these.
+  in 59 to 67% of cases; an equal-strength reply inside another's peak search opens a
+  further window in 1 of 64 pairs, and a weaker reply refused by the limit in 1 of 48
+  trios (an overlap window, since its preamble with the open reply's data passed the
+  limit); a reply inside a window whose peak search absorbed another reply must exceed
+  1.5 times the window's peak, so an equal-strength third reply there is lost (a window
+  in 1 of 48 trios); replies below 4 LSB per channel open no window and are not
+  decoded, and every isolated reply from 4 LSB upward is decoded (model measurements,
+  `python3 -m ors_model.preamble measure 8` and `python3 -m ors_model.ppm measure` in
+  `model/`). The design review lists these.
 
 ## Tools
 
