@@ -116,3 +116,35 @@ control survivors are 93 and 98, which section 3 shows to be equivalent, and 96 
 rotation 1's phase factor when ``twice_r`` is 0 stuck off), which was not looked at. The bench
 times are the simulators' wall times summed over the 12 runs. They vary with the load of the
 machine, and the new cases add about 1.2 ms of simulated time (detection from 9 to 10 ms).
+
+6 Survivor after the preamble detector's tail (dae09b0)
+-------------------------------------------------------
+
+The detector's window tail and absorbed-reply mark (dae09b0) changed
+``rtl/ors_preamble.sv``, so the mutant draw changed. ``make bench`` on that RTL
+with test=overlaps before its tail-cap stream (uncommitted state of the
+working tree) caught 30 of 30 over all modules (2 proved equivalent) and 16 of
+20 in control logic (1 proved equivalent). The control survivors were 93, 96
+and 98, as in section 5, and 109: ``position_next < 11'(TAIL_END)`` stuck at 1
+in ``tail_next``, the tail's cap at position 1,983, which no stream reached.
+
+test=overlaps gained a chain of two replies below the window's limit (an 8x
+reply, a 3x reply 950 samples later and a second 3x reply 955 samples after
+that, seed ``TAIL_CAP_SEED`` in ``model/gen_cases.py``) whose data keeps the
+samples active past the cap. A copy of the RTL with mutant 109 applied by hand
+fails test=overlaps (WINDOWS_OPENED reads 15 for 16), and the real RTL passes.
+
+==========================  ==========================  ==========================
+Figure                      Before the cap stream       CI on a clean clone of
+                                                        ccea3fb
+==========================  ==========================  ==========================
+Draw over all modules       30 of 30                    30 of 30
+Control logic               16 of 20                    17 of 20
+Lines covered               99.56%                      99.56%
+Branches covered            98.79%                      98.79%
+Bench runs, total           51 s                        60 s
+==========================  ==========================  ==========================
+
+The control survivors on ccea3fb are 93, 96 and 98, as in section 5. The bench
+times are the simulators' wall times summed over the 12 runs, beside a layout
+run; the tail streams add about 40,000 samples to test=overlaps.
