@@ -137,3 +137,6 @@ route_l1_aj,route_rtl_c5547e1.rst,1,6_0_global,,,,,,58,,,,global route stage on 
 route_l1_aj,route_rtl_c5547e1.rst,1,6_route,-0.948,3.631,6.673,-20.778,-0.408,,0,,,detailed route of route_l1_aj's stage database (14 threads): 52210 after the first iteration; 126 after the twelfth; 2 from the 31st to the 42nd; 0 after the 43rd (2 h 26 min); 782 antenna nets; finish and GDS; timing on the guides' parasitics
 signoff_l1_aj1,route_rtl_c5547e1.rst,1,signoff,-1.492,,,-72.980,-0.285,,0,67758,,whole sign-off of route_l1_aj by hand (-j 11; not recorded; route_l1_ae's pending rows): SIGNOFF FAIL on a pending row that covered nothing (pulse width) and on the record check against route_l1_ae's figures
 signoff_l1_aj,route_rtl_c5547e1.rst,1,signoff,-1.492,,,-72.980,-0.285,,0,67758,,whole sign-off of route_l1_aj by hand (-j 11; --record; checkout of 8e678a1): SIGNOFF OPEN; 25 checks passed (routing drc lvs among them); antenna slack clocks electrical open with one row per failing item; IR drop 0.156% at 99.4 mW
+place_l1_y,route_rtl_dae09b0.rst,1,4_place,-3.715,7.945,10.764,-923.988,0.309,,,68802,,RTL of dae09b0 (PLACE_KEEP_RESIZE=0; 7 threads); synthesis 68802 cells; converged at 57.3% utilization
+cts_l1_k,route_rtl_dae09b0.rst,1,5_cts,-0.004,6.770,6.472,-0.004,0.037,,,,,tree stage on place_l1_y (7 threads)
+route_l1_ak,route_rtl_dae09b0.rst,1,6_0_global,,,,,,157,,,,global route stage on cts_l1_k (7 threads; ROUTE_OVERFLOW_LIMIT=80): 0 first; 0 after the clock repeaters; 95 and 157 after the rounds (guides -3.046 ns on reset recovery after round 2); over the limit; the stage database went to the detailed route by hand
