@@ -52,6 +52,81 @@ route took that database by hand, as route_l1_aj's did.
 ----------------
 
 The detailed route of ``6_1_global.odb`` (the stage's database, copied on
-by ``make gds``) started with 42,916 violations after its first iteration,
-against 43,471 in route_l1_aj's; after the fifteenth it stood at 118,
-against 58. It had not ended when this record was written.
+by ``make gds``) ended with no marker after 31 iterations in 2 h 20 min at
+14 threads (``logs/6_route.log``), against 43 iterations and 2 h 26 min for
+route_l1_aj. The markers after each iteration were:
+
+::
+
+   42,916 29,695 27,184 8,694 3,320 1,809 987 629 481 418 314 137 120 118
+   118 105 88 85 77 26 19 11 11 10 10 10 10 3 3 2 0
+
+On the guides' parasitics the route stage read -3.013 ns setup at slow
+(clk, u_jacobi lambda[47] to u_vector lambda2[11], -226.53 ns in all),
++3.617 ns for axi_clk, +2.156 ns for smp_clk and -0.273 ns hold at fast
+(``reports/6_route.clocks.txt``). Finish and GDS were written by ``make
+gds``. ``runs/route.png`` is this database.
+
+4 Sign-off (signoff_l1_ak)
+--------------------------
+
+Run by hand with the commands of ``make signoff`` on ``6_final.odb`` and
+``6_final.gds``: first ``--only antenna,slack,clocks,electrical`` (not
+recorded, its own output folder) to key the pending rows to the failing
+items, then the whole run, ``-j 11 --record``, at the checkout of d65947a
+with those rows (check lines in ``runs/signoff_l1_ak.txt``, figures in
+``runs/signoff.csv``). Verdict SIGNOFF FAIL: 24 checks pass, and drc fails
+on one marker, ``npc.2`` (npc spacing under 0.27 um) at (1720.48, 741.46),
+where an o21ai_0 (u_mac/g_lane[0].u_lane/_4643_) abuts an and2_0 (_4644_)
+in the row at y 739.84 um. Antenna, slack, clocks and electrical are open,
+each failing item under its own row in ``signoff/pending``:
+
+==================================  ==========================  ==========================
+Figure                              signoff_l1_aj               signoff_l1_ak
+==================================  ==========================  ==========================
+Setup, func, ss                     -1.492 ns (157 endpoints)   -3.920 ns (410 endpoints):
+                                                                u_bank0 capture[33] to
+                                                                u_regs counter[235] SCD
+Setup, shift, ss                    passes                      -1.763 ns (49), rst_n to
+                                                                u_axi s_axi_rdata[25]
+Recovery, shift, ss                 -0.335 ns (231)             -6.647 ns (2,152 of 2,347),
+                                                                rst_n to u_preamble
+                                                                window_open RESET_B
+Hold, ss / tt / ff                  -0.285 / -0.239 / -0.178    -0.239 / -0.354 / -0.208
+                                                                (u_bank0 capture_valid[1]
+                                                                to rd_data[42])
+Antenna nets                        782                         769
+Clock slew at tt                    527.8 ps (190 pins)         1,539.3 ps (170 pins)
+Port skew at ss, clk / axi_clk      0.948 / 1.348 ns            0.600 / 0.928 ns
+Slew pins over at ss                1,458                       1,423 (worst wire23530/A
+                                                                11.7 ns)
+Capacitance pins over at ss         208                         192 (worst u_bank0
+                                                                capture[33]/Q 1,055 fF)
+IR drop, worst rail                 0.156%                      0.155% (VDD)
+Power, tt, test=workload            99.4 mW                     99.35 mW
+Logic cells (sign-off's count)      67,758                      68,086
+DRC                                 pass                        1 marker (npc.2)
+LVS, routing                        pass                        pass
+==================================  ==========================  ==========================
+
+The shift-mode recovery miss is the core reset's tree from ``rst_n``
+through the test-mode reset bypass; the global route's second repair round
+had left the same tree at -3.046 ns on the guides (section 2). The func
+setup miss is a scan hop from bank 0's capture register to a register of
+``u_regs`` whose driver carries 1,055 fF, also the worst capacitance miss.
+No ECO round ran on this layout. The row for the npc.2 marker was added to
+``signoff/pending`` after this run, so the recorded verdict is FAIL.
+
+5 Own checks
+------------
+
+Run by hand with the commands of ``make signoff`` on ``6_final.odb``: the
+scan shift simulation passes on all eight chains (8,116 flops) and its
+broken variant fails; the four-state reset simulation passes (511 samples,
+none unknown) and its broken variant fails; the clock report fails at slow,
+bank 1's SRAMs -0.536 ns from clk's registers (bound 0.50), while bank 0
+(-0.476 ns) and clk less axi_clk at their meeting registers (+0.070 ns,
+bound 0.25) pass and every figure passes at fast, and its perturbed run
+fails as it must; the floorplan check on the final database fails on
+keepouts, a channel at 2.3 times its density cap (limit 2.0), and passes
+its other checks.

@@ -140,3 +140,5 @@ signoff_l1_aj,route_rtl_c5547e1.rst,1,signoff,-1.492,,,-72.980,-0.285,,0,67758,,
 place_l1_y,route_rtl_dae09b0.rst,1,4_place,-3.715,7.945,10.764,-923.988,0.309,,,68802,,RTL of dae09b0 (PLACE_KEEP_RESIZE=0; 7 threads); synthesis 68802 cells; converged at 57.3% utilization
 cts_l1_k,route_rtl_dae09b0.rst,1,5_cts,-0.004,6.770,6.472,-0.004,0.037,,,,,tree stage on place_l1_y (7 threads)
 route_l1_ak,route_rtl_dae09b0.rst,1,6_0_global,,,,,,157,,,,global route stage on cts_l1_k (7 threads; ROUTE_OVERFLOW_LIMIT=80): 0 first; 0 after the clock repeaters; 95 and 157 after the rounds (guides -3.046 ns on reset recovery after round 2); over the limit; the stage database went to the detailed route by hand
+route_l1_ak,route_rtl_dae09b0.rst,1,6_route,-3.013,3.617,2.156,-226.530,-0.273,,0,,,detailed route of route_l1_ak's stage database (14 threads): 42916 after the first iteration; 118 after the fifteenth; 0 after the 31st (2 h 20 min); finish and GDS; timing on the guides' parasitics
+signoff_l1_ak,route_rtl_dae09b0.rst,1,signoff,-6.647,,,,-0.354,,1,68086,,whole sign-off of route_l1_ak by hand (-j 11; --record; checkout of d65947a with its pending rows): SIGNOFF FAIL on one drc marker (npc.2 at 1720.48 741.46); 24 checks passed (routing lvs among them); antenna slack clocks electrical open; setup func -3.920; recovery shift -6.647; IR 0.155%; 99.35 mW

@@ -11,9 +11,9 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database of route_l1_aj (the RTL and scripts of 34a1581;
-its detailed route ended with no marker, `runs/route_rtl_c5547e1.rst`), the layout that
-signoff_l1_aj judged: the two banks of SRAMs at the ends, the hub of logic in the
+The picture shows the routed database of route_l1_ak (the RTL and scripts of dae09b0;
+its detailed route ended with no marker, `runs/route_rtl_dae09b0.rst`), the layout that
+signoff_l1_ak judged: the two banks of SRAMs at the ends, the hub of logic in the
 centre, the register column at the west edge and the middle channels between the macro
 rows. It draws cells and macros, not wires; darker pixels hold more cell area. It was
 made by `flow/layout_png.py` on that database (as `make picture_route`).
@@ -27,31 +27,31 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -1.492 ns at sign-off, an estimate (SRAM typical view, derated 10%): 157 endpoints, 72.98 ns in all, worst u_jacobi at_slot[1] to operand_coef[2][17]; the route's guides had no repair session and no ECO round followed | signoff_l1_aj, layout and RTL of 34a1581 |
-| AXI clock 37.5 MHz | >= 0 | +3.631 ns on the guides' parasitics after the detailed route, with 0.25 ns of pin skew to clk in the uncertainty (sign-off gives one worst slack for all clocks) | route_l1_aj, 34a1581 |
-| Sample clock 8 MHz | >= 0 | +6.673 ns on the guides' parasitics after the detailed route | route_l1_aj, 34a1581 |
-| Hold, every corner | >= 0 | estimates (SRAM typical view, derated 10%): -0.285 ns at ss (30 endpoints), -0.239 ns at tt (62), -0.178 ns at ff (91), in both modes; worst u_mac raw_delay[149] to app_raw2_re[5] | signoff_l1_aj, layout and RTL of 34a1581 |
-| Shift mode | slack >= 0 | estimates (SRAM typical view): setup passes; recovery -0.335 ns (231 endpoints, rst_n through the test-mode reset bypass); hold as above | signoff_l1_aj, layout and RTL of 34a1581 |
-| Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench of signoff_l1_aj, 34a1581 |
-| Logic cells | 74,000 ceiling, 37,000 planned | 67,758 logic cells in the final netlist, 68,466 cells in synthesis (sign-off's counts) | signoff_l1_aj, layout and RTL of 34a1581 |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -3.920 ns in func at sign-off, an estimate (SRAM typical view, derated 10%): 410 endpoints, 341 ns in all, worst the scan hop u_bank0 capture[33] to u_regs counter[235] SCD; the route's guides had no repair session and no ECO round followed | signoff_l1_ak, layout and RTL of dae09b0 |
+| AXI clock 37.5 MHz | >= 0 | +3.617 ns on the guides' parasitics after the detailed route, with 0.25 ns of pin skew to clk in the uncertainty (sign-off gives one worst slack for all clocks) | route_l1_ak, dae09b0 |
+| Sample clock 8 MHz | >= 0 | +2.156 ns on the guides' parasitics after the detailed route | route_l1_ak, dae09b0 |
+| Hold, every corner | >= 0 | estimates (SRAM typical view, derated 10%): -0.239 ns at ss (2 endpoints), -0.354 ns at tt (13), -0.208 ns at ff (13), in both modes; worst u_bank0 capture_valid[1] to rd_data[42] | signoff_l1_ak, layout and RTL of dae09b0 |
+| Shift mode | slack >= 0 | estimates (SRAM typical view): setup -1.763 ns (49 endpoints, rst_n to u_axi s_axi_rdata[25]); recovery -6.647 ns (2,152 of 2,347 endpoints, rst_n through the test-mode reset bypass to u_preamble window_open); hold as above | signoff_l1_ak, layout and RTL of dae09b0 |
+| Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench of signoff_l1_ak, dae09b0 |
+| Logic cells | 74,000 ceiling, 37,000 planned | 68,086 logic cells in the final netlist, 68,794 cells in synthesis (sign-off's counts) | signoff_l1_ak, layout and RTL of dae09b0 |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
 | Hub density before the tree | about 53% (plan) | 0.53 | place_l1_i, 12e85b9 |
 | Middle channel | design input (now >= 140 um) | 143.26 um (lower macros' pin edge under a gcell line) | route_l1_p's floorplan, 68b4fa0 |
 | Outline | 4:1; die area at most 4,008,000 um2 | die 4,003.84 x 1,000.96 um (4,007,684 um2), core 3,983.60 x 979.20 um | place_l1_k, 118c5c9 |
-| Clock matching | axi_clk and SRAMs at clk's register latency | estimates (SRAM typical view): at slow clk less axi_clk -0.296 ns at their meeting registers (bound 0.25, the own clock report fails), banks -0.414 and -0.402 ns (bound 0.50); at fast -0.105, -0.147 and -0.127 ns (extracted) | own clock report on route_l1_aj, 34a1581 |
+| Clock matching | axi_clk and SRAMs at clk's register latency | estimates (SRAM typical view): at slow clk less axi_clk +0.070 ns at their meeting registers (bound 0.25), banks -0.476 and -0.536 ns (bound 0.50, bank 1 over: the own clock report fails); at fast +0.033, -0.166 and -0.189 ns (extracted) | own clock report on route_l1_ak, dae09b0 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (two equivalent survivors and one more in control) | mutant check of CI on a clean clone of ccea3fb (`runs/mutants.rst` section 6) |
 | Coverage | 90% of lines and branches | 99.56% of lines, 98.79% of branches | same run, ccea3fb |
-| Scan chains | 8, one clock each | 8 chains, 8,075 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_aj, 34a1581 |
-| Four-state reset check | no unknown control output | none unknown in 511 samples; the broken variant fails | own reset check, 34a1581 |
-| Global route with the hub box reservation (the route stages' defaults) | no overflow | overflow 0 at the first route, 1 after the clock repeaters, 30 after the first repair round and 58 after the second, single tracks inside the hub box; over the stage's limit (40 for this run, 12 by default), so the detailed route took the stage's database by hand | route_l1_aj, 34a1581 (`runs/route_rtl_c5547e1.rst`) |
-| Detailed route | no marker | 0 after 43 iterations (2 h 26 min at 14 threads): 52,210 after the first, 126 after the twelfth, 2 from the thirty-first to the forty-second; finish and GDS written | route_l1_aj, 34a1581 |
-| Sign-off of route_l1_aj's layout | SIGNOFF PASS | SIGNOFF OPEN (25 checks passed; antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure): routing, DRC and LVS pass | signoff_l1_aj (`--record`), layout of 34a1581, checkout of 8e678a1 (`runs/signoff_l1_aj.txt`) |
+| Scan chains | 8, one clock each | 8 chains, 8,116 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_ak, dae09b0 |
+| Four-state reset check | no unknown control output | none unknown in 511 samples; the broken variant fails | own reset check, dae09b0 |
+| Global route with the hub box reservation (the route stages' defaults) | no overflow | overflow 0 at the first route and after the clock repeaters, 95 after the first repair round and 157 after the second, single tracks in and beside the hub box; the second round's repair ended at -3.046 ns on the core reset's recovery; over the stage's limit (80 for this run, 12 by default), so the detailed route took the stage's database by hand | route_l1_ak, dae09b0 (`runs/route_rtl_dae09b0.rst`) |
+| Detailed route | no marker | 0 after 31 iterations (2 h 20 min at 14 threads): 42,916 after the first, 118 after the fifteenth; finish and GDS written | route_l1_ak, dae09b0 |
+| Sign-off of route_l1_ak's layout | SIGNOFF PASS | SIGNOFF FAIL: drc fails on one npc.2 marker; 24 checks passed, routing and LVS among them; antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure | signoff_l1_ak (`--record`), layout of dae09b0, checkout of d65947a (`runs/signoff_l1_ak.txt`) |
 | ECO round with an incremental route (not used by the present layout) | no marker; slack >= 0 | on route_l1_ae the edits reached -1.138 ns setup and +0.051 ns hold on sign-off's extraction, but kept wires are fixed for the router and the changed nets' route stood at 3,930 markers after one attempt; stopped | eco_l1_ae, eco_l1_ae2, aa8baae (`runs/eco_incremental.rst`) |
-| DRC, LVS | clean | clean: drc 0 rule results (SRAMs as black boxes, density not checked), lvs and routing pass | signoff_l1_aj, layout and RTL of 34a1581 |
-| Antennas | none | 782 nets over the ratio (no diodes: the ECO round's antenna step is not in the build) | signoff_l1_aj, layout and RTL of 34a1581 |
-| IR drop, power | 3% per rail | 0.156% (2.808 mV) at 99.4 mW, fed at the plan's points; estimates, since the SRAM's power is only its Liberty's | signoff_l1_aj, layout and RTL of 34a1581 |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 527.8 ps on 190 register clock pins at tt (63 clock nets detoured round the hub by the global route); port skew at ss axi_clk 1.348 ns and clk 0.948 ns, at tt clk 0.502 ns (estimates, SRAM typical view) | signoff_l1_aj, layout and RTL of 34a1581 |
-| Electrical | no slew or capacitance miss; a buffer at each port | slew over at 1,458 pins at ss, 24 at tt, 3 at ff (worst u_vote/_1043_/A 4.561 ns); capacitance over at 208 pins at ss and 4 at tt (worst u_jacobi/_32100_/Y 255.5 fF); fanout and port buffers pass | signoff_l1_aj, layout and RTL of 34a1581 |
+| DRC, LVS | clean | drc: 1 marker, npc.2 at (1720.48, 741.46), an o21ai_0 abutting an and2_0 (SRAMs as black boxes, density not checked); lvs and routing pass | signoff_l1_ak, layout and RTL of dae09b0 |
+| Antennas | none | 769 nets over the ratio (no diodes: the ECO round's antenna step is not in the build) | signoff_l1_ak, layout and RTL of dae09b0 |
+| IR drop, power | 3% per rail | 0.155% (2.8 mV, VDD) at 99.35 mW, fed at the plan's points; estimates, since the SRAM's power is only its Liberty's | signoff_l1_ak, layout and RTL of dae09b0 |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 1,539.3 ps on 170 register clock pins at tt (worst u_bank0 rd_data[42]); port skew at ss axi_clk 0.928 ns (9 of 95 port registers over) and clk 0.600 ns (3 of 203) (estimates, SRAM typical view) | signoff_l1_ak, layout and RTL of dae09b0 |
+| Electrical | no slew or capacitance miss; a buffer at each port | slew over at 1,423 pins at ss, 38 at tt, 17 at ff (worst wire23530/A 11.7 ns); capacitance over at 192 pins at ss, 3 at tt and 2 at ff (worst u_bank0 capture[33]/Q 1,055 fF); fanout and port buffers pass | signoff_l1_ak, layout and RTL of dae09b0 |
 | Narrowed outline, pin displacement | zero displacement on N, S, W; east pins shifted in order | floorplan and power grid built; the check passes on them (0.000 um on N, S and W; east shifted by 158.590 um) and fails on a pin moved by one track; not yet routed | scratch build of the scripts of dc84c5e |
 | Narrowed outline, placement and global route | placed utilization within the check's 0.52; no overflow | at a placement target of 0.68: 0.534, first global route overflow 13,170 (logic spilled into the west column); at 0.80: 0.5255, overflow 89 in the hub | place_n_a/route_n_a, a2e998f; place_n_b/route_n_b, scripts of b7b8785 with the target set by hand (the default since 2247f52) |
 
@@ -63,66 +63,71 @@ constraints gained 0.25 ns of pin skew between `clk` and `axi_clk` at b93a6ef. A
 RTL change must name, in its commit message, the report, review item or failing test
 that calls for it.
 
-The layout, sign-off and own checks below are of the RTL of c5547e1. The RTL of dae09b0
-(the preamble detector's window tail and absorbed-reply mark) has not been laid out or
-signed off yet.
-
 The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
-modes, ss, tt and ff) is run signoff_l1_aj, `-j 11 --record` at commit 8e678a1, by
-hand on the routed database and GDS of route_l1_aj with the pending rows of that
-commit (check lines in `runs/signoff_l1_aj.txt`, figures in `runs/signoff.csv`). route_l1_aj is the layout of
-the RTL of c5547e1, made by `make gds` with `PLACE_KEEP_RESIZE=0` and the route stages'
-defaults at commit 34a1581, except that its global route stage ended at overflow 58
-(over its limit) and the detailed route took that database by hand
-(`runs/route_rtl_c5547e1.rst`). The detailed route ended with no marker after 43
-iterations (2 h 26 min). Verdict SIGNOFF OPEN: 25 checks pass, routing, DRC and LVS
-among them. Antenna, slack, clocks and electrical stand in `signoff/pending`, in rows
-keyed to the failing items, each naming every item it covers with its figure: setup
--1.492 ns and hold -0.285 ns at ss (estimates, since the SRAM has a typical view only),
-shift recovery -0.335 ns, 782 antenna nets, 1,458 slew pins over at ss, clock slew
-527.8 ps at tt, and the port skew of both clocks. Those misses come from guides that no
-repair session saw, and no ECO round repaired the routed layout.
+modes, ss, tt and ff) is run signoff_l1_ak, `-j 11 --record` at the checkout of d65947a,
+by hand on the routed database and GDS of route_l1_ak with the pending rows of the
+commit that records it (check lines in `runs/signoff_l1_ak.txt`, figures in
+`runs/signoff.csv`). route_l1_ak is the layout of the RTL of dae09b0, made by `make
+global_route` and `make gds` with `PLACE_KEEP_RESIZE=0` and `ROUTE_OVERFLOW_LIMIT=80`
+and the route stages' other defaults, except that its global route stage ended at
+overflow 157 (over that limit) and the detailed route took that database by hand
+(`runs/route_rtl_dae09b0.rst`). The detailed route ended with no marker after 31
+iterations (2 h 20 min). Verdict SIGNOFF FAIL: drc fails on one npc.2 marker, where an
+o21ai_0 abuts an and2_0 in u_mac; 24 checks pass, routing and LVS among them. Antenna,
+slack, clocks and electrical stand in `signoff/pending`, in rows keyed to the failing
+items, each naming every item it covers with its figure: setup -3.920 ns in func and
+hold -0.354 ns (estimates, since the SRAM has a typical view only), shift recovery
+-6.647 ns on the core reset's tree, 769 antenna nets, 1,423 slew pins over at ss, clock
+slew 1,539.3 ps at tt, and the port skew of both clocks. The npc.2 marker has a row
+added after the run. Those misses come from guides whose repair rounds left the reset
+tree at -3.046 ns and overflow 157, which no repair session saw, and no ECO round
+repaired the routed layout. route_l1_aj, the layout of the RTL of c5547e1, had fared
+better on the same settings (signoff_l1_aj: setup -1.492 ns, recovery -0.335 ns, DRC
+clean; `runs/route_rtl_c5547e1.rst`).
 
 The ECO round (`make eco`, judged by `make signoff ECO_ROUND=1`: `flow/eco.tcl`, `flow/eco_guides.tcl`,
 `flow/eco_route.tcl`, `flow/eco_antenna.tcl`, `flow/clock_balance_lib.tcl`) is not part
 of the build: its incremental route did not end in the hub on route_l1_ae at commit
 aa8baae, where it last ran (`runs/eco_incremental.rst`), and it has not run on
-route_l1_aj. `make signoff` therefore judges the finished route (`6_final`).
+route_l1_ak. `make signoff` therefore judges the finished route (`6_final`).
 
-The project's own checks on route_l1_aj's database (by hand, as `make signoff` runs
-them): the scan shift simulation passes on all eight chains and its broken variant
+The project's own checks on route_l1_ak's database (by hand, with the commands of `make
+signoff`): the scan shift simulation passes on all eight chains and its broken variant
 fails; the four-state reset simulation passes and its broken variant fails; the clock
-report fails at slow, clk less axi_clk -0.296 ns at their meeting registers (bound
-0.25), while the SRAM banks pass at both corners and every figure passes at fast, and
-its perturbed run fails as it must; the floorplan check on the final database fails on
-keepouts, a channel at 2.4 times its density cap (limit 2.0), and passes its other
-checks. Both stand in `signoff/pending` under keys of their own.
+report fails at slow, bank 1's SRAMs -0.536 ns from clk's registers (bound 0.50), while
+bank 0 and clk less axi_clk pass and every figure passes at fast, and its perturbed run
+fails as it must; the floorplan check on the final database fails on keepouts, a
+channel at 2.3 times its density cap (limit 2.0), and passes its other checks. Both
+stand in `signoff/pending` under keys of their own.
 
 Open:
 
-* Timing repair after the route: route_l1_aj's guides had no repair session (it stopped
-  on GRT-0228 on the reserved guides of route_l1_ae), and the ECO round's incremental
-  route does not end in the hub, where every changed net meets fixed kept wires. Setup
-  therefore misses by 1.492 ns at ss (u_jacobi at_slot[1] to operand_coef[2][17]) and
-  hold by 0.285 ns (u_mac raw_delay[149] to app_raw2_re[5]).
-* Antennas: 782 nets over the ratio; their diodes would come in the ECO round's antenna
+* Timing repair after the route: route_l1_ak's guides had no repair session, and their
+  second repair round left the core reset's tree at -3.046 ns with overflow 157; the
+  ECO round's incremental route does not end in the hub, where every changed net meets
+  fixed kept wires. Setup therefore misses by 3.920 ns in func at ss (a scan hop from
+  u_bank0 capture[33], whose driver carries 1,055 fF, to u_regs counter[235] SCD),
+  shift recovery by 6.647 ns and hold by 0.354 ns (u_bank0 capture_valid[1] to
+  rd_data[42]).
+* DRC: one npc.2 marker at (1720.48, 741.46), u_mac/g_lane[0].u_lane/_4643_ (o21ai_0)
+  abutting _4644_ (and2_0); the flow pads no such pair, and no ECO moved the cell.
+* Antennas: 769 nets over the ratio; their diodes would come in the ECO round's antenna
   step.
-* Clocks: 190 register clock pins over the 150 ps slew limit at tt (worst 527.8 ps);
-  the global route still sends 63 clock nets round the hub. Port skew at ss: axi_clk
-  1.348 ns, clk 0.948 ns. The own clock report's clk less axi_clk at slow is -0.296 ns
-  (bound 0.25). `flow/clock_balance_lib.tcl` balances port registers in the ECO round,
-  which has not run on this layout.
-* Electrical: 1,458 slew and 208 capacitance misses at ss (worst u_vote/_1043_/A and
-  u_jacobi/_32100_/Y).
+* Clocks: 170 register clock pins over the 150 ps slew limit at tt (worst 1,539.3 ps,
+  u_bank0 rd_data[42]). Port skew at ss: axi_clk 0.928 ns, clk 0.600 ns. The own clock
+  report's bank 1 at slow is -0.536 ns (bound 0.50). `flow/clock_balance_lib.tcl`
+  balances port registers in the ECO round, which has not run on this layout.
+* Electrical: 1,423 slew and 192 capacitance misses at ss (worst wire23530/A and
+  u_bank0 capture[33]/Q).
 * Own checks: the clock report and the floorplan check (keepouts) fail, above.
-* The global route stage of route_l1_aj ended at overflow 58, over its default limit of
-  12, so `make signoff` from an empty build folder stops at that stage unless
+* The global route stage of route_l1_ak ended at overflow 157 (route_l1_aj's at 58),
+  over its default limit of 12, so `make signoff` from an empty build folder stops at that stage unless
   `ROUTE_OVERFLOW_LIMIT` is raised and the stage's database taken on, as this run did by
   hand. The placement needs `PLACE_KEEP_RESIZE=0` (the default 1.0 stopped place_l1_m
   on a divergence at overflow 0.231, a known limitation of the placer's revert); at 0
   the placed utilization (0.4673 in place_l1_u) is over the floorplan check's 0.46, so
   the default stays 1.0 for CI. No `make signoff` has run from an empty build folder.
-* The block is larger than planned: 67,758 logic cells against the plan's 37,000,
+* The block is larger than planned: 68,086 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580, within the
   one-lane goal of 19,950.
@@ -155,7 +160,7 @@ Open:
   routed and has no sign-off run; the views and `make signoff` cover the base only.
 * Only one detailed route fits in a session here. The present flow's route ends only
   with the hub box reservation (route_l1_ae: 0 after 53 iterations in 2 h 23 min;
-  route_l1_aj: 0 after 43 in 2 h 26 min); without it, route_l1_s left 1,253 violations after 13
+  route_l1_aj: 0 after 43 in 2 h 26 min; route_l1_ak: 0 after 31 in 2 h 20 min); without it, route_l1_s left 1,253 violations after 13
   iterations in 3.9 hours at 6 threads, route_l1_u with 11,803 diodes from the global
   route stage 3,309 after 12 in 3.5 hours, and route_l1_z 783 after 16 in 3 h 53 min.
   A detailed route keeps the wires of nets without guides and routes the rest whole, so
