@@ -35,8 +35,8 @@ names them.
    * - R2
      - S
      - A reply's own data (bits 1,1,x,0,0) matches the pulse slots and opens a false second window that takes the other bank.
-     - Quiet slots are weighted negative, and a preamble inside an open window must also exceed a programmable fraction of the open window's peak. A window whose peak search absorbed a second reply's preamble (a runner-up score of the search, or energy in its quiet slots) admits only a preamble above 1.5 times its peak. After a window, while the last 64 samples still carry data, a preamble must exceed the window's limit, so the data of a reply that got no window opens none.
-     - test=overlaps: a strong isolated reply opens exactly one window, a stronger reply 30, 60 and 115 us later opens a second, and a stronger reply 2 us later opens one window, at the stronger reply, with no further window. The weaker reply of the 2 us case is lost (section 3). Replies refused by the limit, equal-strength replies absorbed by a peak search, and a reply absorbed by the 2 us search open no window in their data, and a reply after such data opens its own.
+     - Quiet slots are weighted negative, and a preamble inside an open window must also exceed a programmable fraction of the open window's peak. A window whose peak search absorbed a second reply's preamble (a runner-up score of the search, or energy in its quiet slots above the steady level) admits only a preamble above 1.5 times its peak. Every crossing must also exceed an energy guard, 1.25 times (twice inside a window) the span's energy of one to two blocks earlier above the steady noise and interference, plus twice its fall since, so the data of a reply that got no window opens none, inside a window or after it, while a preamble with no other data in its span is judged by the threshold or the overlap limit alone.
+     - test=overlaps: a strong isolated reply opens exactly one window, a stronger reply 30, 60 and 115 us later opens a second, and a stronger reply 2 us later opens one window, at the stronger reply, with no further window. The weaker reply of the 2 us case is lost (section 3). Replies refused by the limit, equal-strength replies absorbed by a peak search, and a reply absorbed by the 2 us search open no window in their data, and a reply after such data, or over it, opens its own; at the reset threshold on 1.0 and 1.5 LSB of noise a reply after a window, and a reply inside a lone reply's window, open theirs. The case generator lists a chain with a reply refused near a window's end as a miss (frontend unit document, Measured behaviour).
    * - R3
      - S
      - Two lanes above the cell estimate would force one lane and miss the 10,500-cycle goal.
@@ -172,19 +172,22 @@ The following weaknesses were found while testing and are not fixed.
 * A stronger reply that starts 2 us after a weaker one lies inside the weaker reply's
   64-sample peak search, so only the stronger reply gets a window and the weaker one is
   lost. test=overlaps requires exactly one window, at the stronger reply, in that case.
-* Equal-strength overlapping replies open a second window in 59 to 67% of cases
-  (case C1).
-* An equal-strength reply that starts 1 to 32 samples after another, inside its peak
-  search, opens a further window in 1 of 64 pairs of the model's measurement (a pair
-  1 sample apart), and a reply refused by the limit opened an overlap window in 1 of 48
-  trios, because its preamble added to the open reply's data passed the limit (frontend
-  unit document, Measured behaviour).
+* Equal-strength overlapping replies open a second window in 60 to 66% of cases
+  (case C1), and 54 further windows in 448 such pairs and 28 in 299 open in their data.
+* A reply whose preamble lies over a refused reply's data after the window must exceed
+  1.25 times that data's energy and is lost in 6 of 48 trios of the model's measurement.
+  On 1.0 and 1.5 LSB of noise a reply 1.0 to 1.3 times as strong as a lone reply, inside
+  its window, gets no window in 13 and 9 of 48 pairs, where the residual took so much of
+  its preamble that it stayed under the threshold or the limit (frontend unit document,
+  Measured behaviour).
 * A reply inside a window whose peak search absorbed another reply must exceed 1.5 times
   the window's peak, so an equal-strength reply there is lost (a window at it in 1 of 48
-  trios of the measurement). A reply that starts less than 64 samples after another
-  reply's data ends, while a window's tail lasts, must exceed the window's limit too, and
-  a reply that starts in a tail below the limit leaves data that can open a window once
-  the tail ends at position 1,983.
+  trios of the measurement).
+* A reply refused near a window's end has barely started its data when the window
+  closes, and that data can open a window after it (the chain of test=overlaps, which the
+  case generator lists as a miss). Where a reply starts as a refused reply's data ends,
+  the end of that data can start its search early and open its window up to 28 samples
+  before its preamble peak.
 * Replies below 4 LSB per channel are not decoded, because the preamble detector opens
   no window for them. From 4 LSB upward every isolated reply is decoded (decoder unit
   document, Sensitivity).

@@ -168,25 +168,27 @@ sample. When no bank qualifies, the window is dropped and counted in
 application phase. Processing time per window is given in the specification; the
 longest is reported in ``WINDOW_CYCLES_MAX``.
 
-A preamble found while an earlier window is still open opens a second window only
-when its correlation peak exceeds the open window's peak times ``OVERLAP_FRACTION`` /
-256. A threshold crossing up to and including the window's last sample (sample P + 960,
-with P the open window's peak sample) is inside the window. Such a window is counted in
-``OVERLAPS`` as well as in ``WINDOWS_OPENED``. Near the window's start, while the
-correlator still holds bits of the window's own reply that the detector has not yet
-removed, the limit is 1.5 times the open window's peak. The limit is 1.5 times the peak
+A preamble outside every window opens a window when its correlation peak exceeds
+``DET_THRESHOLD``. A preamble found while an earlier window is still open opens a second
+window only when its correlation peak exceeds the open window's peak times
+``OVERLAP_FRACTION`` / 256. A threshold crossing up to and including the window's last
+sample (sample P + 960, with P the open window's peak sample) is inside the window. Such a
+window is counted in ``OVERLAPS`` as well as in ``WINDOWS_OPENED``. Near the window's start,
+while the correlator still holds bits of the window's own reply that the detector has not
+yet removed, the limit is 1.5 times the open window's peak. The limit is 1.5 times the peak
 in the whole window as well when its peak search absorbed a second reply's preamble
-(frontend unit document, Replies without a window). A weaker later reply is therefore
-not separated and is lost.
+(frontend unit document, Replies without a window). A weaker later reply is therefore not
+separated and is lost.
 
-After a window ends, the data of a reply that started inside it and got no window of its
-own can run on for up to 1,023 samples. For as long as one of the last 64 samples has a
-magnitude above ``DET_THRESHOLD`` / 64 (the window's tail), a preamble opens a window only
-above the same limit as inside the window; such a window is not an overlap. Once 64
-quiet samples have passed, or after a window whose last 64 samples were quiet, a preamble
-above ``DET_THRESHOLD`` opens a window. The data of a reply without a window therefore
-opens no window in the cases that the frontend unit document measures; its table lists
-the remaining ones.
+The data of a reply that got no window of its own, inside a window or after it, must not
+open a window. Every threshold crossing must therefore also exceed an energy guard: 1.25
+times (twice, inside a window) the energy that the correlation span held one to two
+64-sample blocks earlier above the steady noise and interference, plus twice the amount by
+which the span's energy has fallen since then (frontend unit document, Replies without a
+window). A preamble with no other reply's data in its span is judged by ``DET_THRESHOLD``
+or the overlap limit alone, at any noise level, and one over another reply's data must
+exceed that data's energy by the same factor. The frontend unit document measures both
+and lists the remaining cases.
 
 The application phase of a window does not start until the message of the previous
 window, if any, has entered the output queue. While the queue stays full, the bank

@@ -987,7 +987,9 @@ def case_overlaps():
 
     close_pairs(case, top.sample_at(case.now) + 100)
     case.mark()
-    unfollowed_data(case, top.sample_at(case.now) + 100)
+    start = unfollowed_data(case, top.sample_at(case.now) + 100)
+    case.mark()
+    noisy_unfollowed(case, start)
     return case
 
 
@@ -1031,24 +1033,33 @@ def close_pairs(case, start):
                               ("DECODE_FAILED", 0)))
 
 
-# Seeds of streams that the detector of c5547e1 failed (a window in the data of
-# a reply that got no window, or no window at the later reply); each stream
-# passes with the present detector.
+# Seeds of streams that an earlier detector failed (a window in the data of a
+# reply that got no window, or no window at a later reply); each stream passes
+# with the present detector. The first three lists failed the detector of
+# c5547e1, the others that of dae09b0, and were taken among the first seeds
+# that it failed.
 REFUSED_SEEDS = (1, 2, 3, 5)
 ABSORBED_EQUAL_SEEDS = (1, 17)
 ABSORBED_THIRD_SEEDS = (1, 2)
-# Seed of a chain of replies whose data keeps a window's tail active up to its cap.
-TAIL_CAP_SEED = 1
+EQUAL_PAIR_SEEDS = (11,)
+OVER_DATA_SEEDS = (1, 2)
+CHAIN_SEED = 1
 UNFOLLOWED_QUIET = 3000
 
+# Parts at the reset threshold on stronger noise (sigma in LSB per component)
+QUIET_AFTER_SEEDS = (1,)
+LONE_PAIR_SEEDS = (4, 6)
+REFUSED_EQUAL_SEEDS = (9,)
+NOISY_QUIET = 2600
 
-def window_then_later(case, position, generator, replies, opened, later, label):
+
+def window_then_later(case, position, generator, replies, opened, later, label, sigma=0.5):
     """Replies placed from position: one window at opened, then one at later.
 
     Returns the stretch's length (the later reply, its data and the quiet).
     """
     length = later["delay"] + REPLY_SPAN + UNFOLLOWED_QUIET
-    place_stream(case, position, replies, length, generator.getrandbits(32))
+    place_stream(case, position, replies, length, generator.getrandbits(32), sigma)
     case.expect("%s: one window at the first window's reply" % label,
                 single_window(position, position + later["delay"] - 1,
                               position + opened["delay"] + 63, opened["message"]))
@@ -1058,21 +1069,24 @@ def window_then_later(case, position, generator, replies, opened, later, label):
     return length
 
 
-def unfollowed_data(case, start):
-    """Replies whose data runs on without a window of their own.
+def windows_only_at(first, last, peaks):
+    """Every window between first and last peaks at one of the given samples."""
+    def test(result, plan):
+        for window in detections_near(plan, first, last):
+            peak = window["detection"]["peak"]
+            if not any(abs(peak - expected) <= 1 for expected in peaks):
+                return "window at %d" % peak
+        return True
+    return test
 
-    A weaker reply refused by the overlap limit inside a window, then a strong
-    reply after its data; an equal-strength reply absorbed by the peak search;
-    a reply absorbed by the 2 us search, then a third reply after the window.
-    Registers at reset except DET_THRESHOLD = 1,024.
+
+def unfollowed_streams(kind, seed):
+    """Replies, stretch length, noise and the replies expected to open windows.
+
+    Amplitudes are multiples of a threshold of 1,024 (preamble.amplitude_for),
+    so at the reset threshold of 512 a multiple m takes amplitude_for(m / 2).
     """
-    case.at(start)
-    case.write(0x08, PAIR_THRESHOLD)
-    case.write(0x18, 0x1000)
-    case.write(0x20, CLEAR_COUNTERS)
-    position = start + 200
-    windows = 0
-    for index, seed in enumerate(REFUSED_SEEDS):
+    if kind == "refused":
         generator = random.Random(seed)
         first = stream_reply(generator, 64, preamble.amplitude_for(8, 0.0))
         offset = generator.randint(264, 944)
@@ -1080,56 +1094,166 @@ def unfollowed_data(case, start):
                                preamble.amplitude_for(generator.uniform(2, 3.5), 0.0))
         later = stream_reply(generator, 64 + offset + generator.randint(980, 1020),
                              preamble.amplitude_for(8, 0.0))
-        position += window_then_later(case, position, generator, [first, refused, later],
-                                      first, later, "refused reply %d" % index)
-        windows += 2
-    for index, seed in enumerate(ABSORBED_EQUAL_SEEDS):
-        generator = random.Random(1000 + seed)
-        distance = (1, 28, 29)[seed % 3]
-        first = stream_reply(generator, 64, preamble.amplitude_for(4, 0.0))
-        second = stream_reply(generator, 64 + distance, preamble.amplitude_for(4, 0.0))
-        length = second["delay"] + REPLY_SPAN + UNFOLLOWED_QUIET
-        place_stream(case, position, [first, second], length, generator.getrandbits(32))
+        return generator, [first, refused, later], 0.5, (first, later)
+    if kind == "over data":
+        generator = random.Random(5000 + seed)
+        first = stream_reply(generator, 64, preamble.amplitude_for(8, 0.0))
+        refused = stream_reply(generator, 64 + generator.randint(300, 500),
+                               preamble.amplitude_for(generator.uniform(2, 2.5), 0.0))
+        later = stream_reply(generator, 64 + generator.randint(1100, 1220),
+                             preamble.amplitude_for(generator.uniform(3, 3.8), 0.0))
+        return generator, [first, refused, later], 0.5, (first, later)
+    if kind == "third":
+        generator = random.Random(2000 + seed)
+        weaker = stream_reply(generator, 64, preamble.amplitude_for(4, 0.0))
+        stronger = stream_reply(generator, 80, preamble.amplitude_for(8, 0.0))
+        third = stream_reply(generator, 80 + generator.randint(1024, 1032),
+                             preamble.amplitude_for(8, 0.0))
+        return generator, [weaker, stronger, third], 0.5, (stronger, third)
+    if kind == "quiet after":
+        generator = random.Random(6000 + seed)
+        first = stream_reply(generator, 64, preamble.amplitude_for(8, 0.0))
+        later = stream_reply(generator, 64 + generator.randint(1100, 1900),
+                             preamble.amplitude_for(generator.uniform(2, 3.5), 0.0))
+        return generator, [first, later], 1.5, (first, later)
+    raise ValueError(kind)
+
+
+def equal_pair_stream(seed, distance=None):
+    generator = random.Random(1000 + seed)
+    distance = distance or generator.randint(1, 32)
+    first = stream_reply(generator, 64, preamble.amplitude_for(4, 0.0))
+    second = stream_reply(generator, 64 + distance, preamble.amplitude_for(4, 0.0))
+    return generator, [first, second], distance
+
+
+def noisy_pair_stream(kind, seed):
+    """A lone reply at the reset threshold and a second one inside its window.
+
+    The second reply is 1.0 to 1.3 times as strong ("lone pair") or 1.1 times
+    as strong 300 to 360 samples later ("refused equal"), where the residual
+    often takes enough of its preamble for the window to refuse it.
+    """
+    if kind == "lone pair":
+        generator = random.Random(7000 + seed)
+        multiple = generator.uniform(1, 2)
+        sigma = (1.0, 1.5)[seed % 2]
+        first = stream_reply(generator, 64, preamble.amplitude_for(multiple, 0.0))
+        second = stream_reply(generator, 64 + generator.randint(300, 700),
+                              preamble.amplitude_for(multiple * generator.uniform(1.0, 1.3), 0.0))
+        return generator, [first, second], sigma
+    generator = random.Random(8000 + seed)
+    first = stream_reply(generator, 64, preamble.amplitude_for(1.75, 0.0))
+    second = stream_reply(generator, 64 + generator.randint(300, 360),
+                          preamble.amplitude_for(1.75 * 1.1, 0.0))
+    return generator, [first, second], 1.0
+
+
+def unfollowed_data(case, start):
+    """Replies whose data runs on without a window of their own.
+
+    A weaker reply refused by the overlap limit inside a window, then a strong
+    reply after its data or over it; an equal-strength reply absorbed by the
+    peak search; a reply absorbed by the 2 us search, then a third reply after
+    the window. Registers at reset except DET_THRESHOLD = 1,024.
+    """
+    case.at(start)
+    case.write(0x08, PAIR_THRESHOLD)
+    case.write(0x18, 0x1000)
+    case.write(0x20, CLEAR_COUNTERS)
+    position = start + 200
+    windows = 0
+    for kind, seeds in (("refused", REFUSED_SEEDS), ("over data", OVER_DATA_SEEDS),
+                        ("third", ABSORBED_THIRD_SEEDS)):
+        for index, seed in enumerate(seeds):
+            generator, replies, sigma, (opened, later) = unfollowed_streams(kind, seed)
+            position += window_then_later(case, position, generator, replies, opened, later,
+                                          "%s %d" % (kind, index), sigma)
+            windows += 2
+    for index, seed in enumerate(ABSORBED_EQUAL_SEEDS + EQUAL_PAIR_SEEDS):
+        distance = (1, 28, 29)[seed % 3] if index < len(ABSORBED_EQUAL_SEEDS) else None
+        generator, replies, distance = equal_pair_stream(seed, distance)
+        length = replies[1]["delay"] + REPLY_SPAN + UNFOLLOWED_QUIET
+        place_stream(case, position, replies, length, generator.getrandbits(32))
         case.expect("equal pair %d, %d samples apart: one window" % (index, distance),
                     lambda result, plan, first=position, last=position + length: require(
                         len(detections_near(plan, first, last)) == 1,
                         "%d windows" % len(detections_near(plan, first, last))))
         windows += 1
         position += length
-    for index, seed in enumerate(ABSORBED_THIRD_SEEDS):
-        generator = random.Random(2000 + seed)
-        weaker = stream_reply(generator, 64, preamble.amplitude_for(4, 0.0))
-        stronger = stream_reply(generator, 80, preamble.amplitude_for(8, 0.0))
-        third = stream_reply(generator, 80 + generator.randint(1024, 1032),
-                             preamble.amplitude_for(8, 0.0))
-        position += window_then_later(case, position, generator, [weaker, stronger, third],
-                                      stronger, third, "2 us trio %d" % index)
-        windows += 2
 
     # A reply refused near the window's end and a second one starting as its data
-    # ends (both below the limit) keep the samples active past the tail's cap at
-    # position 1,983; the tail ends there, and the second reply's data is then
-    # judged by DET_THRESHOLD alone.
-    generator = random.Random(3000 + TAIL_CAP_SEED)
+    # ends, both below the limit: the second reply's preamble lies outside every
+    # window and opens one, and neither reply's data opens a window.
+    generator = random.Random(3000 + CHAIN_SEED)
     first = stream_reply(generator, 64, preamble.amplitude_for(8, 0.0))
     refused = stream_reply(generator, 64 + 950, preamble.amplitude_for(3, 0.0))
     chained = stream_reply(generator, 64 + 950 + 955, preamble.amplitude_for(3, 0.0))
-    length = chained["delay"] + REPLY_SPAN + UNFOLLOWED_QUIET
-    place_stream(case, position, [first, refused, chained], length, generator.getrandbits(32))
-    cap = position + first["delay"] + 63 + 1983
-    case.expect("tail cap: one window up to position 1,983 of the first reply's window",
-                single_window(position, cap, position + first["delay"] + 63, first["message"]))
-    case.expect("tail cap: a window after the cap",
-                lambda result, plan, first=cap + 1, last=position + length: require(
-                    len(detections_near(plan, first, last)) >= 1, "no window after the cap"))
+    position += window_then_later(case, position, generator, [first, refused, chained],
+                                  first, chained, "chain")
     windows += 2
-    position += length
 
     case.at(position + PROCESS)
     case.checkpoint("unfollowed data")
     case.sink_count()
     counts_since_clear(case, (("WINDOWS_OPENED", windows), ("OVERLAPS", 0),
                               ("WINDOWS_DROPPED", 0)))
+    return top.sample_at(case.now) + 100
+
+
+def noisy_unfollowed(case, start):
+    """The same cases at the reset threshold on 1 to 1.5 LSB of noise.
+
+    A reply after a window that ended on noise alone; a lone reply with an
+    equal or stronger reply inside its window, which takes an overlap window;
+    a lone reply whose window refuses an equal one, whose data then opens no
+    window.
+    """
+    case.at(start)
+    case.write(0x08, 0x200)
+    case.write(0x20, CLEAR_COUNTERS)
+    position = start + 200
+    windows = overlaps = 0
+    for index, seed in enumerate(QUIET_AFTER_SEEDS):
+        generator, replies, sigma, (opened, later) = unfollowed_streams("quiet after", seed)
+        position += window_then_later(case, position, generator, replies, opened, later,
+                                      "quiet after %d" % index, sigma)
+        windows += 2
+    for index, seed in enumerate(LONE_PAIR_SEEDS):
+        generator, replies, sigma = noisy_pair_stream("lone pair", seed)
+        first, second = replies
+        length = second["delay"] + REPLY_SPAN + NOISY_QUIET
+        place_stream(case, position, replies, length, generator.getrandbits(32), sigma)
+
+        def overlap_window(result, plan, first=first, second=second, base=position):
+            peaks = [w["detection"] for w in detections_near(plan, base, base + 4000)]
+            if [(p["peak"] - base, p["overlap"]) for p in peaks] not in (
+                    [(first["delay"] + 63, False), (second["delay"] + 63, True)],
+                    [(first["delay"] + 63, False), (second["delay"] + 64, True)]):
+                return "windows %s" % [(p["peak"] - base, p["overlap"]) for p in peaks]
+            return True
+        case.expect("lone pair %d: a window at each reply, the second an overlap" % index,
+                    overlap_window)
+        windows += 2
+        overlaps += 1
+        position += length
+    for index, seed in enumerate(REFUSED_EQUAL_SEEDS):
+        generator, replies, sigma = noisy_pair_stream("refused equal", seed)
+        first, second = replies
+        length = second["delay"] + REPLY_SPAN + NOISY_QUIET
+        place_stream(case, position, replies, length, generator.getrandbits(32), sigma)
+        case.expect("refused equal reply %d: windows only at the two replies" % index,
+                    windows_only_at(position, position + length,
+                                    (position + first["delay"] + 63,
+                                     position + second["delay"] + 63)))
+        position += length
+
+    case.at(position + PROCESS)
+    case.checkpoint("noisy unfollowed data")
+    case.sink_count()
+    if not REFUSED_EQUAL_SEEDS:
+        counts_since_clear(case, (("WINDOWS_OPENED", windows), ("OVERLAPS", overlaps),
+                                  ("WINDOWS_DROPPED", 0)))
 
 
 def fraction_pair(case, tries=200):

@@ -24,8 +24,7 @@ module ors_preamble (
   localparam int HISTORY         = 64;
   localparam int WINDOW_SAMPLES  = 960;
   localparam int DATA_SAMPLES    = 896;
-  localparam int TAIL_END        = 1983;
-  localparam int QUIET_RUN       = 64;
+  localparam int FLOOR_RISE      = 10;
 
   // --------------------------------------------------------------------------
   // Step sequencer
@@ -157,10 +156,11 @@ module ors_preamble (
   logic [9:0] removed_next [4];
   logic [9:0]  low_residual [4];
   logic [9:0]  low_removed [4];
-  logic [10:0] low_difference [4];
+  logic [10:0] low_above [4];
   logic [9:0]  high_residual [4];
   logic [9:0]  high_removed [4];
-  logic [10:0] high_difference [4];
+  logic [10:0] high_above [4];
+  logic [9:0]  floor_sample;
   logic       fix_low;
   logic       fix_high;
   logic       history_far_clk;
@@ -256,6 +256,7 @@ module ors_preamble (
   logic        [9:0]  pulse_entering;
   logic        [9:0]  pulse_leaving;
   logic        [15:0] total_less_oldest;
+  logic        [15:0] total_next;
   logic signed [16:0] score;
   logic               pulse_clk;
   logic               total_less_clk;
@@ -309,6 +310,8 @@ module ors_preamble (
     end
   end
 
+  assign total_next = {pulse_sum, 2'b00} - score[15:0];
+
   ors_clock_gate u_total_gate (
     .clk_in  (clk),
     .enable  (step6),
@@ -320,7 +323,7 @@ module ors_preamble (
     if (!rst_n) begin
       total_sum <= 16'd0;
     end else begin
-      total_sum <= {pulse_sum, 2'b00} - score[15:0];
+      total_sum <= total_next;
     end
   end
 
@@ -337,8 +340,7 @@ module ors_preamble (
   logic [15:0] after_peak;
   logic        separated;
   logic        absorbed;
-  logic        above_tail_limit;
-  logic        tail_gate;
+  logic        above_guard;
   logic        candidate_strict;
   logic [6:0]  since_candidate;
   logic [31:0] arrival_stamp;
@@ -361,21 +363,18 @@ module ors_preamble (
   logic        detect_clk;
 
   logic        window_open;
-  logic [10:0] window_position;
+  logic [9:0]  window_position;
   logic [9:0]  window_level;
   logic [15:0] window_peak;
   logic [6:0]  window_corrected;
   logic        window_overlap;
   logic        window_absorbed;
-  logic        window_tail;
-  logic [6:0]  quiet_run;
-  logic [6:0]  quiet_next;
-  logic        tail_next;
   logic [11:0] first_half;
   logic [11:0] second_half;
   logic        bit_complete;
-  logic [10:0] position_next;
+  logic [9:0]  position_next;
   logic        open_next;
+  logic        window_closing;
   logic        data_sample;
   logic signed [12:0] first_lead;
   logic signed [12:0] weak_room;
@@ -392,22 +391,16 @@ module ors_preamble (
   logic        detect_now;
   logic [6:0]  lag;
   logic [9:0]  candidate_level;
+  logic [9:0]  candidate_clean;
+  logic [13:0] clean_pulse;
   logic [15:0] candidate_peak;
   logic        window_clk;
   logic        half_clk;
 
-  // After a window closes, its tail lasts while the last 64 samples hold a
-  // magnitude above threshold >> 6, since a reply that started inside the
-  // window can still fill the span with data, and at most up to position
-  // 1,983, where such data has left the span. A window whose last 64 samples
-  // were quiet gets no tail.
-  assign position_next  = window_position + 11'd1;
-  assign open_next      = window_open && (position_next < 11'(WINDOW_SAMPLES));
-  assign data_sample    = open_next && (position_next < 11'(DATA_SAMPLES));
-  assign quiet_next     = (magnitude > cfg_threshold[15:6]) ? 7'd0
-                        : (quiet_run == 7'(QUIET_RUN)) ? quiet_run : quiet_run + 7'd1;
-  assign tail_next      = ((window_open && !open_next && (quiet_run != 7'(QUIET_RUN))) || window_tail)
-                       && (quiet_next != 7'(QUIET_RUN)) && (position_next < 11'(TAIL_END));
+  assign position_next  = window_position + 10'd1;
+  assign open_next      = window_open && (position_next < 10'(WINDOW_SAMPLES));
+  assign data_sample    = open_next && (position_next < 10'(DATA_SAMPLES));
+  assign window_closing = step3 && window_open && !open_next;
 
   assign first_stronger      = first_lead > $signed({3'b000, magnitude});
   assign second_below_weak   = $signed({3'b000, magnitude}) < weak_room;
@@ -454,34 +447,29 @@ module ors_preamble (
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open      <= 1'b0;
-      window_position  <= 11'd0;
+      window_position  <= 10'd0;
       window_level     <= 10'd0;
       window_peak      <= 16'd0;
       window_corrected <= 7'd0;
       window_overlap   <= 1'b0;
       window_absorbed  <= 1'b0;
-      window_tail      <= 1'b0;
-      quiet_run        <= 7'(QUIET_RUN);
       bit_complete     <= 1'b0;
       fix_low          <= 1'b0;
       fix_high         <= 1'b0;
     end else if (detect_now) begin
       window_open      <= 1'b1;
-      window_position  <= {4'd0, lag};
+      window_position  <= {3'd0, lag};
       window_level     <= candidate_level;
       window_peak      <= candidate_peak;
       window_corrected <= (lag + 7'd8) & 7'h78;
       window_overlap   <= search_overlap;
       window_absorbed  <= absorbed;
-      window_tail      <= 1'b0;
       bit_complete     <= 1'b0;
     end else begin
-      if (window_open || window_tail) begin
+      if (window_open) begin
         window_position <= position_next;
       end
       window_open <= open_next;
-      window_tail <= tail_next;
-      quiet_run   <= quiet_next;
       if (data_sample && (position_next[2:0] == 3'd0)) begin
         bit_complete <= 1'b1;
       end
@@ -500,7 +488,7 @@ module ors_preamble (
 
   ors_clock_gate u_half_gate (
     .clk_in  (clk),
-    .enable  ((step4 || step5) && window_open && (window_position < 11'(DATA_SAMPLES))),
+    .enable  ((step4 || step5) && window_open && (window_position < 10'(DATA_SAMPLES))),
     .scan_en (scan_en),
     .clk_out (half_clk)
   );
@@ -533,31 +521,123 @@ module ors_preamble (
   end
 
   // --------------------------------------------------------------------------
+  // Span energy and noise floor
+  // --------------------------------------------------------------------------
+
+  // The total at the end of every 64-sample block is kept for two blocks, and
+  // the lowest block total, rising by 1/1024 of the gap each block, tracks the
+  // noise. The steady energy is the larger of that floor and 64 x the lowest
+  // magnitude of the last block, which follows a tone at once, since data
+  // always leaves quiet halves. A detection clears both block totals, and a
+  // block that ends while the span still reaches uncorrected window data
+  // counts as zero, since they hold the window's own reply. A closing window
+  // raises both to the span just closed, and up to the next block end the
+  // earlier total follows the rising span total, because the window's residual
+  // reduced the data of other replies in the blocks before.
+  logic [5:0]  block_count;
+  logic        block_end;
+  logic [15:0] block_total;
+  logic [15:0] earlier_total;
+  logic [15:0] noise_floor;
+  logic        floor_valid;
+  logic [9:0]  block_low;
+  logic [9:0]  low_magnitude;
+  logic [15:0] steady;
+  logic [15:0] floor_gap;
+  logic [15:0] closing_total;
+  logic [15:0] refresh_total;
+  logic        refresh;
+
+  assign block_end     = step6 && (block_count == 6'd63);
+  assign floor_gap     = total_next - noise_floor;
+  assign closing_total = (total_sum > block_total) ? total_sum : block_total;
+  assign refresh_total = (total_next > block_total) ? total_next : block_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_count   <= 6'd0;
+      block_total   <= 16'd0;
+      earlier_total <= 16'd0;
+      noise_floor   <= 16'd0;
+      floor_valid   <= 1'b0;
+      block_low     <= 10'h3FF;
+      low_magnitude <= 10'd0;
+      steady        <= 16'd0;
+      refresh       <= 1'b0;
+    end else begin
+      steady <= (noise_floor > {low_magnitude, 6'd0}) ? noise_floor : {low_magnitude, 6'd0};
+      if (block_end) begin
+        low_magnitude <= block_low;
+        block_low     <= 10'h3FF;
+      end else if (step3 && (magnitude < block_low)) begin
+        block_low <= magnitude;
+      end
+      if (step6) begin
+        block_count <= block_count + 6'd1;
+      end
+      if (block_end) begin
+        floor_valid <= 1'b1;
+        if (!floor_valid || (total_next < noise_floor)) begin
+          noise_floor <= total_next;
+        end else begin
+          noise_floor <= noise_floor + (floor_gap >> FLOOR_RISE) + 16'd1;
+        end
+      end
+      if (detect_now) begin
+        earlier_total <= 16'd0;
+        block_total   <= 16'd0;
+      end else if (block_end && refresh && !window_open) begin
+        earlier_total <= refresh_total;
+        block_total   <= refresh_total;
+      end else if (block_end) begin
+        earlier_total <= block_total;
+        block_total   <= strict_span ? 16'd0 : total_next;
+      end else if (window_closing) begin
+        earlier_total <= (earlier_total > closing_total) ? earlier_total : closing_total;
+        block_total   <= closing_total;
+      end else if (step3 && refresh && !window_open && (total_sum > earlier_total)) begin
+        earlier_total <= total_sum;
+      end
+      if (block_end) begin
+        refresh <= 1'b0;
+      end else if (window_closing) begin
+        refresh <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Residual of the stronger half
   // --------------------------------------------------------------------------
 
   logic       removed_clk;
 
   // Both halves are reduced, and the fix flags pick the result at the end,
-  // to keep the flags off the front of the subtractors.
+  // to keep the flags off the front of the subtractors. An entry is taken
+  // down by at most the level and never below the steady energy per sample,
+  // so the corrected samples keep the noise and any steady interference.
+  assign floor_sample = steady[15:6];
+
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      low_difference[index]  = {1'b0, history_low[index]} - {1'b0, window_level};
-      high_difference[index] = {1'b0, history_high[index]} - {1'b0, window_level};
-      if (low_difference[index][10]) begin
-        low_removed[index]  = history_low[index];
-        low_residual[index] = 10'd0;
+      low_above[index]  = {1'b0, history_low[index]} - {1'b0, floor_sample};
+      high_above[index] = {1'b0, history_high[index]} - {1'b0, floor_sample};
+      if (low_above[index][10]) begin
+        low_removed[index] = 10'd0;
+      end else if (low_above[index][9:0] > window_level) begin
+        low_removed[index] = window_level;
       end else begin
-        low_removed[index]  = window_level;
-        low_residual[index] = low_difference[index][9:0];
+        low_removed[index] = low_above[index][9:0];
       end
-      if (high_difference[index][10]) begin
-        high_removed[index]  = history_high[index];
-        high_residual[index] = 10'd0;
+      if (high_above[index][10]) begin
+        high_removed[index] = 10'd0;
+      end else if (high_above[index][9:0] > window_level) begin
+        high_removed[index] = window_level;
       end else begin
-        high_removed[index]  = window_level;
-        high_residual[index] = high_difference[index][9:0];
+        high_removed[index] = high_above[index][9:0];
       end
+      low_residual[index]  = history_low[index] - low_removed[index];
+      high_residual[index] = history_high[index] - high_removed[index];
       if (fix_high) begin
         removed_next[index] = high_removed[index];
       end else if (fix_low) begin
@@ -639,43 +719,73 @@ module ors_preamble (
   // can end, which is at least 64 samples after the detection that set them.
   // A window absorbed a second reply when its search held a score four or more
   // samples from the peak above half of it before the peak or above three
-  // quarters of it after, or when the peak is under 42 x level, since the
-  // quiet slots then hold a second reply. Such a window and its tail take the
-  // higher limit.
+  // quarters of it after, or when the peak is under 42 x its level less the
+  // steady energy, since the quiet slots then hold a second reply. Such a
+  // window takes the higher limit throughout.
   assign normal_limit  = window_absorbed ? strict_limit : {1'b0, window_limit};
   assign overlap_limit = candidate_strict ? strict_limit : normal_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search_last  <= 1'b0;
-      strict_limit <= 17'd0;
-      above_limit  <= 1'b0;
-      absorbed     <= 1'b0;
-      strict_span  <= 1'b0;
+      search_last    <= 1'b0;
+      strict_limit   <= 17'd0;
+      above_limit    <= 1'b0;
+      absorbed       <= 1'b0;
+      strict_span    <= 1'b0;
     end else begin
-      search_last  <= searching && (search_count == 6'd63);
-      strict_limit <= {1'b0, window_peak} + {2'b00, window_peak[15:1]};
-      above_limit  <= {1'b0, candidate_peak} > overlap_limit;
-      absorbed     <= (before_peak > {1'b0, candidate_peak[15:1]})
-                   || ({1'b0, after_peak} > {1'b0, candidate_peak} - {3'd0, candidate_peak[15:2]})
-                   || ({1'b0, candidate_peak} < {2'b00, candidate_level, 5'd0}
-                                               + {4'd0, candidate_level, 3'd0}
-                                               + {6'd0, candidate_level, 1'b0});
-      strict_span  <= window_open && (window_position < {4'd0, window_corrected} + 11'd63);
+      search_last    <= searching && (search_count == 6'd63);
+      strict_limit   <= {1'b0, window_peak} + {2'b00, window_peak[15:1]};
+      above_limit    <= {1'b0, candidate_peak} > overlap_limit;
+      absorbed       <= (before_peak > {1'b0, candidate_peak[15:1]})
+                     || ({1'b0, after_peak} > {1'b0, candidate_peak} - {3'd0, candidate_peak[15:2]})
+                     || ({1'b0, candidate_peak} < {2'b00, candidate_clean, 5'd0}
+                                                 + {4'd0, candidate_clean, 3'd0}
+                                                 + {6'd0, candidate_clean, 1'b0});
+      strict_span    <= window_open && (window_position < {3'd0, window_corrected} + 10'd63);
     end
   end
 
-  // In a window's tail a search starts only above the window's limit.
+  // Energy guard
+  // Data of replies already in the span scores at most about the energy of
+  // the block before last, less the steady energy, and up to twice the drop
+  // more as that data leaves the span. A crossing must exceed 1.25 times that
+  // excess outside a window, twice it inside one, where the residual also
+  // takes part of other replies' energy, plus twice the drop. The terms use
+  // the total of the previous sample and are registered in steps 4 and 5.
+  logic [16:0] energy_excess;
+  logic [16:0] energy_drop;
+  logic [17:0] guard_inside;
+  logic [17:0] guard_outside;
+  logic [17:0] guard_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_excess <= 17'd0;
+      energy_drop   <= 17'd0;
+      guard_inside  <= 18'd0;
+      guard_outside <= 18'd0;
+    end else begin
+      if (step4) begin
+        energy_excess <= (earlier_total > steady) ? {1'b0, earlier_total - steady} : 17'd0;
+        energy_drop   <= (earlier_total > total_sum) ? {1'b0, earlier_total - total_sum} : 17'd0;
+      end
+      if (step5) begin
+        guard_inside  <= {energy_excess, 1'b0} + {energy_drop, 1'b0};
+        guard_outside <= {1'b0, energy_excess} + {3'd0, energy_excess[16:2]} + {energy_drop, 1'b0};
+      end
+    end
+  end
+
+  assign guard_limit      = (window_open || detect_now) ? guard_inside : guard_outside;
   assign search_end       = search_last;
   assign above_threshold  = score > $signed({1'b0, cfg_threshold});
+  assign above_guard      = !score[16] && ({2'b00, score[15:0]} > guard_limit);
   assign above_candidate  = score > $signed({1'b0, candidate_peak});
-  assign above_tail_limit = score > $signed({1'b0, normal_limit});
   assign separated        = since_candidate >= 7'd3;
   assign detect_now       = step6 && cfg_enable && search_end && (!search_limited || above_limit);
   assign blocked          = detect_now ? search_overlap : (window_open && window_overlap);
-  assign tail_gate        = window_tail && !detect_now && !above_tail_limit;
   assign crossing         = step6 && cfg_enable && (!searching || search_end) && !blocked
-                         && above_threshold && !tail_gate;
+                         && above_threshold && above_guard;
   assign take             = crossing || (step6 && cfg_enable && searching && !search_end && above_candidate);
   assign lag              = since_candidate;
   assign strict_next      = detect_now || strict_span;
@@ -736,6 +846,8 @@ module ors_preamble (
     end
   end
 
+  assign clean_pulse = (pulse_sum > steady[15:2]) ? pulse_sum - steady[15:2] : 14'd0;
+
   ors_clock_gate u_candidate_gate (
     .clk_in  (clk),
     .enable  (take),
@@ -747,10 +859,12 @@ module ors_preamble (
     if (!rst_n) begin
       candidate_peak  <= 16'd0;
       candidate_level <= 10'd0;
+      candidate_clean <= 10'd0;
       candidate_stamp <= 32'd0;
     end else begin
       candidate_peak  <= score[15:0];
       candidate_level <= pulse_sum[13:4];
+      candidate_clean <= clean_pulse[13:4];
       candidate_stamp <= arrival_stamp;
     end
   end

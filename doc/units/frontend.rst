@@ -176,16 +176,18 @@ Each sample is computed in seven steps on shared adders, as given below. Step 0 
    * - 2
      - Magnitude completed; pulse sum taps 31 and 35; oldest magnitude taken off the total sum
    * - 3
-     - History shift, pulse sum taps 23 and 27, window position, quiet run and tail, correction
-       decision against limits registered in the cycles before
+     - History shift, pulse sum taps 23 and 27, window position and closing, energy hold after
+       a closed window, correction decision against limits registered in the cycles before
    * - 4
      - Residual written back into the newest bit, removed amounts registered, low six bits of
-       the half-bit sums, first part of the score (4 x pulse sum - total sum - magnitude)
+       the half-bit sums, first part of the score (4 x pulse sum - total sum - magnitude),
+       energy excess and drop
    * - 5
-     - High six bits of the half-bit sums, score from its first part and the removed amounts
+     - High six bits of the half-bit sums, score from its first part and the removed amounts,
+       the two energy guards
    * - 6
      - Total sum rewritten as 4 x pulse sum - score; search, candidate, runner-up scores,
-       confirmation and window opening
+       confirmation and window opening; block totals and noise floor at a block end
 
 Every step flag is decoded one cycle ahead into its own register, and the comparisons of the
 search are registered each cycle from inputs that change only in steps 3 and 6. The split
@@ -287,6 +289,11 @@ peak and with a bias of -32 per unit of noise magnitude. The detector keeps +3 a
 balance to zero on a constant input, and removes the open reply's own data by the residual
 below. The overlap rule guards the part that the residual cannot reach.
 
+The bounds hold while the span is full of data. As the data leaves the span, the newest samples
+are quiet and the total falls, so the last bits score up to 44L (0.93 of the preamble) when the
+newest 24 samples are quiet. In general a span whose newest k samples are quiet (k up to 24)
+scores at most 32L + kL/2 while its total has fallen by about kL/2.
+
 Peak search and confirmation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -326,9 +333,43 @@ A reply can get no window of its own. Its preamble is lost inside another reply'
 search (a stronger reply up to 63 samples later wins, or the reply starts later and scores
 lower), or its search inside a window is refused by the limit, or the window's residual
 removes so much of its preamble that it never crosses the threshold. Its data stays in the
-history. On its own it scores up to two thirds of its preamble (Scores of a reply's own
-data), and more where the residual has removed part of it or where it adds to bits of the
-open reply that the residual skipped. Two rules keep such data from opening windows.
+history and scores as given in Scores of a reply's own data, and more where it adds to bits of
+the open reply that the residual skipped. Two rules keep such data from opening windows: every
+crossing must pass an energy guard, and a window that absorbed a second reply takes the higher
+limit.
+
+*Energy guard.* Data of a reply carries energy in the span that its score cannot exceed by
+much, since every bit holds one pulse: a span full of data at pulse magnitude L totals 28L to
+36L (64 samples cover seven to nine pulses) and scores at most 32L. The detector keeps the
+total (after correction) at the end of every 64-sample block of samples, counted from reset,
+for the last two blocks. The noise floor F takes the first block total after reset and then the
+lowest block total, rising by 1/1024 of the difference plus 1 at every block end above it. The
+steady energy S is the larger of F and 64 times the lowest magnitude of the last block. A tone
+or other steady interference raises every sample, so S follows it from the next block on, while
+data always leaves quiet halves and cannot lift S above the noise. With E the total of the
+block before last and T the total of the previous sample, a score C starts a search only when
+
+   C > ``cfg_threshold`` and C > G,
+
+   G = 1.25 x max(0, E - S) + 2 x max(0, E - T) outside a window,
+
+   G = 2 x max(0, E - S) + 2 x max(0, E - T) while a window is open.
+
+The first term stands above the scores of data that filled the earlier block. The second grows
+as data leaves the span, by about twice what its score can gain (0.5L per quiet sample). A new
+preamble is judged against the energy that lay in the span before it began, so outside every
+window a reply with no other reply's data in its span starts a search above ``cfg_threshold``
+alone, at any noise level, because the noise is in S. Inside a window the factor is 2,
+since the residual also takes energy from other replies' pulses that coincide with the open
+reply's, so the corrected total understates their data.
+
+The block totals follow the open window: a confirmation clears both, and a block that ends
+while the span still reaches uncorrected window data (position < j0 + 63) counts as zero,
+because those blocks hold the window's own reply. When a window closes, E becomes the larger of
+E, the newest block and T, and until the next block end E follows T upward, because the blocks
+before were reduced by the window's residual and a reply refused late in the window has only
+started its data. At that next block end both block totals become the larger of the newest
+block and the total of that sample.
 
 *Absorbed reply.* During a peak search the detector keeps two runner-up scores: the
 highest candidate that was replaced by a candidate at least four samples later (before the
@@ -336,31 +377,17 @@ peak), and the highest score at least four samples after the present candidate (
 peak), which starts again at zero with each new candidate. Both start at zero with the
 search. At confirmation the window is marked absorbed when
 
-   before > C(P) >> 1, or after > C(P) - (C(P) >> 2), or C(P) < 42 x level
+   before > C(P) >> 1, or after > C(P) - (C(P) >> 2), or C(P) < 42 x clean level
 
-A single clean reply's own scores four or more samples from its peak stay near 0.42 of the
-peak before it (at P - 28) and near two thirds after it (its first data bits), so the first
-two terms mark a second preamble in the search. The third marks a second reply whose pulses
-fill the winner's quiet slots, which a clean preamble keeps close to zero: it scores close
-to 48 x level, and the term fires when the twelve quiet slots hold more than about 3/8 of
-the pulse slot sum. In an absorbed window every candidate must exceed the early limit
-C(P) + (C(P) >> 1), and so must a crossing in its tail.
-
-*Tail.* A reply that started inside the window can run on after the window closes. After
-the window's last sample (P + 960) the window has a tail, during which its position counts
-on, for as long as one of the last 64 samples has a magnitude above ``cfg_threshold`` >> 6,
-and at most up to position 1,983 (sample P + 1,983), after which the data of any reply that
-started inside the window has left the span. Data that can reach the threshold scores at
-most 32 x level, so its pulse samples are at least ``cfg_threshold`` / 32, twice the quiet
-bound. The run of quiet samples is counted in every sample, so a window whose last 64
-samples were quiet has no tail. In the tail a score starts a search only when it exceeds
-the window's limit as well as ``cfg_threshold`` (the normal limit, or the early limit in an
-absorbed window). Such a search is not an overlap search, and its candidate is confirmed
-at the search end like any search outside a window. A confirmation ends the tail. Without
-a window or a tail, a score above ``cfg_threshold`` starts a search. The tail also ends at
-position 1,983 when the samples are still active, for instance when a reply that started in
-the tail below the limit is still sending data; that data is then judged by
-``cfg_threshold`` alone and can open a window (test=overlaps holds such a chain).
+where clean level = (pulse(P) - (S >> 2)) >> 4, at least zero, is the preamble's pulse level
+above the steady energy. A single clean reply's own scores four or more samples from its peak stay
+near 0.42 of the peak before it (at P - 28) and near two thirds after it (its first data bits),
+so the first two terms mark a second preamble in the search. The third marks a second reply
+whose pulses fill the winner's quiet slots, which a clean preamble keeps close to the floor: it
+scores close to 48 x clean level, and the term fires when the twelve quiet slots hold more than
+about 3/8 of the pulse slot sum above the floor. In an absorbed window every candidate must
+exceed the early limit C(P) + (C(P) >> 1), because the absorbed reply makes the residual skip
+bits of the open reply, whose data then scores up to about 1.66 times the window's peak.
 
 Residual
 ~~~~~~~~
@@ -369,9 +396,11 @@ For window positions 0 to 895, bit k covers positions 8k to 8k + 7. The detector
 half (8k to 8k + 3) and the second half (8k + 4 to 8k + 7) of each bit as its samples arrive.
 When the last sample of a bit arrives and all eight samples arrived while the window was open,
 the stronger half is the first half if its sum is larger, else the second. If the weaker sum is
-below 3 x level and the stronger sum below 5 x level, each of the four stronger-half entries is
-replaced by max(0, h - level) and total is reduced by the sum of min(h, level). The score of
-that same sample already uses the corrected entries.
+below 3 x level and the stronger sum below 5 x level, each of the four stronger-half entries h
+loses r = min(max(0, h - f), level), where f = S >> 6 is the steady energy per sample, and total
+loses the sum of r. A corrected pulse sample thus keeps the noise and any steady interference on
+other channels (a tone, say) at the floor, instead of falling below it into a negative copy of
+the open reply's data. The score of that same sample already uses the corrected entries.
 
 Subtracting the level from the stronger half alone also removes a second reply's pulse wherever
 it shares a half with the open reply, because magnitudes of overlapping replies do not add.
@@ -383,17 +412,17 @@ Measured behaviour
 ~~~~~~~~~~~~~~~~~~
 
 The figures below are from the model (``python3 -m ors_model.preamble measure 8``, run in
-``model``) with threshold 1,024, fraction 128 and noise 0.5 LSB per component. A multiple of the
-threshold is the noiseless peak score of the reply at its sample phase. Every window beyond the
-expected ones is counted as a further window. The unit testbench checks the RTL against the
-model on a subset of these streams, which includes eight pairs at 2 us, equal-strength pairs
-1 to 32 samples apart, two refused replies followed by a reply after their data, and two 2 us
-pairs followed by a third reply.
+``model``) with fraction 128. Each case names its threshold and its noise in LSB rms per
+component. A multiple of the threshold is the noiseless peak score of the reply at its sample
+phase. Every window beyond the expected ones is counted as a further window. The unit
+testbench checks the RTL against the model on a subset of these streams, which includes eight
+pairs at 2 us, equal-strength pairs 1 to 32 samples apart, refused replies followed by a reply
+after their data or over it, and two pairs on 2 and 3 LSB of noise.
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
+   * - Case (threshold 1,024, noise 0.5 LSB unless stated)
      - Result
    * - Isolated reply at 1.2x, 2x, 4x, 16x threshold, eight sample phases, eight offsets
      - Window start at P + 1 on the first sample that the first data half-bit covers for at least
@@ -406,16 +435,34 @@ pairs followed by a third reply.
      - One window, at the stronger reply, in 48 of 48, no further window. The stronger preamble
        wins the first reply's peak search
    * - Equal-strength reply at 4x starting 1 to 32 samples after the first, two pairs each
-     - A further window in 1 of 64
+     - No further window in 64
    * - Equal-strength reply at 4x starting on each of the 112 bit boundaries of the first
        reply's data
-     - Window at the second reply's start in 266 of 448 (59%)
+     - Window at the second reply's start in 268 of 448 (60%), 54 further windows in all
    * - Same, second reply starting at every third sample of the first reply's data
-     - Window at the second reply's start in 199 of 299 (67%)
+     - Window at the second reply's start in 198 of 299 (66%), 28 further windows in all
    * - Reply at 8x; a reply at 2x to 3.5x starting 264 to 944 samples later; a reply at 8x
        starting 980 to 1,020 samples after the second (after its last data sample); 48 trios
      - Windows at the first and third replies, the third without the overlap flag, and no other
        window in 47 of 48; 1 further window in all
+   * - Same with the second reply at 2.8x to 2.9x starting 380 to 492 samples after the first
+     - Windows at the first and third replies only in 48 of 48
+   * - Reply at 8x; a reply at 2x to 2.5x starting 300 to 500 samples later; a reply at 3x to
+       3.8x starting 1,100 to 1,220 samples after the first (outside every window, over the
+       second reply's data); 48 trios
+     - Windows at the first and third replies, the third without the overlap flag, and no other
+       window in 42 of 48; no further window
+   * - Threshold 512, noise 1.5 LSB: reply at 16x; a reply at 4x to 7x starting 1,100 to 1,900
+       samples later; 48 pairs
+     - Windows at both replies without the overlap flag in 48 of 48, no further window
+   * - Threshold 512, noise 1.0 LSB: reply at 2x to 4x; a reply 1.0 to 1.3 times as strong
+       starting 300 to 700 samples later; 48 pairs
+     - Overlap window at the second reply's start in 35 of 48, 3 further windows
+   * - Same on 1.5 LSB
+     - Overlap window at the second reply's start in 39 of 48, 4 further windows
+   * - Threshold 512, noise 1.0 LSB: reply at 3.5x; a reply 1.1 times as strong starting 300
+       to 360 samples later; 48 pairs
+     - 2 windows in 48 pairs away from both replies' starts
    * - Reply at 4x, reply at 8x 16 samples later, third reply at 8x starting 300 to 600
        samples after the second (inside its window); 48 trios
      - One window at the stronger of the pair, no further window; a window at the third reply
@@ -424,14 +471,24 @@ pairs followed by a third reply.
      - Window at the third reply without the overlap flag in 48 of 48, no further window
 
 A weaker later reply is lost when it scores below the limit, and a stronger reply within the
-peak search of an earlier one replaces it. The further window with equal-strength pairs in the
-peak search came from a pair 1 sample apart, which neither runner-up nor the quiet slots mark.
-In the refused-reply trio that missed, the second reply's preamble added to the first reply's
-data scored 6,163 against the normal limit of 3,957, so the second reply opened an overlap
-window, inside which the third reply's search could not start. A third reply inside a window
-that absorbed a reply must exceed 1.5 times the window's peak, which an equal-strength reply
-does not reach. The limit is not lower because bits of the open reply that the residual skips
-leave data that scored up to 1.66 times the window's peak in such windows (in model runs of
-equal-strength pairs 1 to 32 samples apart, made while choosing the rule, not in this
-measurement). A reply that starts less than 64 samples after another reply's data ends, while
-a tail lasts, needs the window's limit as well.
+peak search of an earlier one replaces it. A reply inside a window loses part of its preamble
+where its pulses share a half with the open reply's and the residual takes the open reply's
+level from them. In the missed pairs on 1.0 and 1.5 LSB the second reply's preamble then did
+not cross the threshold, stayed under the normal limit, or opened its window one or two
+samples from its start. A reply whose preamble lies over another reply's data must exceed 1.25
+times that data's energy, and in the six missed trios over a refused reply's data few of that
+reply's pulses fell into the third reply's pulse slots. A third reply inside a window that
+absorbed a reply must exceed 1.5 times the window's peak, which an equal-strength reply does
+not reach.
+
+Two weaknesses come from the energy guard. A reply refused near the end of a window has
+barely started its data when the window closes, so the guard holds little of its energy; in
+the chain of test=overlaps (a reply at 8x, one at 3x starting at position 886 of its window
+and refused, another at 3x starting as the second one's data ends) the refused reply's data
+opened a window 74 samples after the first window's end, and the third reply's preamble inside
+that window did not pass the guard. The case generator (``model/gen_cases.py``) reports both
+expectations of that chain as misses. The end of
+a refused reply's data scores up to 0.93 of its preamble, and where a reply starts there the
+early crossing can open a window up to 28 samples before its preamble peak (2 of 240 trios
+with the second reply at 2.8x to 2.9x in model runs made while choosing the guard, not in this
+measurement).

@@ -14,8 +14,8 @@ WEAK_LIMIT = 3
 STRONG_LIMIT = 5
 MIXED_RATIO = 42
 SEPARATION = 3
-QUIET_RUN = 64
-TAIL_END = 1983
+BLOCK_SAMPLES = 64
+FLOOR_RISE = 10
 
 
 # ----------------------------------------------------------------------------
@@ -49,6 +49,15 @@ class Detector:
         self.pulse_sum = 0
         self.total_sum = 0
 
+        # span energy at block ends and the noise floor
+        self.block_total = 0
+        self.earlier_total = 0
+        self.noise_floor = 0
+        self.floor_valid = False
+        self.block_low = 0x3FF
+        self.low = 0
+        self.refresh = False
+
         # peak search
         self.searching = False
         self.search_count = 0
@@ -56,6 +65,7 @@ class Detector:
         self.search_limited = False
         self.candidate_peak = 0
         self.candidate_pulse = 0
+        self.candidate_clean = 0
         self.candidate_index = 0
         self.candidate_strict = False
         self.since_candidate = -1
@@ -72,8 +82,6 @@ class Detector:
         self.window_corrected = 0
         self.window_overlap = False
         self.window_absorbed = False
-        self.tail = False
-        self.quiet_run = QUIET_RUN
         self.first_half = 0
         self.second_half = 0
         self.bit_complete = False
@@ -83,6 +91,8 @@ class Detector:
         self.index += 1
         history = self.history
         value = magnitude(sample)
+        previous_total = self.total_sum
+        self.block_low = min(self.block_low, value)
 
         # running sums, taps read before the shift
         for entering, leaving in PULSE_TAPS:
@@ -91,22 +101,20 @@ class Detector:
         history.insert(0, value)
         history.pop()
 
-        # quiet run: samples too weak to belong to data that can reach the threshold
-        quiet_before = self.quiet_run
-        if value > self.threshold >> 6:
-            self.quiet_run = 0
-        elif self.quiet_run < QUIET_RUN:
-            self.quiet_run += 1
-
-        # window position and half-bit sums; after the window, a tail while data goes on
+        # window position and half-bit sums; a closing window hands the energy
+        # of its last span to the guard, which then follows the rising energy
+        # up to the next block end, since the window's residual reduced the
+        # data of other replies in the blocks before
         fix = False
-        if self.window_open or self.tail:
+        if self.window_open:
             self.window_position += 1
-            if self.window_open and self.window_position >= WINDOW_SAMPLES:
+            if self.window_position >= WINDOW_SAMPLES:
                 self.window_open = False
-                self.tail = quiet_before < QUIET_RUN
-        if self.tail and (self.quiet_run == QUIET_RUN or self.window_position >= TAIL_END):
-            self.tail = False
+                self.block_total = max(self.block_total, previous_total)
+                self.earlier_total = max(self.earlier_total, self.block_total)
+                self.refresh = True
+        if self.refresh and not self.window_open:
+            self.earlier_total = max(self.earlier_total, previous_total)
         if self.window_open and self.window_position < DATA_SAMPLES:
             phase = self.window_position % BIT_SAMPLES
             if phase == 0:
@@ -119,16 +127,17 @@ class Detector:
                 self.second_half += value
             fix = phase == BIT_SAMPLES - 1 and self.bit_complete
 
-        # residual of the stronger half
+        # residual of the stronger half, down to the noise floor
         if fix:
             if self.first_half > self.second_half:
                 stronger, weaker, ages = self.first_half, self.second_half, range(HALF_BIT, BIT_SAMPLES)
             else:
                 stronger, weaker, ages = self.second_half, self.first_half, range(HALF_BIT)
             level = self.window_level
+            floor = self.steady() >> 6
             if weaker < WEAK_LIMIT * level and stronger < STRONG_LIMIT * level:
                 for age in ages:
-                    removed = min(history[age], level)
+                    removed = min(max(0, history[age] - floor), level)
                     history[age] -= removed
                     self.total_sum -= removed
 
@@ -156,12 +165,11 @@ class Detector:
             elif self.since_candidate >= SEPARATION and score > self.after_peak:
                 self.after_peak = score
 
-        # threshold crossing, none while an overlap window is open, and in a
-        # window's tail only above the window's limit
+        # threshold crossing, none while an overlap window is open, and above
+        # the energy guard
         blocked = self.window_open and self.window_overlap
-        guarded = self.tail and score <= self.normal_limit()
         if (self.enable and not self.searching and not blocked and score > self.threshold
-                and not guarded):
+                and score > self.energy_guard(previous_total)):
             self.searching = True
             self.search_count = 0
             self.search_overlap = self.window_open
@@ -169,27 +177,54 @@ class Detector:
             self.before_peak = 0
             self.after_peak = 0
             self.take_candidate(score)
+
+        # block end: span energy, noise floor and the block's lowest magnitude
+        if self.index % BLOCK_SAMPLES == BLOCK_SAMPLES - 1:
+            self.low = self.block_low
+            self.block_low = 0x3FF
+            uncorrected = (self.window_open and
+                           self.window_position < self.window_corrected + HISTORY - 1)
+            if self.refresh and not self.window_open:
+                self.block_total = max(self.block_total, self.total_sum)
+                self.earlier_total = self.block_total
+            else:
+                self.earlier_total = self.block_total
+                self.block_total = 0 if uncorrected else self.total_sum
+            self.refresh = False
+            if not self.floor_valid or self.total_sum < self.noise_floor:
+                self.noise_floor = self.total_sum
+                self.floor_valid = True
+            else:
+                self.noise_floor += ((self.total_sum - self.noise_floor) >> FLOOR_RISE) + 1
         return detection
+
+    def steady(self):
+        """Span energy that scores nothing: the noise floor, or a steady level such as a
+        tone, which keeps every sample of the last block at or above its lowest magnitude."""
+        return max(self.noise_floor, BLOCK_SAMPLES * self.low)
+
+    def energy_guard(self, previous_total):
+        """Score that data of replies already in the span can reach."""
+        excess = max(0, self.earlier_total - self.steady())
+        drop = max(0, self.earlier_total - previous_total)
+        if self.window_open:
+            return 2 * excess + 2 * drop
+        return excess + (excess >> 2) + 2 * drop
 
     def take_candidate(self, score):
         self.candidate_peak = score
         self.since_candidate = -1
         self.candidate_pulse = self.pulse_sum
+        self.candidate_clean = max(0, self.pulse_sum - (self.steady() >> 2)) >> 4
         self.candidate_index = self.index
         # a span that reaches uncorrected data needs a stronger peak
         self.candidate_strict = (self.window_open and
                                  self.window_position < self.window_corrected + HISTORY - 1)
 
-
-    def normal_limit(self):
-        if self.window_absorbed:
+    def overlap_limit(self):
+        if self.candidate_strict or self.window_absorbed:
             return self.window_peak + (self.window_peak >> 1)
         return self.window_limit
-
-    def overlap_limit(self):
-        if self.candidate_strict:
-            return self.window_peak + (self.window_peak >> 1)
-        return self.normal_limit()
 
     def confirm(self):
         lag = self.index - (self.candidate_index + 1)
@@ -200,13 +235,15 @@ class Detector:
         self.window_limit = (self.candidate_peak * self.overlap_fraction) >> 8
         self.window_corrected = (lag + BIT_SAMPLES) & ~(BIT_SAMPLES - 1)
         self.window_overlap = self.search_overlap
-        self.tail = False
         # A runner-up of the search four or more samples from the peak, above half
         # of it before the peak or above three quarters after it, or quiet slots
-        # above 3/8 of the pulse slots, show a second reply absorbed by the search.
+        # above 3/8 of the pulse slots less the noise floor, show a second reply
+        # absorbed by the search.
         self.window_absorbed = (self.before_peak > (self.candidate_peak >> 1) or
                                 self.after_peak > self.candidate_peak - (self.candidate_peak >> 2) or
-                                self.candidate_peak < MIXED_RATIO * self.window_level)
+                                self.candidate_peak < MIXED_RATIO * self.candidate_clean)
+        # the blocks hold the window's own preamble
+        self.block_total = self.earlier_total = 0
         self.bit_complete = False
         return {
             "index": self.index,
@@ -259,7 +296,7 @@ def expected_start(delay):
 
 
 def scenario_streams(generator):
-    """(name, replies, length) tuples; delays are from the stream start."""
+    """(name, replies, length[, noise]) tuples; delays are from the stream start."""
     from . import modes
     scenarios = []
     for multiple in (1.2, 2, 4, 16):
@@ -319,6 +356,27 @@ def scenario_streams(generator):
                       amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
         scenarios.append(("equal at %d samples" % offset, [first, second],
                           100 + offset + GAP_SAMPLES + 200))
+    # a refused reply, and a stronger reply over its data after the window
+    for offset, multiple in ((400, 2.2), (480, 2.5)):
+        first = dict(message=modes.random_df17(generator), delay=100,
+                     amplitude=amplitude_for(8, 0), phases=modes.random_phases(generator))
+        second = dict(message=modes.random_df17(generator), delay=100 + offset,
+                      amplitude=amplitude_for(multiple, 0), phases=modes.random_phases(generator))
+        third = dict(message=modes.random_df17(generator), delay=100 + 1150,
+                     amplitude=amplitude_for(3.4, 0), phases=modes.random_phases(generator))
+        scenarios.append(("refused at %d, reply over its data" % offset, [first, second, third],
+                          100 + 1150 + GAP_SAMPLES))
+    # stronger noise: a reply after a window, and a lone reply with an equal one
+    # inside its window
+    for noise, gap in ((3.0, 1300), (2.0, 500)):
+        first = dict(message=modes.random_df17(generator), delay=100,
+                     amplitude=amplitude_for(16 if gap > 1000 else 3, 0),
+                     phases=modes.random_phases(generator))
+        second = dict(message=modes.random_df17(generator), delay=100 + gap,
+                      amplitude=amplitude_for(5 if gap > 1000 else 3.5, 0),
+                      phases=modes.random_phases(generator))
+        scenarios.append(("noise %g, second reply %d later" % (noise, gap), [first, second],
+                          100 + gap + GAP_SAMPLES, noise))
     for bit in range(4, 112, 9):
         first = dict(message=modes.random_df17(generator), delay=100,
                      amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
@@ -334,9 +392,10 @@ def build_test(seed=2026):
     generator = random.Random(seed)
     samples = []
     truth = []
-    for name, replies, length in scenario_streams(generator):
+    for name, replies, length, *noise in scenario_streams(generator):
         base = len(samples)
-        samples += modes.make_stream(length, replies, TEST_NOISE, generator.getrandbits(32))
+        samples += modes.make_stream(length, replies, noise[0] if noise else TEST_NOISE,
+                                     generator.getrandbits(32))
         truth.append((name, base, [base + reply["delay"] for reply in replies]))
     # noise only, then full-scale random samples
     samples += modes.make_stream(1500, [], 3.0, generator.getrandbits(32))
@@ -390,9 +449,14 @@ def measure(seed=7, trials=4):
         return dict(message=modes.random_df17(generator), delay=delay,
                     amplitude=amplitude_for(multiple, phase), phases=modes.random_phases(generator))
 
-    def run(replies, length):
-        stream = modes.make_stream(length, replies, TEST_NOISE, generator.getrandbits(32))
-        return detect(stream, TEST_THRESHOLD, TEST_FRACTION)
+    def run(replies, length, noise=TEST_NOISE, threshold=TEST_THRESHOLD):
+        stream = modes.make_stream(length, replies, noise, generator.getrandbits(32))
+        return detect(stream, threshold, TEST_FRACTION)
+
+    def windows_at(found, starts):
+        """(windows at the given starts with their overlap flags, further windows)"""
+        at = [(item["start"], item["overlap"]) for item in found if item["start"] in starts]
+        return at, sum(item["start"] not in starts for item in found)
 
     results = {}
     for multiple in (1.2, 2, 4, 16):
@@ -427,21 +491,15 @@ def measure(seed=7, trials=4):
             total += 1
             opened += len(found) > 1
     results["equal within search"] = (opened, total)
-    opened = total = 0
-    for bit in range(112):
-        for _ in range(trials // 2):
-            delay = 164 + 8 * bit
+    for name, delays in (("equal strength", [164 + 8 * bit for bit in range(112)
+                                             for _ in range(trials // 2)]),
+                         ("equal any offset", range(164, 164 + 896, 3))):
+        opened = extra = 0
+        for delay in delays:
             found = run([reply(100, 4), reply(delay, 4)], delay + 1100)
-            total += 1
             opened += any(item["start"] == delay + 64 for item in found)
-    results["equal strength"] = (opened, total)
-    opened = total = 0
-    for offset in range(0, 896, 3):
-        delay = 164 + offset
-        found = run([reply(100, 4), reply(delay, 4)], delay + 1100)
-        total += 1
-        opened += any(item["start"] == delay + 64 for item in found)
-    results["equal any offset"] = (opened, total)
+            extra += sum(item["start"] not in (164, delay + 64) for item in found)
+        results[name] = (opened, extra, len(delays))
     # a weaker reply refused inside a window, then a strong reply after its data
     right = extra = 0
     pairs = 6 * trials
@@ -464,6 +522,58 @@ def measure(seed=7, trials=4):
                          for item in found)
             extra += sum(item["start"] not in (180, third + 64) for item in found)
         results["2 us, third %s" % name] = (right, extra, 6 * trials)
+    # Multiples of 1,024 scaled by 1/2 stand for multiples of the reset threshold 512.
+    # A reply after a window that closed on 1.5 LSB of noise
+    right = extra = 0
+    for _ in range(6 * trials):
+        later = 100 + generator.randint(1100, 1900)
+        found = run([reply(100, 8), reply(later, generator.uniform(2, 3.5))], later + 1300,
+                    1.5, 512)
+        at, further = windows_at(found, (164, later + 64))
+        right += at == [(164, False), (later + 64, False)]
+        extra += further
+    results["after a window, 1.5 LSB"] = (right, extra, 6 * trials)
+    # A refused reply, and a stronger reply over its data after the window
+    right = extra = 0
+    for _ in range(6 * trials):
+        second = 100 + generator.randint(300, 500)
+        third = 100 + generator.randint(1100, 1220)
+        found = run([reply(100, 8), reply(second, generator.uniform(2, 2.5)),
+                     reply(third, generator.uniform(3, 3.8))], third + 1300)
+        at, further = windows_at(found, (164, third + 64))
+        right += at == [(164, False), (third + 64, False)]
+        extra += further
+    results["refused, reply over its data"] = (right, extra, 6 * trials)
+    # A lone reply at 2x to 4x of 512 and one 1.0 to 1.3 times as strong inside its window
+    for noise in (1.0, 1.5):
+        right = extra = 0
+        for _ in range(6 * trials):
+            multiple = generator.uniform(1, 2)
+            second = 100 + generator.randint(300, 700)
+            found = run([reply(100, multiple), reply(second, multiple * generator.uniform(1.0, 1.3))],
+                        second + 1300, noise, 512)
+            at, further = windows_at(found, (164, second + 64))
+            right += (second + 64, True) in at
+            extra += further
+        results["lone pair, %g LSB" % noise] = (right, extra, 6 * trials)
+    # A lone reply at 3.5x of 512 whose window refuses one 1.1 times as strong
+    extra = 0
+    for _ in range(6 * trials):
+        second = 100 + generator.randint(300, 360)
+        found = run([reply(100, 1.75), reply(second, 1.75 * 1.1)], second + 1300, 1.0, 512)
+        extra += windows_at(found, (164, second + 64))[1]
+    results["refused equal, 1.0 LSB"] = (extra, 6 * trials)
+    # A reply at 2.8x to 2.9x refused early in the window, then a reply after its data
+    right = extra = 0
+    for _ in range(6 * trials):
+        second = 100 + generator.randint(380, 492)
+        third = second + generator.randint(980, 1020)
+        found = run([reply(100, 8), reply(second, generator.uniform(2.8, 2.9)), reply(third, 8)],
+                    third + 1300)
+        at, further = windows_at(found, (164, third + 64))
+        right += at == [(164, False), (third + 64, False)]
+        extra += further
+    results["refused early, later reply"] = (right, extra, 6 * trials)
     return results
 
 

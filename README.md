@@ -170,16 +170,19 @@ Open:
   (place_l1_s, route_l1_w), and one site of padding on every cell's right (place_l1_t)
   took placed utilization over the floorplan check's 0.46, so neither is in the flow.
 * Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
-  search, so the weaker reply is lost; equal-strength overlaps open a second window
-  in 59 to 67% of cases; an equal-strength reply inside another's peak search opens a
-  further window in 1 of 64 pairs, and a weaker reply refused by the limit in 1 of 48
-  trios (an overlap window, since its preamble with the open reply's data passed the
-  limit); a reply inside a window whose peak search absorbed another reply must exceed
-  1.5 times the window's peak, so an equal-strength third reply there is lost (a window
-  in 1 of 48 trios); replies below 4 LSB per channel open no window and are not
-  decoded, and every isolated reply from 4 LSB upward is decoded (model measurements,
-  `python3 -m ors_model.preamble measure 8` and `python3 -m ors_model.ppm measure` in
-  `model/`). The design review lists these.
+  search, so the weaker reply is lost; equal-strength overlaps open a second window in
+  60 to 66% of cases, with 54 further windows in 448 pairs and 28 in 299 opening in
+  their data; a reply over the data of a reply refused by the limit is lost in 6 of 48
+  trios, where few of that data's pulses fall into its pulse slots; on 1.0 and 1.5 LSB of
+  noise a reply 1.0 to 1.3 times as strong as a lone reply inside its window gets no
+  window in 13 and 9 of 48 pairs; a reply inside a window whose peak search absorbed
+  another reply must exceed 1.5 times the window's peak (a window at an equal-strength
+  third reply in 1 of 48 trios); a reply refused near a window's end can open a window in
+  its data after the window (the chain of test=overlaps, which `model/gen_cases.py`
+  lists as a miss); replies below 4 LSB per channel open no window and are not decoded,
+  and every isolated reply from 4 LSB upward is decoded (model measurements, `python3
+  -m ors_model.preamble measure 8` and `python3 -m ors_model.ppm measure` in `model/`).
+  The design review lists these.
 
 ## Tools
 
