@@ -66,10 +66,13 @@ source $platform_dir/setRC.tcl
 # Cells kept out of synthesis repairs
 # ----------------------------------------------------------------------------
 
+# and2_0 carries npc 0.16 um inside its left edge, which breaks npc.2 beside
+# any neighbour whose npc meets that edge; and2_1 has no such notch.
 set dont_use {
   sky130_fd_sc_hd__probe_p_*
   sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 set_dont_use $dont_use
 

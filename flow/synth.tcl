@@ -11,10 +11,11 @@ set sram_lib    $build_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.l
 set period_ps   13333
 
 # Enable flops are left out: their scan twin (sedfxtp) costs each path about
-# 0.4 ns at the slow corner, against 0.2 ns for a mux ahead of sdfxtp.
+# 0.4 ns at the slow corner, against 0.2 ns for a mux ahead of sdfxtp. and2_0
+# is left out against npc.2 (flow/common.tcl).
 set dont_use {}
 foreach pattern {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-                 sky130_fd_sc_hd__edf*} {
+                 sky130_fd_sc_hd__edf* sky130_fd_sc_hd__and2_0} {
   lappend dont_use -dont_use $pattern
 }
 
