@@ -57,8 +57,11 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 ## Status
 
-The RTL was frozen at commit 2a078e1. It changed since at c5547e1 and at dae09b0, each
-time for tests that failed on it, which that commit's message names with the mends. The
+The RTL was frozen at commit 2a078e1. It changed since at c5547e1, at dae09b0 and at
+b33672b (the preamble detector's energy guard, `runs/detector_guard.rst`), each time for
+tests that failed on it, which that commit's message names with the mends. The layout,
+sign-off and own checks described below are of the RTL of dae09b0; b33672b has no
+finished layout yet. The
 constraints gained 0.25 ns of pin skew between `clk` and `axi_clk` at b93a6ef. Any later
 RTL change must name, in its commit message, the report, review item or failing test
 that calls for it.
