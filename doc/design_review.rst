@@ -167,7 +167,8 @@ settled in the specification and given a test, as the table below shows.
 Open Points
 ===========
 
-The following weaknesses were found while testing and are not fixed.
+The following weaknesses were found while testing and are not fixed. The figures are from
+the model on 0.5 LSB rms of noise per component unless stated.
 
 * A stronger reply that starts 2 us after a weaker one lies inside the weaker reply's
   64-sample peak search, so only the stronger reply gets a window and the weaker one is

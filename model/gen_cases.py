@@ -989,6 +989,8 @@ def case_overlaps():
     case.mark()
     start = unfollowed_data(case, top.sample_at(case.now) + 100)
     case.mark()
+    start = window_end(case, start)
+    case.mark()
     noisy_unfollowed(case, start)
     return case
 
@@ -1045,6 +1047,10 @@ EQUAL_PAIR_SEEDS = (11,)
 OVER_DATA_SEEDS = (1, 2)
 CHAIN_SEED = 1
 UNFOLLOWED_QUIET = 3000
+# Streams whose third reply starts 50 to 110 samples after the window's end,
+# where the energy that the closing window hands to the guard decides (named
+# by their own seeds, each starting on a 64-sample block of the detector)
+WINDOW_END_STREAMS = ("early:59", "early:140")
 
 # Parts at the reset threshold on stronger noise (sigma in LSB per component)
 QUIET_AFTER_SEEDS = (1,)
@@ -1117,6 +1123,18 @@ def unfollowed_streams(kind, seed):
                              preamble.amplitude_for(generator.uniform(2, 3.5), 0.0))
         return generator, [first, later], 1.5, (first, later)
     raise ValueError(kind)
+
+
+def window_end_stream(name):
+    """A reply at 8x, a refused one at 2x to 3.5x and a third at 3x to 8x."""
+    own = random.Random(zlib.crc32(name.encode()))
+    second = 100 + own.randint(264, 700)
+    third = 100 + own.randint(1024, 1300)
+    replies = [stream_reply(own, 100, preamble.amplitude_for(8, 0.0), message=modes.random_df17(own))]
+    for delay, low, high in ((second, 2, 3.5), (third, 3, 8)):
+        amplitude = preamble.amplitude_for(own.uniform(low, high), 0.0)
+        replies.append(stream_reply(own, delay, amplitude, message=modes.random_df17(own)))
+    return replies, third + 1300, own.getrandbits(32)
 
 
 def equal_pair_stream(seed, distance=None):
@@ -1198,6 +1216,29 @@ def unfollowed_data(case, start):
     case.sink_count()
     counts_since_clear(case, (("WINDOWS_OPENED", windows), ("OVERLAPS", 0),
                               ("WINDOWS_DROPPED", 0)))
+    return top.sample_at(case.now) + 100
+
+
+def window_end(case, start):
+    """Third replies just after a window's end, over a refused reply's data.
+
+    The model loses the third reply of both streams (frontend unit document,
+    Measured behaviour), and the bench holds the RTL to the model's messages.
+    The detector counts blocks from its reset, so each stream starts on a
+    64-sample block as in the model runs that drew it.
+    """
+    case.at(start)
+    case.write(0x08, PAIR_THRESHOLD)
+    case.write(0x20, CLEAR_COUNTERS)
+    position = start + 200
+    for name in WINDOW_END_STREAMS:
+        position += -position % 64
+        replies, length, seed = window_end_stream(name)
+        place_stream(case, position, replies, length, seed)
+        position += length + UNFOLLOWED_QUIET - 1300
+    case.at(position + PROCESS)
+    case.checkpoint("window's end")
+    case.sink_count()
     return top.sample_at(case.now) + 100
 
 

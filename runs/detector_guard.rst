@@ -89,6 +89,21 @@ overlap window at the second reply, and a refused equal reply whose data must
 open no window. Each stream was chosen among those that the detector of
 dae09b0 fails, as the case generator's comments say.
 
+In model runs made while choosing the guard, third replies at 3x to 8x starting
+64 to 340 samples after the window's end over a refused reply's data got their
+window in 179 of 200 trios, against 118 with the detector of dae09b0 (5 further
+windows against 96).
+
+A mutant draw on the first version of these tests (``make bench``) left two
+survivors in the new logic: 21, ``!window_open`` stuck at 0 in the block total's
+refresh at the first block end after a window, and 90, ``window_closing``
+stuck at 0 in the block total's raise when a window closes. Neither changed
+any stream of the bench, because no reply started in the blocks right after a
+window's end. test=overlaps gained a part with two trios whose third reply
+starts there (``WINDOW_END_STREAMS``, each on a 64-sample block of the
+detector, drawn from model runs in which both mutations, applied to the model,
+opened a window at the third reply that the present model does not open).
+
 The chain of test=overlaps (formerly the tail's cap) now expects windows at
 its first and third replies only. The case generator reports both of its
 expectations as misses: the reply refused at position 886 of the first

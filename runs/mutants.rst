@@ -148,3 +148,40 @@ Bench runs, total           51 s                        60 s
 The control survivors on ccea3fb are 93, 96 and 98, as in section 5. The bench
 times are the simulators' wall times summed over the 12 runs, beside a layout
 run; the tail streams add about 40,000 samples to test=overlaps.
+
+7 Survivors after the energy guard (b33672b)
+--------------------------------------------
+
+The energy guard (b33672b, ``runs/detector_guard.rst``) changed
+``rtl/ors_preamble.sv`` and with it the mutant draw. ``make bench`` on b33672b
+caught 30 of 30 over all modules and 15 of 20 in control logic. Two control
+survivors lay in the new logic of ``u_preamble.block_total``: 21,
+``!window_open`` stuck at 0 in the refresh at the first block end after a
+window, and 90, ``window_closing`` stuck at 0 in the raise when a window
+closes. No stream of the bench had a reply starting in the blocks right after
+a window's end, where both decide.
+
+test=overlaps gained the part "window's end" (``WINDOW_END_STREAMS`` in
+``model/gen_cases.py``): two trios whose third reply starts 50 to 110 samples
+after the window's end over a refused reply's data, each placed on a 64-sample
+block of the detector. The model with either mutation applied by hand opens a
+window at a third reply that the present model does not open (51 windows in
+test=overlaps against 52 and 53), and ``make bench`` then caught both. The
+unit streams gained the same two trios. The bench's stamp table grew from
+131,072 to 262,144 samples, since test=overlaps now holds 150,981.
+
+==========================  ==========================  ==========================
+Figure                      b33672b                     With the window's end part
+==========================  ==========================  ==========================
+Draw over all modules       30 of 30                    30 of 30
+Control logic               15 of 20                    17 of 20
+Lines covered               99.58%                      99.58%
+Branches covered            98.86%                      98.86%
+Bench runs, total           66 s                        63 s
+==========================  ==========================  ==========================
+
+The control survivors left are 94 (``SCALE`` constant bit in u_jacobi's round
+type), 97 (``twice_r == 0`` in u_jacobi's rotation phase) and 99 (bit 11 of
+u_seq's cycle count), of the kinds listed in section 5. Each run proved one
+further mutant equivalent. The bench times are the simulators' wall times
+summed over the 12 runs, beside a layout run.

@@ -13,7 +13,7 @@ module ors_tb;
   localparam int SEGMENT_LINES = 4096;
   localparam int SCRIPT_LINES  = 16384;
   localparam int EXPECT_LINES  = 2048;
-  localparam int STAMP_LINES   = 131072;
+  localparam int STAMP_LINES   = 262144;
   localparam int SAMPLE_LEAD   = 16;      // smp_clk edges before sample 0
   localparam int MAX_ERRORS    = 20;
 

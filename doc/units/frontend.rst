@@ -417,7 +417,8 @@ component. A multiple of the threshold is the noiseless peak score of the reply 
 phase. Every window beyond the expected ones is counted as a further window. The unit
 testbench checks the RTL against the model on a subset of these streams, which includes eight
 pairs at 2 us, equal-strength pairs 1 to 32 samples apart, refused replies followed by a reply
-after their data or over it, and two pairs on 2 and 3 LSB of noise.
+after their data, over it or just after the window's end, and two pairs on 2 and 3 LSB of
+noise.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +488,12 @@ the chain of test=overlaps (a reply at 8x, one at 3x starting at position 886 of
 and refused, another at 3x starting as the second one's data ends) the refused reply's data
 opened a window 74 samples after the first window's end, and the third reply's preamble inside
 that window did not pass the guard. The case generator (``model/gen_cases.py``) reports both
-expectations of that chain as misses. The end of
+expectations of that chain as misses. A reply that starts shortly after a window's end over
+a refused reply's data is judged against the energy that the closing window handed over,
+which the guard raises with the span total up to the next block end and so with the new
+reply's own preamble: in model runs made while choosing the guard, third replies at 3x to 8x
+starting 64 to 340 samples after the window's end got their window in 179 of 200 trios, and
+test=overlaps holds two of the misses. The end of
 a refused reply's data scores up to 0.93 of its preamble, and where a reply starts there the
 early crossing can open a window up to 28 samples before its preamble peak (2 of 240 trios
 with the second reply at 2.8x to 2.9x in model runs made while choosing the guard, not in this

@@ -296,7 +296,9 @@ def expected_start(delay):
 
 
 def scenario_streams(generator):
-    """(name, replies, length[, noise]) tuples; delays are from the stream start."""
+    """(name, replies, length[, noise[, seed]]) tuples; delays are from the stream start."""
+    import random
+    import zlib
     from . import modes
     scenarios = []
     for multiple in (1.2, 2, 4, 16):
@@ -377,6 +379,22 @@ def scenario_streams(generator):
                       phases=modes.random_phases(generator))
         scenarios.append(("noise %g, second reply %d later" % (noise, gap), [first, second],
                           100 + gap + GAP_SAMPLES, noise))
+    # a refused reply whose data runs on after the window, and a reply starting 50 to
+    # 110 samples after the window's end, where the energy kept at the window's end
+    # decides (drawn from their own seeds)
+    for name in ("early:59", "early:140"):
+        own = random.Random(zlib.crc32(name.encode()))
+        second = 100 + own.randint(264, 700)
+        third = 100 + own.randint(1024, 1300)
+        replies = [dict(message=modes.random_df17(own), delay=100, amplitude=amplitude_for(8, 0),
+                        phases=modes.random_phases(own))]
+        for delay, low, high in ((second, 2, 3.5), (third, 3, 8)):
+            multiple = own.uniform(low, high)
+            replies.append(dict(message=modes.random_df17(own), delay=delay,
+                                amplitude=amplitude_for(multiple, 0),
+                                phases=modes.random_phases(own)))
+        scenarios.append(("refused, reply after the window's end (%s)" % name, replies,
+                          third + 1300, TEST_NOISE, own.getrandbits(32)))
     for bit in range(4, 112, 9):
         first = dict(message=modes.random_df17(generator), delay=100,
                      amplitude=amplitude_for(4, 0), phases=modes.random_phases(generator))
@@ -392,10 +410,13 @@ def build_test(seed=2026):
     generator = random.Random(seed)
     samples = []
     truth = []
-    for name, replies, length, *noise in scenario_streams(generator):
+    for name, replies, length, *options in scenario_streams(generator):
+        noise, seed = (options + [TEST_NOISE, generator.getrandbits(32)])[:2]
+        if len(options) > 1:
+            # a stream with its own seed starts on a 64-sample block boundary
+            samples += modes.make_stream(-len(samples) % 64, [], noise, seed)
         base = len(samples)
-        samples += modes.make_stream(length, replies, noise[0] if noise else TEST_NOISE,
-                                     generator.getrandbits(32))
+        samples += modes.make_stream(length, replies, noise, seed)
         truth.append((name, base, [base + reply["delay"] for reply in replies]))
     # noise only, then full-scale random samples
     samples += modes.make_stream(1500, [], 3.0, generator.getrandbits(32))

@@ -172,8 +172,9 @@ Open:
   placement sent the first global route over by 37 in the banks' middle channels
   (place_l1_s, route_l1_w), and one site of padding on every cell's right (place_l1_t)
   took placed utilization over the floorplan check's 0.46, so neither is in the flow.
-* Detection: a stronger reply 2 us after a weaker one takes the weaker reply's peak
-  search, so the weaker reply is lost; equal-strength overlaps open a second window in
+* Detection (figures on 0.5 LSB rms of noise per component unless stated): a stronger
+  reply 2 us after a weaker one takes the weaker reply's peak search, so the weaker reply
+  is lost; equal-strength overlaps open a second window in
   60 to 66% of cases, with 54 further windows in 448 pairs and 28 in 299 opening in
   their data; a reply over the data of a reply refused by the limit is lost in 6 of 48
   trios, where few of that data's pulses fall into its pulse slots; on 1.0 and 1.5 LSB of
