@@ -154,10 +154,10 @@ run; the tail streams add about 40,000 samples to test=overlaps.
 
 The energy guard (b33672b, ``runs/detector_guard.rst``) changed
 ``rtl/ors_preamble.sv`` and with it the mutant draw. ``make bench`` on b33672b
-caught 30 of 30 over all modules and 15 of 20 in control logic. Two control
-survivors lay in the new logic of ``u_preamble.block_total``: 21,
+caught 29 of 30 over all modules and 16 of 20 in control logic. Two survivors
+lay in the new logic of ``u_preamble.block_total``: 21 (all modules),
 ``!window_open`` stuck at 0 in the refresh at the first block end after a
-window, and 90, ``window_closing`` stuck at 0 in the raise when a window
+window, and 90 (control), ``window_closing`` stuck at 0 in the raise when a window
 closes. No stream of the bench had a reply starting in the blocks right after
 a window's end, where both decide.
 
@@ -173,10 +173,10 @@ unit streams gained the same two trios. The bench's stamp table grew from
 ==========================  ==========================  ==========================
 Figure                      b33672b                     With the window's end part
 ==========================  ==========================  ==========================
-Draw over all modules       30 of 30                    30 of 30
-Control logic               15 of 20                    17 of 20
-Lines covered               99.58%                      99.58%
-Branches covered            98.86%                      98.86%
+Draw over all modules       29 of 30                    30 of 30
+Control logic               16 of 20                    17 of 20
+Lines covered               passed, figure not kept     99.58%
+Branches covered            passed, figure not kept     98.86%
 Bench runs, total           66 s                        63 s
 ==========================  ==========================  ==========================
 
