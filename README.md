@@ -39,8 +39,8 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Middle channel | design input (now >= 140 um) | 143.26 um (lower macros' pin edge under a gcell line) | route_l1_p's floorplan, 68b4fa0 |
 | Outline | 4:1; die area at most 4,008,000 um2 | die 4,003.84 x 1,000.96 um (4,007,684 um2), core 3,983.60 x 979.20 um | place_l1_k, 118c5c9 |
 | Clock matching | axi_clk and SRAMs at clk's register latency | estimates (SRAM typical view): at slow clk less axi_clk +0.070 ns at their meeting registers (bound 0.25), banks -0.476 and -0.536 ns (bound 0.50, bank 1 over: the own clock report fails); at fast +0.033, -0.166 and -0.189 ns (extracted) | own clock report on route_l1_ak, dae09b0 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (two equivalent survivors and one more in control) | mutant check of CI on a clean clone of ccea3fb (`runs/mutants.rst` section 6) |
-| Coverage | 90% of lines and branches | 99.56% of lines, 98.79% of branches | same run, ccea3fb |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (control survivors 94, 97 and 99; one equivalent mutant in each draw) | mutant check of CI on a clean clone of 1ea43a6 (`runs/mutants.rst` section 7) |
+| Coverage | 90% of lines and branches | 99.58% of lines, 98.86% of branches | same run, 1ea43a6 |
 | Scan chains | 8, one clock each | 8 chains, 8,116 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_ak, dae09b0 |
 | Four-state reset check | no unknown control output | none unknown in 511 samples; the broken variant fails | own reset check, dae09b0 |
 | Global route with the hub box reservation (the route stages' defaults) | no overflow | overflow 0 at the first route and after the clock repeaters, 95 after the first repair round and 157 after the second, single tracks in and beside the hub box; the second round's repair ended at -3.046 ns on the core reset's recovery; over the stage's limit (80 for this run, 12 by default), so the detailed route took the stage's database by hand | route_l1_ak, dae09b0 (`runs/route_rtl_dae09b0.rst`) |
@@ -204,7 +204,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes; on a clean clone of 171425b, whose placement default was `PLACE_KEEP_RESIZE=0`, `4 passed, 1 failed` (the floorplan check: utilization 0.4673 over 0.46, a channel at 2.1 times its cap), so the default went back to 1.0; on a clean clone of aa8baae, beside ECO and sign-off runs, `5 passed, 0 failed` in about 20 minutes; on a clean clone of 892ea72, `5 passed, 0 failed` in about 17 minutes; on a clean clone of 34a1581 (the RTL of c5547e1), at 2 placement threads beside a detailed route, `5 passed, 0 failed` in 24 minutes; on a clean clone of 8e678a1, at 4 placement threads beside a sign-off run, `5 passed, 0 failed` in 25 minutes; on a clean clone of ccea3fb (the RTL of dae09b0), at 4 placement threads beside a layout run, `5 passed, 0 failed` in 25 minutes; on a clean clone of 3816d4c (route_l1_ak's records and pending rows), `5 passed, 0 failed` in 27 minutes.
+check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes; on a clean clone of 171425b, whose placement default was `PLACE_KEEP_RESIZE=0`, `4 passed, 1 failed` (the floorplan check: utilization 0.4673 over 0.46, a channel at 2.1 times its cap), so the default went back to 1.0; on a clean clone of aa8baae, beside ECO and sign-off runs, `5 passed, 0 failed` in about 20 minutes; on a clean clone of 892ea72, `5 passed, 0 failed` in about 17 minutes; on a clean clone of 34a1581 (the RTL of c5547e1), at 2 placement threads beside a detailed route, `5 passed, 0 failed` in 24 minutes; on a clean clone of 8e678a1, at 4 placement threads beside a sign-off run, `5 passed, 0 failed` in 25 minutes; on a clean clone of ccea3fb (the RTL of dae09b0), at 4 placement threads beside a layout run, `5 passed, 0 failed` in 25 minutes; on a clean clone of 3816d4c (route_l1_ak's records and pending rows), `5 passed, 0 failed` in 27 minutes; on a clean clone of 1ea43a6 (the RTL of b33672b and its tests), at 4 placement threads beside a global route, `5 passed, 0 failed` in 28 minutes.
 
 `make signoff` builds everything from synthesis to the finished route's GDS (`6_final`)
 and then runs the whole `signoff run signoff/ors.toml` and the project's own checks;
