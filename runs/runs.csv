@@ -142,3 +142,8 @@ cts_l1_k,route_rtl_dae09b0.rst,1,5_cts,-0.004,6.770,6.472,-0.004,0.037,,,,,tree 
 route_l1_ak,route_rtl_dae09b0.rst,1,6_0_global,,,,,,157,,,,global route stage on cts_l1_k (7 threads; ROUTE_OVERFLOW_LIMIT=80): 0 first; 0 after the clock repeaters; 95 and 157 after the rounds (guides -3.046 ns on reset recovery after round 2); over the limit; the stage database went to the detailed route by hand
 route_l1_ak,route_rtl_dae09b0.rst,1,6_route,-3.013,3.617,2.156,-226.530,-0.273,,0,,,detailed route of route_l1_ak's stage database (14 threads): 42916 after the first iteration; 118 after the fifteenth; 0 after the 31st (2 h 20 min); finish and GDS; timing on the guides' parasitics
 signoff_l1_ak,route_rtl_dae09b0.rst,1,signoff,-6.647,,,,-0.354,,1,68086,,whole sign-off of route_l1_ak by hand (-j 11; --record; checkout of d65947a with its pending rows): SIGNOFF FAIL on one drc marker (npc.2 at 1720.48 741.46); 24 checks passed (routing lvs among them); antenna slack clocks electrical open; setup func -3.920; recovery shift -6.647; IR 0.155%; 99.35 mW
+place_l1_z,route_rtl_b33672b.rst,1,4_place,-4.961,6.691,11.748,-1247.785,0.310,,,71714,,RTL of b33672b with and2_0 kept out (scripts of a7ea473; PLACE_KEEP_RESIZE=0; 7 threads); synthesis 71714 cells; converged at 59.4% utilization
+cts_l1_l,route_rtl_b33672b.rst,1,5_cts,-0.236,6.296,7.512,-1.000,0.038,,,,,tree stage on place_l1_z (7 threads)
+route_l1_al0,route_rtl_b33672b.rst,1,6_0_global,,,,,,,,,,global route stage on cts_l1_l with two repair rounds (7 threads): 0 first; 1 after the clock repeaters; 27 after round 1; round 2's setup repair stopped on GRT-0229 (edge usage 65535)
+route_l1_al,route_rtl_b33672b.rst,1,6_0_global,-7.964,0.525,5.025,-1118.820,-0.094,27,,,,global route stage on cts_l1_l with one repair round (14 threads): 0 first; 1 after the clock repeaters; 27 after round 1 (1159 hold buffers); timing on the guides after the round's incremental route
+route_l1_al1,route_rtl_b33672b.rst,1,6_0_global,-7.205,0.036,4.729,-9993.247,-1.005,1,,,,global route stage on cts_l1_l without repair rounds (14 threads), to compare; its detailed route was stopped after two minutes and route_l1_al's guides went on
