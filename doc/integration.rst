@@ -229,24 +229,25 @@ therefore treat each clock pin as a sink with the insertion delay given below, s
 the registers on both sides of a port see the same edge.
 
 The figures come from the clock report (``flow/clock_report.tcl``, as ``make signoff``
-runs it) on the routed database of route_l1_ak, the layout of the RTL of dae09b0, with
+runs it) on the routed database of route_l1_al, the layout of the RTL of b33672b, with
 extracted parasitics. They are figures of the base revision, and those of the SRAM rows
-are estimates, because the SRAM has a typical view only. At ss, bank 1's SRAMs lie
-outside their bound, so the own clock report fails there. The narrowed revision has not
-been routed yet and has no figures.
+are estimates, because the SRAM has a typical view only. At ss, the registers that
+``clk`` and ``axi_clk`` share and both banks' SRAMs lie outside their bounds, so the own
+clock report fails there. The narrowed revision has not been routed yet and has no
+figures.
 
-.. table:: Clock latency, run route_l1_ak, base revision
+.. table:: Clock latency, run route_l1_al, base revision
 
    =============================================  ============  ============  =======
    Quantity                                       ss_100C_1v60  ff_n40C_1v95  Bound
    =============================================  ============  ============  =======
-   clk, mean latency of its registers             3.482 ns      1.313 ns      ..
-   clk, skew of its registers                     1.981 ns      0.741 ns      ..
-   axi_clk, skew of its registers                 0.701 ns      0.284 ns      ..
-   smp_clk, skew of its registers                 0.255 ns      0.079 ns      ..
-   clk less axi_clk at the registers they share   0.070 ns      0.033 ns      0.25 ns
-   clk registers less bank 0 SRAMs                -0.476 ns     -0.166 ns     0.50 ns
-   clk registers less bank 1 SRAMs                -0.536 ns     -0.189 ns     0.50 ns
+   clk, mean latency of its registers             3.679 ns      1.390 ns      ..
+   clk, skew of its registers                     1.710 ns      0.626 ns      ..
+   axi_clk, skew of its registers                 0.767 ns      0.277 ns      ..
+   smp_clk, skew of its registers                 0.100 ns      0.048 ns      ..
+   clk less axi_clk at the registers they share   -0.585 ns     -0.216 ns     0.25 ns
+   clk registers less bank 0 SRAMs                -0.679 ns     -0.230 ns     0.50 ns
+   clk registers less bank 1 SRAMs                -0.534 ns     -0.181 ns     0.50 ns
    =============================================  ============  ============  =======
 
 The rising edges of ``axi_clk`` and ``clk`` must be aligned at the block pins within

@@ -64,12 +64,80 @@ round before ``make gds`` (the run's logs are kept outside the tree).
 ----------------
 
 The detailed route of ``6_1_global.odb`` (route_l1_al's stage database,
-passed on by ``make gds``) runs at 14 threads (``logs/6_route.log``). The
-markers after its first iterations were 52,464, 29,493 and 27,379, against
-52,210 after the first for route_l1_aj and 42,916 for route_l1_ak.
+passed on by ``make gds``) ended with no marker after 30 iterations in
+1 h 15 min at 14 threads (``logs/6_route.log``), against 31 iterations and
+2 h 20 min for route_l1_ak. The markers after each iteration were:
 
-4 Sign-off
-----------
+::
 
-No sign-off has run on this layout yet; the README's figures are those of
-route_l1_ak and signoff_l1_ak (``runs/route_rtl_dae09b0.rst``).
+   52,464 29,493 27,379 7,729 2,297 1,133 641 391 355 304 90 56 56 3 3 3
+   3 3 3 2 2 2 2 2 2 2 1 1 1 0
+
+On the guides' parasitics the route stage read -7.964 ns setup at slow
+(clk, u_mac lane 0 a_im[2] to im_re[25], -1,062.3 ns in all), +3.852 ns
+for axi_clk, +6.126 ns for smp_clk and -0.447 ns hold at slow (axi_clk)
+(``reports/6_route.clocks.txt``). Finish and GDS were written by ``make
+gds`` (76% utilization of the core at finish). ``runs/route.png`` is this
+database.
+
+4 Sign-off (signoff_l1_al)
+--------------------------
+
+Run by hand with the commands of ``make signoff`` on ``6_final.odb`` and
+``6_final.gds``: first ``--only antenna,slack,clocks,electrical`` (not
+recorded, its own output folder) to key the pending rows to the failing
+items, then the whole run, ``-j 12 --record``, at the checkout of 5b34702
+with those rows (check lines in ``runs/signoff_l1_al.txt``, figures in
+``runs/signoff.csv``). Verdict SIGNOFF OPEN: 25 checks pass, drc (236
+rules), LVS and routing among them, and antenna, slack, clocks and
+electrical are open, each failing item under its own row in
+``signoff/pending``:
+
+==================================  ==========================  ==========================
+Figure                              signoff_l1_ak               signoff_l1_al
+==================================  ==========================  ==========================
+Setup, func, ss                     -3.920 ns (410 endpoints)   -7.909 ns (666 endpoints):
+                                                                u_mac lane 0 a_im[2] to
+                                                                im_re[25]; +1.838 ns at tt
+Setup, shift, ss                    -1.763 ns (49)              +0.985 ns
+Recovery, shift, ss                 -6.647 ns (2,152 of 2,347)  -0.416 ns (214 of 2,507),
+                                                                rst_n to u_preamble
+                                                                arrival_stamp[10] RESET_B
+Hold, ss / tt / ff                  -0.239 / -0.354 / -0.208    -0.303 / -0.233 / -0.194
+                                                                (u_bank0 capture[104] to
+                                                                u_regs counter[222] SCD)
+Antenna nets                        769                         853
+Clock slew at tt                    1,539.3 ps (170 pins)       494.5 ps (266 pins)
+Port skew at ss, clk / axi_clk      0.600 / 0.928 ns            0.979 / 1.474 ns
+Slew pins over at ss                1,423                       1,913 (worst u_preamble
+                                                                _12176_/B 10.46 ns)
+Capacitance pins over at ss         192                         305 (worst u_regs
+                                                                event_q[0]/Q 713.3 fF)
+IR drop, worst rail                 0.155%                      0.156% (VDD)
+Power, tt, test=workload            99.35 mW                    101.1 mW
+Logic cells (sign-off's count)      68,086                      70,998
+DRC                                 1 marker (npc.2)            pass
+LVS, routing                        pass                        pass
+==================================  ==========================  ==========================
+
+The npc.2 marker of signoff_l1_ak is gone with and2_0, and its pending row
+with it. The func setup miss is a multiply path of the MAC lane that met
+timing at the tree (worst -0.236 ns elsewhere) and lost it on the guides
+after the repair round, which inserted 1,159 hold buffers before its
+incremental route; which of the two made the loss was not analysed. No
+ECO round ran on this layout.
+
+5 Own checks
+------------
+
+Run by hand with the commands of ``make signoff`` on ``6_final.odb`` (the
+clock report's fast corner and its perturbed run by hand after its slow
+corner failed): the scan shift simulation passes on all eight chains (8,276
+flops) and its broken variant fails; the four-state reset simulation passes
+and its broken variant fails; the clock report fails at slow, clk less
+axi_clk at their meeting registers -0.585 ns (bound 0.25) and the SRAMs of
+bank 0 and bank 1 -0.679 and -0.534 ns from clk's registers (bound 0.50),
+while every figure passes at fast (-0.216, -0.230 and -0.181 ns), and its
+perturbed run fails as it must; the floorplan check on the final database
+fails on keepouts, a channel at 2.4 times its density cap (limit 2.0), and
+passes its other checks.

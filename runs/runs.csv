@@ -147,3 +147,5 @@ cts_l1_l,route_rtl_b33672b.rst,1,5_cts,-0.236,6.296,7.512,-1.000,0.038,,,,,tree 
 route_l1_al0,route_rtl_b33672b.rst,1,6_0_global,,,,,,,,,,global route stage on cts_l1_l with two repair rounds (7 threads): 0 first; 1 after the clock repeaters; 27 after round 1; round 2's setup repair stopped on GRT-0229 (edge usage 65535)
 route_l1_al,route_rtl_b33672b.rst,1,6_0_global,-7.964,0.525,5.025,-1118.820,-0.094,27,,,,global route stage on cts_l1_l with one repair round (14 threads): 0 first; 1 after the clock repeaters; 27 after round 1 (1159 hold buffers); timing on the guides after the round's incremental route
 route_l1_al1,route_rtl_b33672b.rst,1,6_0_global,-7.205,0.036,4.729,-9993.247,-1.005,1,,,,global route stage on cts_l1_l without repair rounds (14 threads), to compare; its detailed route was stopped after two minutes and route_l1_al's guides went on
+route_l1_al,route_rtl_b33672b.rst,1,6_route,-7.964,3.852,6.126,-1062.287,-0.447,,0,,,detailed route of route_l1_al's stage database (14 threads): 52464 after the first iteration; 3 after the fourteenth; 0 after the 30th (1 h 15 min); finish and GDS; timing on the guides' parasitics
+signoff_l1_al,route_rtl_b33672b.rst,1,signoff,-7.909,,,,-0.303,,0,70998,,whole sign-off of route_l1_al by hand (-j 12; --record; checkout of 5b34702 with its pending rows): SIGNOFF OPEN; 25 checks passed (drc lvs routing among them); antenna slack clocks electrical open; shift recovery -0.416; IR 0.156%; 101.1 mW

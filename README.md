@@ -11,9 +11,9 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database of route_l1_ak (the RTL and scripts of dae09b0;
-its detailed route ended with no marker, `runs/route_rtl_dae09b0.rst`), the layout that
-signoff_l1_ak judged: the two banks of SRAMs at the ends, the hub of logic in the
+The picture shows the routed database of route_l1_al (the RTL of b33672b and the
+scripts of a7ea473; its detailed route ended with no marker, `runs/route_rtl_b33672b.rst`),
+the layout that signoff_l1_al judged: the two banks of SRAMs at the ends, the hub of logic in the
 centre, the register column at the west edge and the middle channels between the macro
 rows. It draws cells and macros, not wires; darker pixels hold more cell area. It was
 made by `flow/layout_png.py` on that database (as `make picture_route`).
@@ -27,31 +27,31 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -3.920 ns in func at sign-off, an estimate (SRAM typical view, derated 10%): 410 endpoints, 341 ns in all, worst the scan hop u_bank0 capture[33] to u_regs counter[235] SCD; the route's guides had no repair session and no ECO round followed | signoff_l1_ak, layout and RTL of dae09b0 |
-| AXI clock 37.5 MHz | >= 0 | +3.617 ns on the guides' parasitics after the detailed route, with 0.25 ns of pin skew to clk in the uncertainty (sign-off gives one worst slack for all clocks) | route_l1_ak, dae09b0 |
-| Sample clock 8 MHz | >= 0 | +2.156 ns on the guides' parasitics after the detailed route | route_l1_ak, dae09b0 |
-| Hold, every corner | >= 0 | estimates (SRAM typical view, derated 10%): -0.239 ns at ss (2 endpoints), -0.354 ns at tt (13), -0.208 ns at ff (13), in both modes; worst u_bank0 capture_valid[1] to rd_data[42] | signoff_l1_ak, layout and RTL of dae09b0 |
-| Shift mode | slack >= 0 | estimates (SRAM typical view): setup -1.763 ns (49 endpoints, rst_n to u_axi s_axi_rdata[25]); recovery -6.647 ns (2,152 of 2,347 endpoints, rst_n through the test-mode reset bypass to u_preamble window_open); hold as above | signoff_l1_ak, layout and RTL of dae09b0 |
-| Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench of signoff_l1_ak, dae09b0 |
-| Logic cells | 74,000 ceiling, 37,000 planned | 68,086 logic cells in the final netlist, 68,794 cells in synthesis (sign-off's counts) | signoff_l1_ak, layout and RTL of dae09b0 |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -7.909 ns in func at ss at sign-off, an estimate (SRAM typical view, derated 10%): 666 endpoints, 1,333 ns in all, worst u_mac lane 0 a_im[2] to im_re[25]; +1.838 ns at tt; the guides had one repair round and no ECO round followed | signoff_l1_al, layout of b33672b |
+| AXI clock 37.5 MHz | >= 0 | +3.852 ns on the guides' parasitics after the detailed route, with 0.25 ns of pin skew to clk in the uncertainty (sign-off gives one worst slack for all clocks) | route_l1_al, b33672b |
+| Sample clock 8 MHz | >= 0 | +6.126 ns on the guides' parasitics after the detailed route | route_l1_al, b33672b |
+| Hold, every corner | >= 0 | estimates (SRAM typical view, derated 10%): -0.303 ns at ss (2 endpoints), -0.233 ns at tt (7), -0.194 ns at ff (12), in both modes; worst u_bank0 capture[104] to u_regs counter[222] SCD at ss and tt, u_axi read_addr[5] to u_regs counter[217] at ff | signoff_l1_al, layout of b33672b |
+| Shift mode | slack >= 0 | estimates (SRAM typical view): setup +0.985 ns at ss; recovery -0.416 ns (214 of 2,507 endpoints, rst_n through the test-mode reset bypass to u_preamble arrival_stamp[10]); hold as above | signoff_l1_al, layout of b33672b |
+| Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench of signoff_l1_al, b33672b |
+| Logic cells | 74,000 ceiling, 37,000 planned | 70,998 logic cells in the final netlist, 71,706 cells in synthesis (sign-off's counts) | signoff_l1_al, layout of b33672b |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
 | Hub density before the tree | about 53% (plan) | 0.53 | place_l1_i, 12e85b9 |
 | Middle channel | design input (now >= 140 um) | 143.26 um (lower macros' pin edge under a gcell line) | route_l1_p's floorplan, 68b4fa0 |
 | Outline | 4:1; die area at most 4,008,000 um2 | die 4,003.84 x 1,000.96 um (4,007,684 um2), core 3,983.60 x 979.20 um | place_l1_k, 118c5c9 |
-| Clock matching | axi_clk and SRAMs at clk's register latency | estimates (SRAM typical view): at slow clk less axi_clk +0.070 ns at their meeting registers (bound 0.25), banks -0.476 and -0.536 ns (bound 0.50, bank 1 over: the own clock report fails); at fast +0.033, -0.166 and -0.189 ns (extracted) | own clock report on route_l1_ak, dae09b0 |
+| Clock matching | axi_clk and SRAMs at clk's register latency | estimates (SRAM typical view): at slow clk less axi_clk -0.585 ns at their meeting registers (bound 0.25, over), banks -0.679 and -0.534 ns (bound 0.50, both over: the own clock report fails); at fast -0.216, -0.230 and -0.181 ns (extracted) | own clock report on route_l1_al, b33672b |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (control survivors 94, 97 and 99; one equivalent mutant in each draw) | mutant check of CI on a clean clone of 1ea43a6 (`runs/mutants.rst` section 7) |
 | Coverage | 90% of lines and branches | 99.58% of lines, 98.86% of branches | same run, 1ea43a6 |
-| Scan chains | 8, one clock each | 8 chains, 8,116 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_ak, dae09b0 |
-| Four-state reset check | no unknown control output | none unknown in 511 samples; the broken variant fails | own reset check, dae09b0 |
-| Global route with the hub box reservation (the route stages' defaults) | no overflow | overflow 0 at the first route and after the clock repeaters, 95 after the first repair round and 157 after the second, single tracks in and beside the hub box; the second round's repair ended at -3.046 ns on the core reset's recovery; over the stage's limit (80 for this run, 12 by default), so the detailed route took the stage's database by hand | route_l1_ak, dae09b0 (`runs/route_rtl_dae09b0.rst`) |
-| Detailed route | no marker | 0 after 31 iterations (2 h 20 min at 14 threads): 42,916 after the first, 118 after the fifteenth; finish and GDS written | route_l1_ak, dae09b0 |
-| Sign-off of route_l1_ak's layout | SIGNOFF PASS | SIGNOFF FAIL: drc fails on one npc.2 marker; 24 checks passed, routing and LVS among them; antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure | signoff_l1_ak (`--record`), layout of dae09b0, checkout of d65947a (`runs/signoff_l1_ak.txt`) |
+| Scan chains | 8, one clock each | 8 chains, 8,276 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check on route_l1_al, b33672b |
+| Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check, b33672b |
+| Global route with the hub box reservation (the route stages' defaults, one repair round) | no overflow | overflow 0 at the first route, 1 after the clock repeaters and 27 after the repair round (27 gcells, 12 in the hub box); with the stock two rounds the second stopped on GRT-0229; the round's incremental route left the guides at -7.964 ns setup; over the default limit of 12 (200 for this run) | route_l1_al, b33672b (`runs/route_rtl_b33672b.rst`) |
+| Detailed route | no marker | 0 after 30 iterations (1 h 15 min at 14 threads): 52,464 after the first, 3 after the fourteenth; finish and GDS written | route_l1_al, b33672b |
+| Sign-off of route_l1_al's layout | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed, drc, LVS and routing among them; antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure | signoff_l1_al (`--record`), layout of b33672b, checkout of 5b34702 (`runs/signoff_l1_al.txt`) |
 | ECO round with an incremental route (not used by the present layout) | no marker; slack >= 0 | on route_l1_ae the edits reached -1.138 ns setup and +0.051 ns hold on sign-off's extraction, but kept wires are fixed for the router and the changed nets' route stood at 3,930 markers after one attempt; stopped | eco_l1_ae, eco_l1_ae2, aa8baae (`runs/eco_incremental.rst`) |
-| DRC, LVS | clean | drc: 1 marker, npc.2 at (1720.48, 741.46), an o21ai_0 abutting an and2_0 (SRAMs as black boxes, density not checked); lvs and routing pass | signoff_l1_ak, layout and RTL of dae09b0 |
-| Antennas | none | 769 nets over the ratio (no diodes: the ECO round's antenna step is not in the build) | signoff_l1_ak, layout and RTL of dae09b0 |
-| IR drop, power | 3% per rail | 0.155% (2.8 mV, VDD) at 99.35 mW, fed at the plan's points; estimates, since the SRAM's power is only its Liberty's | signoff_l1_ak, layout and RTL of dae09b0 |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 1,539.3 ps on 170 register clock pins at tt (worst u_bank0 rd_data[42]); port skew at ss axi_clk 0.928 ns (9 of 95 port registers over) and clk 0.600 ns (3 of 203) (estimates, SRAM typical view) | signoff_l1_ak, layout and RTL of dae09b0 |
-| Electrical | no slew or capacitance miss; a buffer at each port | slew over at 1,423 pins at ss, 38 at tt, 17 at ff (worst wire23530/A 11.7 ns); capacitance over at 192 pins at ss, 3 at tt and 2 at ff (worst u_bank0 capture[33]/Q 1,055 fF); fanout and port buffers pass | signoff_l1_ak, layout and RTL of dae09b0 |
+| DRC, LVS | clean | drc passes (236 rules; SRAMs as black boxes, density not checked); lvs and routing pass | signoff_l1_al, layout of b33672b |
+| Antennas | none | 853 nets over the ratio (no diodes: the ECO round's antenna step is not in the build) | signoff_l1_al, layout of b33672b |
+| IR drop, power | 3% per rail | 0.156% (2.81 mV, VDD) and 0.151% (VSS) at 101.1 mW, fed at the plan's points; estimates, since the SRAM's power is only its Liberty's | signoff_l1_al, layout of b33672b |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 494.5 ps on 266 register clock pins at tt (worst u_regs counter[81]); port skew at ss clk 0.979 ns (199 of 204 port registers over) and axi_clk 1.474 ns (27 of 95), at tt 0.508 and 0.801 ns (estimates, SRAM typical view) | signoff_l1_al, layout of b33672b |
+| Electrical | no slew or capacitance miss; a buffer at each port | slew over at 1,913 pins at ss, 103 at tt, 63 at ff (worst u_preamble _12176_/B 10.46 ns); capacitance over at 305 pins at ss, 17 at tt and 5 at ff (worst u_regs event_q[0]/Q 713.3 fF); fanout and port buffers pass | signoff_l1_al, layout of b33672b |
 | Narrowed outline, pin displacement | zero displacement on N, S, W; east pins shifted in order | floorplan and power grid built; the check passes on them (0.000 um on N, S and W; east shifted by 158.590 um) and fails on a pin moved by one track; not yet routed | scratch build of the scripts of dc84c5e |
 | Narrowed outline, placement and global route | placed utilization within the check's 0.52; no overflow | at a placement target of 0.68: 0.534, first global route overflow 13,170 (logic spilled into the west column); at 0.80: 0.5255, overflow 89 in the hub | place_n_a/route_n_a, a2e998f; place_n_b/route_n_b, scripts of b7b8785 with the target set by hand (the default since 2247f52) |
 
@@ -59,78 +59,80 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 The RTL was frozen at commit 2a078e1. It changed since at c5547e1, at dae09b0 and at
 b33672b (the preamble detector's energy guard, `runs/detector_guard.rst`), each time for
-tests that failed on it, which that commit's message names with the mends. The layout,
-sign-off and own checks described below are of the RTL of dae09b0; b33672b has no
-finished layout yet. The
+tests that failed on it, which that commit's message names with the mends. The
 constraints gained 0.25 ns of pin skew between `clk` and `axi_clk` at b93a6ef. Any later
 RTL change must name, in its commit message, the report, review item or failing test
 that calls for it.
 
 The design is not signed off. The latest whole `signoff run signoff/ors.toml` (both
-modes, ss, tt and ff) is run signoff_l1_ak, `-j 11 --record` at the checkout of d65947a,
-by hand on the routed database and GDS of route_l1_ak with the pending rows of the
-commit that records it (check lines in `runs/signoff_l1_ak.txt`, figures in
-`runs/signoff.csv`). route_l1_ak is the layout of the RTL of dae09b0, made by `make
-global_route` and `make gds` with `PLACE_KEEP_RESIZE=0` and `ROUTE_OVERFLOW_LIMIT=80`
-and the route stages' other defaults, except that its global route stage ended at
-overflow 157 (over that limit) and the detailed route took that database by hand
-(`runs/route_rtl_dae09b0.rst`). The detailed route ended with no marker after 31
-iterations (2 h 20 min). Verdict SIGNOFF FAIL: drc fails on one npc.2 marker, where an
-o21ai_0 abuts an and2_0 in u_mac; 24 checks pass, routing and LVS among them. Antenna,
-slack, clocks and electrical stand in `signoff/pending`, in rows keyed to the failing
-items, each naming every item it covers with its figure: setup -3.920 ns in func and
-hold -0.354 ns (estimates, since the SRAM has a typical view only), shift recovery
--6.647 ns on the core reset's tree, 769 antenna nets, 1,423 slew pins over at ss, clock
-slew 1,539.3 ps at tt, and the port skew of both clocks. The npc.2 marker has a row
-added after the run. Those misses come from guides whose repair rounds left the reset
-tree at -3.046 ns and overflow 157, which no repair session saw, and no ECO round
-repaired the routed layout. route_l1_aj, the layout of the RTL of c5547e1, had fared
-better on the same settings (signoff_l1_aj: setup -1.492 ns, recovery -0.335 ns, DRC
-clean; `runs/route_rtl_c5547e1.rst`).
+modes, ss, tt and ff) is run signoff_l1_al, `-j 12 --record` at the checkout of 5b34702,
+by hand on the routed database and GDS of route_l1_al with the pending rows of the
+commit that records it (check lines in `runs/signoff_l1_al.txt`, figures in
+`runs/signoff.csv`). route_l1_al is the layout of the RTL of b33672b with the scripts of
+a7ea473, which keep and2_0 out of synthesis and repairs against npc.2, made from an
+empty build folder by `make gds` with `PLACE_KEEP_RESIZE=0`, `ROUTE_OVERFLOW_LIMIT=200`
+and `ROUTE_REPAIR_ROUNDS=1` and the route stages' other defaults. With the stock two
+repair rounds its global route stage stopped on GRT-0229 in the second; a stage without
+rounds was tried and stopped, and the one-round database was put back by hand
+(`runs/route_rtl_b33672b.rst`). The detailed route ended with no marker after 30
+iterations (1 h 15 min). Verdict SIGNOFF OPEN: 25 checks pass, drc, LVS and routing
+among them. Antenna, slack, clocks and electrical stand in `signoff/pending`, in rows
+keyed to the failing items, each naming every item it covers with its figure: setup
+-7.909 ns in func at ss (u_mac lane 0, +1.838 ns at tt) and hold -0.303 ns (estimates,
+since the SRAM has a typical view only), shift recovery -0.416 ns on the core reset's
+tree, 853 antenna nets, 1,913 slew pins over at ss, clock slew 494.5 ps at tt, and the
+port skew of both clocks. Those misses come from guides whose repair round, and the
+incremental route after it, left -7.964 ns, which no repair session saw, and no ECO
+round repaired the routed layout. route_l1_aj (RTL of c5547e1) and route_l1_ak (RTL of
+dae09b0) read -1.492 and -3.920 ns of setup at sign-off on two rounds
+(`runs/route_rtl_c5547e1.rst`, `runs/route_rtl_dae09b0.rst`).
 
 The ECO round (`make eco`, judged by `make signoff ECO_ROUND=1`: `flow/eco.tcl`, `flow/eco_guides.tcl`,
 `flow/eco_route.tcl`, `flow/eco_antenna.tcl`, `flow/clock_balance_lib.tcl`) is not part
 of the build: its incremental route did not end in the hub on route_l1_ae at commit
 aa8baae, where it last ran (`runs/eco_incremental.rst`), and it has not run on
-route_l1_ak. `make signoff` therefore judges the finished route (`6_final`).
+route_l1_al. `make signoff` therefore judges the finished route (`6_final`).
 
-The project's own checks on route_l1_ak's database (by hand, with the commands of `make
-signoff`): the scan shift simulation passes on all eight chains and its broken variant
-fails; the four-state reset simulation passes and its broken variant fails; the clock
-report fails at slow, bank 1's SRAMs -0.536 ns from clk's registers (bound 0.50), while
-bank 0 and clk less axi_clk pass and every figure passes at fast, and its perturbed run
-fails as it must; the floorplan check on the final database fails on keepouts, a
-channel at 2.3 times its density cap (limit 2.0), and passes its other checks. Both
-stand in `signoff/pending` under keys of their own.
+The project's own checks on route_l1_al's database (by hand, with the commands of `make
+signoff`): the scan shift simulation passes on all eight chains (8,276 flops) and its
+broken variant fails; the four-state reset simulation passes and its broken variant
+fails; the clock report fails at slow, where clk less axi_clk at their meeting registers
+reads -0.585 ns (bound 0.25) and the SRAMs of bank 0 and bank 1 -0.679 and -0.534 ns from
+clk's registers (bound 0.50), while every figure passes at fast, and its perturbed run
+fails as it must; the floorplan check on the final database fails on keepouts, a channel
+at 2.4 times its density cap (limit 2.0), and passes its other checks. Both stand in
+`signoff/pending` under keys of their own.
 
 Open:
 
-* Timing repair after the route: route_l1_ak's guides had no repair session, and their
-  second repair round left the core reset's tree at -3.046 ns with overflow 157; the
-  ECO round's incremental route does not end in the hub, where every changed net meets
-  fixed kept wires. Setup therefore misses by 3.920 ns in func at ss (a scan hop from
-  u_bank0 capture[33], whose driver carries 1,055 fF, to u_regs counter[235] SCD),
-  shift recovery by 6.647 ns and hold by 0.354 ns (u_bank0 capture_valid[1] to
-  rd_data[42]).
-* DRC: one npc.2 marker at (1720.48, 741.46), u_mac/g_lane[0].u_lane/_4643_ (o21ai_0)
-  abutting _4644_ (and2_0); the flow pads no such pair, and no ECO moved the cell.
-* Antennas: 769 nets over the ratio; their diodes would come in the ECO round's antenna
+* Timing repair after the route: route_l1_al's guides had one repair round (the second
+  stopped on GRT-0229) and no repair session; the round's hold repair added 1,159
+  buffers, and after its incremental route the guides read -7.964 ns. The ECO round's
+  incremental route does not end in the hub, where every changed net meets fixed kept
+  wires. Setup therefore misses by 7.909 ns in func at ss (u_mac lane 0 a_im[2] to
+  im_re[25]; +1.838 ns at tt), shift recovery by 0.416 ns and hold by 0.303 ns (u_bank0
+  capture[104] to u_regs counter[222] SCD). The cause of the MAC path's loss between
+  the tree (-0.236 ns worst) and the round's incremental route was not analysed.
+* Antennas: 853 nets over the ratio; their diodes would come in the ECO round's antenna
   step.
-* Clocks: 170 register clock pins over the 150 ps slew limit at tt (worst 1,539.3 ps,
-  u_bank0 rd_data[42]). Port skew at ss: axi_clk 0.928 ns, clk 0.600 ns. The own clock
-  report's bank 1 at slow is -0.536 ns (bound 0.50). `flow/clock_balance_lib.tcl`
-  balances port registers in the ECO round, which has not run on this layout.
-* Electrical: 1,423 slew and 192 capacitance misses at ss (worst wire23530/A and
-  u_bank0 capture[33]/Q).
+* Clocks: 266 register clock pins over the 150 ps slew limit at tt (worst 494.5 ps,
+  u_regs counter[81]). Port skew at ss: clk 0.979 ns (199 of 204 port registers over),
+  axi_clk 1.474 ns. The own clock report fails at slow (clk less axi_clk -0.585 ns,
+  banks -0.679 and -0.534 ns). `flow/clock_balance_lib.tcl` balances port registers in
+  the ECO round, which has not run on this layout.
+* Electrical: 1,913 slew and 305 capacitance misses at ss (worst u_preamble _12176_/B
+  and u_regs event_q[0]/Q).
 * Own checks: the clock report and the floorplan check (keepouts) fail, above.
-* The global route stage of route_l1_ak ended at overflow 157 (route_l1_aj's at 58),
-  over its default limit of 12, so `make signoff` from an empty build folder stops at that stage unless
-  `ROUTE_OVERFLOW_LIMIT` is raised and the stage's database taken on, as this run did by
-  hand. The placement needs `PLACE_KEEP_RESIZE=0` (the default 1.0 stopped place_l1_m
-  on a divergence at overflow 0.231, a known limitation of the placer's revert); at 0
-  the placed utilization (0.4673 in place_l1_u) is over the floorplan check's 0.46, so
-  the default stays 1.0 for CI. No `make signoff` has run from an empty build folder.
-* The block is larger than planned: 68,086 logic cells against the plan's 37,000,
+* The global route stage of route_l1_al ended at overflow 27 with one repair round
+  (route_l1_ak's at 157 and route_l1_aj's at 58 with two), over its default limit of 12,
+  so `make signoff` from an empty build folder stops at that stage unless
+  `ROUTE_OVERFLOW_LIMIT` is raised, and with the default two rounds it stops on
+  GRT-0229. The placement needs `PLACE_KEEP_RESIZE=0` (the default 1.0 stopped
+  place_l1_m on a divergence at overflow 0.231, a known limitation of the placer's
+  revert); at 0 the placed utilization (0.4673 in place_l1_u) is over the floorplan
+  check's 0.46, so the default stays 1.0 for CI. No `make signoff` has run from an empty
+  build folder.
+* The block is larger than planned: 70,998 logic cells against the plan's 37,000,
   mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580, within the
   one-lane goal of 19,950.
@@ -161,9 +163,10 @@ Open:
   violations after the first iteration and 104,004 after the second, twice the base's
   (56,426 in route_l1_ae), and was stopped (`runs/narrow.rst` section 5). It is not
   routed and has no sign-off run; the views and `make signoff` cover the base only.
-* Only one detailed route fits in a session here. The present flow's route ends only
+* A detailed route takes one to two and a half hours here. The present flow's route ends only
   with the hub box reservation (route_l1_ae: 0 after 53 iterations in 2 h 23 min;
-  route_l1_aj: 0 after 43 in 2 h 26 min; route_l1_ak: 0 after 31 in 2 h 20 min); without it, route_l1_s left 1,253 violations after 13
+  route_l1_aj: 0 after 43 in 2 h 26 min; route_l1_ak: 0 after 31 in 2 h 20 min; route_l1_al:
+  0 after 30 in 1 h 15 min); without it, route_l1_s left 1,253 violations after 13
   iterations in 3.9 hours at 6 threads, route_l1_u with 11,803 diodes from the global
   route stage 3,309 after 12 in 3.5 hours, and route_l1_z 783 after 16 in 3 h 53 min.
   A detailed route keeps the wires of nets without guides and routes the rest whole, so
