@@ -123,9 +123,13 @@ LVS, routing                        pass                        pass
 The npc.2 marker of signoff_l1_ak is gone with and2_0, and its pending row
 with it. The func setup miss is a multiply path of the MAC lane that met
 timing at the tree (worst -0.236 ns elsewhere) and lost it on the guides
-after the repair round, which inserted 1,159 hold buffers before its
-incremental route; which of the two made the loss was not analysed. No
-ECO round ran on this layout.
+after the repair round. On the routed database with the guides' parasitics
+(``report_checks`` to im_re[25] at slow, by hand) the start register
+a_im[2] (sdfxtp_1) drives 0.545 pF on its Q net, at 7.9 ns of slew and
+6.2 ns of delay, and the clkinv_1 behind it drives 16 loads at 2.3 ns of
+slew and 5.0 ns of delay; the rest of the path takes about 9.4 ns. Whether
+the load comes from the scan hop on that net or from a detour of the
+round's incremental route was not traced. No ECO round ran on this layout.
 
 5 Own checks
 ------------

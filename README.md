@@ -111,8 +111,9 @@ Open:
   incremental route does not end in the hub, where every changed net meets fixed kept
   wires. Setup therefore misses by 7.909 ns in func at ss (u_mac lane 0 a_im[2] to
   im_re[25]; +1.838 ns at tt), shift recovery by 0.416 ns and hold by 0.303 ns (u_bank0
-  capture[104] to u_regs counter[222] SCD). The cause of the MAC path's loss between
-  the tree (-0.236 ns worst) and the round's incremental route was not analysed.
+  capture[104] to u_regs counter[222] SCD). On the guides the MAC path's start
+  register drives 0.545 pF at 7.9 ns of slew; whether the scan hop on that net or a
+  detour of the round's incremental route made the load was not traced.
 * Antennas: 853 nets over the ratio; their diodes would come in the ECO round's antenna
   step.
 * Clocks: 266 register clock pins over the 150 ps slew limit at tt (worst 494.5 ps,
