@@ -208,7 +208,7 @@ bash .ci/run
 
 It runs `make ci`, which runs the bench with coverage and mutants through `signoff`, the flow
 through placement, the early sign-off run on the placed database and the floorplan
-check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes; on a clean clone of 171425b, whose placement default was `PLACE_KEEP_RESIZE=0`, `4 passed, 1 failed` (the floorplan check: utilization 0.4673 over 0.46, a channel at 2.1 times its cap), so the default went back to 1.0; on a clean clone of aa8baae, beside ECO and sign-off runs, `5 passed, 0 failed` in about 20 minutes; on a clean clone of 892ea72, `5 passed, 0 failed` in about 17 minutes; on a clean clone of 34a1581 (the RTL of c5547e1), at 2 placement threads beside a detailed route, `5 passed, 0 failed` in 24 minutes; on a clean clone of 8e678a1, at 4 placement threads beside a sign-off run, `5 passed, 0 failed` in 25 minutes; on a clean clone of ccea3fb (the RTL of dae09b0), at 4 placement threads beside a layout run, `5 passed, 0 failed` in 25 minutes; on a clean clone of 3816d4c (route_l1_ak's records and pending rows), `5 passed, 0 failed` in 27 minutes; on a clean clone of 1ea43a6 (the RTL of b33672b and its tests), at 4 placement threads beside a global route, `5 passed, 0 failed` in 28 minutes.
+check, after the overflow count check (`make route_overflow`), and ends with a line `N passed, N failed`. On a clean clone of commit af3d606 it ended `5 passed, 0 failed` in about 16 minutes; on a clean clone of a90087a, run at 4 placement and 2 flow threads beside two routing runs, `5 passed, 0 failed` in about 37 minutes; on a clean clone of bfa42c5, at 2 placement and 2 flow threads beside a routing run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of fd6db38, at the default threads beside a sign-off run, `5 passed, 0 failed` in about 18 minutes; on a clean clone of d051bda, beside a detailed route, `5 passed, 0 failed` in about 15 minutes; on a clean clone of 171425b, whose placement default was `PLACE_KEEP_RESIZE=0`, `4 passed, 1 failed` (the floorplan check: utilization 0.4673 over 0.46, a channel at 2.1 times its cap), so the default went back to 1.0; on a clean clone of aa8baae, beside ECO and sign-off runs, `5 passed, 0 failed` in about 20 minutes; on a clean clone of 892ea72, `5 passed, 0 failed` in about 17 minutes; on a clean clone of 34a1581 (the RTL of c5547e1), at 2 placement threads beside a detailed route, `5 passed, 0 failed` in 24 minutes; on a clean clone of 8e678a1, at 4 placement threads beside a sign-off run, `5 passed, 0 failed` in 25 minutes; on a clean clone of ccea3fb (the RTL of dae09b0), at 4 placement threads beside a layout run, `5 passed, 0 failed` in 25 minutes; on a clean clone of 3816d4c (route_l1_ak's records and pending rows), `5 passed, 0 failed` in 27 minutes; on a clean clone of 1ea43a6 (the RTL of b33672b and its tests), at 4 placement threads beside a global route, `5 passed, 0 failed` in 28 minutes; on a clean clone of 3b87bb0 (route_l1_al's records and pending rows), `5 passed, 0 failed` in 28 minutes.
 
 `make signoff` builds everything from synthesis to the finished route's GDS (`6_final`)
 and then runs the whole `signoff run signoff/ors.toml` and the project's own checks;
