@@ -30,7 +30,7 @@ stopped in round 2's setup repair on ``[ERROR GRT-0229] Vertical edge
 usage exceeds the maximum allowed. (19, 80) usage=65535 limit=2200``, an
 underflow of the incremental global route's edge usage while the resizer
 restores guides, of the kind reported for OpenROAD's incremental route
-during repair_timing (issue 10254 of The-OpenROAD-Project/OpenROAD). The
+during repair_timing (The-OpenROAD-Project/OpenROAD, report 10254). The
 stage ran again with one round (``ROUTE_REPAIR_ROUNDS=1``):
 
 ================================  ========  ===========================
