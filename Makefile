@@ -11,12 +11,12 @@ SHELL       := /bin/bash
 
 export DESIGN       := ors
 export BUILD_DIR    ?= build/ors
-export FLOW_THREADS ?= 4
+export FLOW_THREADS ?= 14
 export FLOW_SDC     ?= constraints/func.sdc
 export MAC_LANES    ?=
 
 # Global placement may take 8 threads on an otherwise idle machine.
-PLACE_THREADS ?= 8
+PLACE_THREADS ?= 7
 export PLACE_DENSITY ?= 0.68
 # The placer keeps its timing-driven buffers only below this overflow. At
 # 1.0 its second pass removed 8,730 buffers and the placement stopped on a
@@ -136,6 +136,8 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	DB_IN=$(BUILD_DIR)/5_1_cts_tree.odb DB_OUT=$@ $(BACKEND_ENV) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 
+# Overflow limits of the global route, judged at sign-off by the own check
+# route_limits; a route over its limit is a miss there, and the stages go on.
 # The first global route must end without overflow. The repair rounds'
 # incremental routes may leave a few gcells over in the hub box: route_l1_ae
 # ended its stage at 12, and its detailed route ended with no marker. The
@@ -146,7 +148,9 @@ export ROUTE_OVERFLOW_LIMIT ?= 12
 # Repair rounds on the guides at global route. Without them route_l1_r read
 # -5.9 ns at sign-off, with them route_l1_p -1.7 ns; their incremental routes
 # left overflow only while the reserved capacity sent nets round the banks.
-export ROUTE_REPAIR_ROUNDS ?= 2
+# One round: in route_l1_al the second stopped on GRT-0229, an underflow of
+# the incremental route's edge usage (runs/route_rtl_b33672b.rst).
+export ROUTE_REPAIR_ROUNDS ?= 1
 # Antenna repair iterations on the guides at the end of the stage. Off: the
 # 11,803 diodes of five iterations (route_l1_u) left a detailed route that
 # did not end in a session (3,309 violations after 12 iterations, 3 h 30 min);
@@ -292,27 +296,41 @@ eco: $(BUILD_DIR)/7_eco.gds
 # ----------------------------------------------------------------------------
 
 # The whole sign-off run on the final database (the ECO round's, or with
-# ECO_ROUND=0 the route's), then the project's own
-# checks. Every step runs, and the target fails if any of them failed; a
-# SIGNOFF OPEN verdict (every miss pending) counts as passed. The run's
-# figures are compared with runs/signoff.csv (its record check); with
-# SIGNOFF_RECORD=--record they are written there instead.
+# ECO_ROUND=0 the route's), then the project's own checks (flow/own_checks.sh).
+# Every step runs. A SIGNOFF OPEN verdict (every miss pending) counts as
+# passed. An own check that fails is a listed miss where signoff/pending has
+# a row keyed by its name, which gives its figure; the target fails on any
+# other failed step, and on a listed check that passes, whose row must then
+# go. The run's figures are compared with runs/signoff.csv (its record
+# check); with SIGNOFF_RECORD=--record they are written there instead.
 SIGNOFF_OUT    := build/signoff/ors
 SIGNOFF_RECORD ?=
-OWN_CHECKS  := scan_shift reset_x clock_report check_final
+OWN_CHECKS  := route_limits scan_shift reset_x clock_report check_final
 
-.PHONY: signoff check_final
+.PHONY: signoff check_final route_limits own_checks_test
 signoff: $(FINAL_GDS)
 	@failed=0; \
 	signoff run signoff/ors.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) $(SIGNOFF_FILES) \
 	  -D odb=$(FINAL_DB) -D gds=$(FINAL_GDS) \
 	  2>&1 | tee $(LOGS)/signoff.log || failed=$$((failed + 1)); \
-	for step in $(OWN_CHECKS); do \
-	  echo "==== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "==== $$step failed"; }; \
-	done; \
+	MAKE="$(MAKE)" flow/own_checks.sh $(OWN_CHECKS) 2>&1 | tee $(LOGS)/own_checks.log || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed steps"; \
 	test $$failed -eq 0
+
+# The listed-miss rule of flow/own_checks.sh on stand-in steps, and on a bad
+# input that must fail
+own_checks_test:
+	tests/own_checks/run.sh
+	! tests/own_checks/run.sh broken > /dev/null 2>&1
+
+# The overflow limits of the global route (flow/route_limits.py on the
+# stage's limits file), then the check on a file with a route over its limit,
+# which must fail.
+ROUTE_LIMITS := $(BUILD_DIR)/reports/6_0_global.limits $(if $(filter 0,$(ROUTE_REPAIR_SESSION)),,$(BUILD_DIR)/reports/6_1_global.limits)
+
+route_limits: $(BUILD_DIR)/6_1_global.odb
+	python3 flow/route_limits.py $(ROUTE_LIMITS)
+	! python3 flow/route_limits.py tests/route_limits/over.limits > $(LOGS)/route_limits_broken.log 2>&1
 
 scan_shift: $(FINAL_DB)
 	tests/scan_shift/run.sh $(FINAL_DB)
@@ -354,7 +372,7 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := route_overflow bench place early check
+CI_STEPS := route_overflow own_checks_test bench place early check
 
 .PHONY: ci
 ci:

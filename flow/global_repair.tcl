@@ -32,11 +32,8 @@ if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0} {
 global_connect
 check_placement -verbose
 
-if {$overflow > $overflow_limit} {
-  write_db $build_dir/${route_name}_overflow.odb
-  error "route: global route overflow $overflow at the end of the repair, over the limit $overflow_limit"
-}
-puts "route: global route overflow $overflow at the end of the repair"
+file delete $build_dir/reports/$route_name.limits
+route_limit $overflow $overflow_limit "at the end of the repair" $reports.congestion_repair.rpt
 check_antennas -report_file $build_dir/reports/$route_name.antenna_guides.rpt
 
 # ----------------------------------------------------------------------------

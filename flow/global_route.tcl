@@ -12,18 +12,20 @@ source flow/route_session.tcl
 # Routing layers and reserved capacity (flow/route_lib.tcl).
 route_layer_settings
 
-# The global route must end without overflow before the detailed route
-# (ROUTE_OVERFLOW_LIMIT, 0 in the Makefile). The first whole route is held
-# to the limit here, and the last route of the repair session that follows
-# (flow/global_repair.tcl); the incremental routes between them only report
-# theirs. Over the limit a session writes its database with the guides for
-# inspection and stops.
+# Overflow limits (ROUTE_FIRST_OVERFLOW_LIMIT and ROUTE_OVERFLOW_LIMIT in the
+# Makefile): the first whole route is held to the first, and the route whose
+# guides go to the detailed route (this stage's last, or the repair
+# session's, flow/global_repair.tcl) to the second; the incremental routes
+# between them only report theirs. Each held figure goes to the stage's
+# limits file (route_limit in flow/route_lib.tcl), and a route over its limit
+# is a miss of the own check route_limits at sign-off, not a stop.
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 # ROUTE_FIRST_OVERFLOW_LIMIT, where set, holds the first whole route to a
 # limit of its own: the repair rounds route the congested nets again, and
 # the repair session's last route is still held to ROUTE_OVERFLOW_LIMIT.
 set first_limit [expr {[info exists ::env(ROUTE_FIRST_OVERFLOW_LIMIT)] && $::env(ROUTE_FIRST_OVERFLOW_LIMIT) ne "" ? $::env(ROUTE_FIRST_OVERFLOW_LIMIT) : $overflow_limit}]
 
+file delete $build_dir/reports/$route_name.limits
 pin_access
 set congestion $build_dir/reports/$route_name.congestion.rpt
 set reports $build_dir/reports/$route_name
@@ -76,8 +78,10 @@ set overflow [route_global $congestion none "after the clock repeaters" \
 # macro's corner, where repair_design's buffer wire16812 left a net from
 # x = 826 to 1,561 um round the macro. Those loops came from the capacity
 # reserved on met1 and met2 (runs/route_detour.rst); with the present
-# reservation the rounds run again (ROUTE_REPAIR_ROUNDS, 2 in the Makefile),
-# and route_l1_s ended them at +0.015 ns with no overflow.
+# reservation the rounds run again, and route_l1_s ended two of them at
+# +0.015 ns with no overflow. ROUTE_REPAIR_ROUNDS is 1 in the Makefile: in
+# route_l1_al a second round stopped on GRT-0229, an underflow of the
+# incremental route's edge usage (runs/route_rtl_b33672b.rst).
 set repair_rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 0}]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   estimate_parasitics -global_routing
@@ -136,9 +140,8 @@ if {$antenna_iterations > 0} {
 puts "route: global route overflow $overflow at the end of the stage"
 # Without the repair session (ROUTE_REPAIR_SESSION=0) these guides go to the
 # detailed route, so the limit holds them here.
-if {[info exists ::env(ROUTE_REPAIR_SESSION)] && $::env(ROUTE_REPAIR_SESSION) == 0 && $overflow > $overflow_limit} {
-  write_db $build_dir/${route_name}_overflow.odb
-  error "route: global route overflow $overflow at the end of the stage, over the limit $overflow_limit (no repair session)"
+if {[info exists ::env(ROUTE_REPAIR_SESSION)] && $::env(ROUTE_REPAIR_SESSION) == 0} {
+  route_limit $overflow $overflow_limit "at the end of the stage" $congestion
 }
 check_antennas -report_file $build_dir/reports/$route_name.antenna_guides.rpt
 

@@ -311,8 +311,8 @@ proc destroy_wires {touched} {
 }
 
 # A global route, whole or the end of an incremental one, its congestion
-# report and, unless the limit is "none", the overflow limit. Returns the
-# overflow. The router writes an incremental route's report to the file
+# report and, unless the limit is "none", the overflow limit, which
+# route_limit records. Returns the overflow. The router writes an incremental route's report to the file
 # named in the session's first global_route call, not to one named at
 # -end_incremental (run route_l1_p wrote its repair round's report over the
 # first one), so every call names the same file, and each report is kept
@@ -331,16 +331,31 @@ proc route_global {congestion overflow_limit label kept {mode whole}} {
   if {[file exists $congestion]} {
     file copy $congestion $kept
   }
-  if {$overflow_limit ne "none" && $overflow > $overflow_limit} {
-    puts [exec head -n 40 $congestion]
-    write_db $::build_dir/[file rootname [file tail $::env(DB_OUT)]]_overflow.odb
-    error "route: global route overflow $overflow $label, over the limit $overflow_limit, see $kept"
-  }
   puts "route: global route overflow $overflow $label"
   if {$overflow} {
     puts [exec grep -E "comment|bbox" $congestion]
   }
+  if {$overflow_limit ne "none"} {
+    route_limit $overflow $overflow_limit $label $kept
+  }
   return $overflow
+}
+
+# An overflow held to a limit. The figure, the limit and the report go on a
+# line of the stage's limits file (reports/STAGE.limits), which the own
+# check route_limits (flow/route_limits.py) judges at sign-off. A route over
+# its limit is a miss there; the stage goes on, so that the detailed route
+# and sign-off still judge the layout.
+proc route_limit {overflow limit label kept} {
+  set name [file rootname [file tail $::env(DB_OUT)]]
+  set out [open $::build_dir/reports/$name.limits a]
+  puts $out [join [list $overflow $limit $label $kept] "\t"]
+  close $out
+  if {$overflow > $limit} {
+    puts "route: MISS global route overflow $overflow $label, over the limit $limit, see $kept"
+  } else {
+    puts "route: global route overflow $overflow $label, within the limit $limit"
+  }
 }
 
 # One repair round on the guides' parasitics: repair_design, setup repair
