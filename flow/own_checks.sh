@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
 # own_checks.sh
-# The project's own checks at sign-off, with their listed misses
+# The project's own checks and CI's steps, with their listed misses
 # ----------------------------------------------------------------------------
 
 # own_checks.sh STEP... runs `make STEP` for each step (MAKE from the
@@ -39,5 +39,5 @@ for step in "$@"; do
     echo "==== $step failed"
   fi
 done
-echo "own_checks: $passed passed, $listed listed misses, $failed failed"
+echo "$passed passed, $listed listed misses, $failed failed"
 [ "$failed" -eq 0 ]
