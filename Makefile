@@ -24,8 +24,8 @@ export PLACE_DENSITY ?= 0.68
 # floorplan check's ceiling of 0.46, so make check fails at placement, a
 # miss listed in signoff/pending. At 1.0 the placement passes the check
 # (0.4580), but its first global route overflowed by 51 at the hub box's
-# west edge, and its detailed route still had 118 markers after 26
-# iterations (runs/route_make_signoff.rst).
+# west edge, and its detailed route still had 43 markers after 29
+# iterations when it was stopped (runs/route_make_signoff.rst).
 export PLACE_KEEP_RESIZE ?= 0
 export PLACE_ROUTABILITY ?= 0
 

@@ -149,3 +149,7 @@ route_l1_al,route_rtl_b33672b.rst,1,6_0_global,-7.964,0.525,5.025,-1118.820,-0.0
 route_l1_al1,route_rtl_b33672b.rst,1,6_0_global,-7.205,0.036,4.729,-9993.247,-1.005,1,,,,global route stage on cts_l1_l without repair rounds (14 threads), to compare; its detailed route was stopped after two minutes and route_l1_al's guides went on
 route_l1_al,route_rtl_b33672b.rst,1,6_route,-7.964,3.852,6.126,-1062.287,-0.447,,0,,,detailed route of route_l1_al's stage database (14 threads): 52464 after the first iteration; 3 after the fourteenth; 0 after the 30th (1 h 15 min); finish and GDS; timing on the guides' parasitics
 signoff_l1_al,route_rtl_b33672b.rst,1,signoff,-7.909,,,,-0.303,,0,70998,,whole sign-off of route_l1_al by hand (-j 12; --record; checkout of 5b34702 with its pending rows): SIGNOFF OPEN; 25 checks passed (drc lvs routing among them); antenna slack clocks electrical open; shift recovery -0.416; IR 0.156%; 101.1 mW
+route_l1_am1,route_make_signoff.rst,1,6_0_global,-4.472,0.504,5.002,-261.092,-0.405,71,,,,global route stage at PLACE_KEEP_RESIZE=1.0 (default of caa9b0b) from an empty build folder at the scripts of 71d7c61 (14 threads): 51 first (limit 0); 56 after the clock repeaters; 71 after round 1 (limit 12); its detailed route had 43 markers after 29 iterations (2 h 23 min) and was stopped
+route_l1_am,route_make_signoff.rst,1,6_0_global,-7.964,0.525,5.025,-1118.820,-0.094,27,,,,global route stage at the defaults of d9c7db4 (PLACE_KEEP_RESIZE=0; one repair round; 14 threads) from an empty build folder: 0 first; 1 after the clock repeaters; 27 after round 1 (limit 12: a miss of route_limits); equal to route_l1_al
+route_l1_am,route_make_signoff.rst,1,6_route,-7.964,3.852,6.126,-1062.287,-0.447,,0,,,detailed route (14 threads): the marker count of route_l1_al after each of its 30 iterations; 0 after the 30th (41 min beside route_l1_am1's route); finish and GDS
+signoff_l1_am,route_make_signoff.rst,1,signoff,-7.909,,,,-0.303,,0,70998,,make signoff with no variable set at the checkout of d9c7db4 from an empty build folder (-j 8): SIGNOFF OPEN; 26 checks passed (drc lvs routing record among them); antenna slack clocks electrical open; own checks route_limits clock_report check_final listed misses; exit 0 in 35 min after the GDS
