@@ -230,7 +230,7 @@ the registers on both sides of a port see the same edge.
 
 The figures come from the clock report (``flow/clock_report.tcl``, as ``make signoff``
 runs it) on the routed database of route_l1_al, the layout of the RTL of b33672b, with
-extracted parasitics. route_l1_am, the layout that ``make signoff`` builds from an empty
+extracted parasitics. route_l1_am, the layout of the flow's defaults, built from an empty
 build folder, repeats that database, and its clock report gave the same figures at ss. They are figures of the base revision, and those of the SRAM rows
 are estimates, because the SRAM has a typical view only. At ss, the registers that
 ``clk`` and ``axi_clk`` share and both banks' SRAMs lie outside their bounds, so the own

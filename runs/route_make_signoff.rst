@@ -1,5 +1,5 @@
-Layout and sign-off by make signoff from an empty build folder (route_l1_am, signoff_l1_am)
-==========================================================================================
+Layout from an empty build folder and its sign-off by make signoff (route_l1_am, signoff_l1_am)
+===============================================================================================
 
 ``make signoff`` builds the block from synthesis to the finished route's GDS and
 then runs the sign-off and the own checks. With the defaults of caa9b0b it

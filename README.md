@@ -11,8 +11,8 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database of route_l1_am (the RTL of b33672b, built by `make
-signoff` from an empty build folder at d9c7db4; its detailed route ended with no marker,
+The picture shows the routed database of route_l1_am (the RTL of b33672b, built from an
+empty build folder at the defaults of d9c7db4; its detailed route ended with no marker,
 `runs/route_make_signoff.rst`), the layout that signoff_l1_am judged, which repeats
 route_l1_al's layout: the two banks of SRAMs at the ends, the hub of logic in the
 centre, the register column at the west edge and the middle channels between the macro
@@ -46,7 +46,7 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 | Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check in `make signoff`, b33672b |
 | Global route with the hub box reservation (the route stages' defaults, one repair round) | no overflow: at most 0 at the first route and 12 at the stage's end (`ROUTE_FIRST_OVERFLOW_LIMIT`, `ROUTE_OVERFLOW_LIMIT`) | overflow 0 at the first route, 1 after the clock repeaters and 27 after the repair round (27 gcells, 12 in the hub box), over the stage's limit of 12: a miss of the own check route_limits, listed in `signoff/pending`; the round's incremental route left the guides at -7.964 ns setup | route_l1_am, b33672b (`runs/route_make_signoff.rst`; as route_l1_al) |
 | Detailed route | no marker | 0 after 30 iterations (41 min at 14 threads, beside another route): 52,464 after the first, 3 after the fourteenth, as route_l1_al after each iteration; finish and GDS written | route_l1_am, b33672b |
-| Sign-off by `make signoff` from an empty build folder | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, drc, LVS, routing and the record check (figures within 2% of `runs/signoff.csv`) among them; antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure; the own checks route_limits, clock_report and check_final are listed misses | signoff_l1_am, `make signoff` at the checkout of d9c7db4 (`runs/signoff_l1_am.txt`) |
+| Sign-off by `make signoff` of a layout built from an empty build folder | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, drc, LVS, routing and the record check (figures within 2% of `runs/signoff.csv`) among them; antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure; the own checks route_limits, clock_report and check_final are listed misses | signoff_l1_am, `make signoff` at the checkout of d9c7db4 (`runs/signoff_l1_am.txt`) |
 | ECO round with an incremental route (not used by the present layout) | no marker; slack >= 0 | on route_l1_ae the edits reached -1.138 ns setup and +0.051 ns hold on sign-off's extraction, but kept wires are fixed for the router and the changed nets' route stood at 3,930 markers after one attempt; stopped | eco_l1_ae, eco_l1_ae2, aa8baae (`runs/eco_incremental.rst`) |
 | DRC, LVS | clean | drc passes (236 rules; SRAMs as black boxes, density not checked); lvs and routing pass | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
 | Antennas | none | 853 nets over the ratio (no diodes: the ECO round's antenna step is not in the build) | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
@@ -66,11 +66,12 @@ RTL change must name, in its commit message, the report, review item or failing 
 that calls for it.
 
 The design is not signed off. The latest sign-off is run signoff_l1_am: `make signoff`
-with no variable set, at the checkout of d9c7db4, from an empty build folder
-(`runs/route_make_signoff.rst`; check lines in `runs/signoff_l1_am.txt`). It built
-route_l1_am from synthesis to the GDS, with the RTL of b33672b, then ran the whole
-`signoff run signoff/ors.toml` (both modes, ss, tt and ff) and the own checks, and exited
-0. The layout repeats route_l1_al (`runs/route_rtl_b33672b.rst`) at every stage read, and
+with no variable set, at the checkout of d9c7db4 (`runs/route_make_signoff.rst`; check
+lines in `runs/signoff_l1_am.txt`). route_l1_am, the RTL of b33672b, was built in an
+empty build folder by the stage targets that `make signoff` chains (`make cts`, `make
+global_route`, `make gds`) at the settings that are d9c7db4's defaults; `make signoff`
+then found every stage's content stamp current, ran the whole `signoff run
+signoff/ors.toml` (both modes, ss, tt and ff) and the own checks, and exited 0. The layout repeats route_l1_al (`runs/route_rtl_b33672b.rst`) at every stage read, and
 the sign-off its figures, so that the record check passes against `runs/signoff.csv`
 (written by signoff_l1_al). The global route stage ended at overflow 27, over its limit
 of 12, a miss of the own check route_limits; the detailed route ended with no marker
@@ -244,10 +245,10 @@ stand-in steps. The sign-off run's record check compares its figures with
 log, with a reason given for each check.
 
 Switches of the place and route stages, each in its stage's content stamp (records in
-`runs/route_reserve.rst`). The defaults are the settings of route_l1_am, which `make
-signoff` built from an empty build folder: `PLACE_KEEP_RESIZE` (the placer keeps its
-timing-driven buffers below this overflow; 1.0; at 0 the placed utilization of place_l1_u
-was 0.4673, over the floorplan check's 0.46), `PLACE_ROUTABILITY` (routability-driven
+`runs/route_reserve.rst`). The defaults are the settings of route_l1_am, built from an
+empty build folder: `PLACE_KEEP_RESIZE` (the placer keeps its timing-driven buffers below
+this overflow; 0, whose placement takes 0.4665 of the free area, over the floorplan
+check's 0.46; at 1.0 the check passes, but route_l1_am1's detailed route did not end), `PLACE_ROUTABILITY` (routability-driven
 passes; 0), `ROUTE_REPAIR_ROUNDS` (repair rounds on the guides; 1, since a second stopped on
 GRT-0229 in route_l1_al), `ROUTE_MET1_ADJUST` and `ROUTE_MET2_ADJUST` (reserved capacity;
 0.30 and 0.20), `ROUTE_HUB_ADJUST` (a box in um and a further reservation per layer;
