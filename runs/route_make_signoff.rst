@@ -119,7 +119,10 @@ check_final       fails on keepouts (a channel at 2.4 times its density cap,
                   limit 2.0) and passes its other checks; a listed miss
 ================  ==============================================================
 
-The summary line reads ``2 passed, 3 listed misses, 0 failed``.
+The summary line reads ``2 passed, 3 listed misses, 0 failed``. ``make
+signoff`` ran again at the checkout of ea23f72, whose pending rows differ
+only in their text, and gave the same verdict, the same own-check results
+and exit 0 in 34 minutes.
 ``make own_checks_test`` shows the rule on stand-in steps: a failure with a
 row passes, a failure without one fails, a row under a passing step fails,
 and a missing pending list fails.
@@ -130,4 +133,5 @@ and a missing pending list fails.
 ``bash .ci/run`` on a clean clone of d9c7db4 beside the sign-off run, with an
 empty HOME: ``5 passed, 1 listed misses, 0 failed`` in 1,484 s. The listed
 miss is the floorplan check at placement: utilization 0.4665 against the
-ceiling of 0.46 at ``PLACE_KEEP_RESIZE=0``.
+ceiling of 0.46 at ``PLACE_KEEP_RESIZE=0``. On a clean clone of ea23f72,
+beside the second sign-off run: the same line in 1,325 s.

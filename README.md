@@ -215,9 +215,9 @@ rule on stand-in steps (`make own_checks_test`), the bench with coverage and mut
 through `signoff`, the flow through placement, the early sign-off run on the placed
 database and the floorplan check. Every step runs through `flow/own_checks.sh`, so a step
 that fails passes CI only as a listed miss under a row of its name in `signoff/pending`,
-and the run ends with a line `N passed, N listed misses, N failed`. On a clean clone of
-d9c7db4, beside a sign-off run, it ended `5 passed, 1 listed misses, 0 failed` in 25
-minutes; the listed miss is the floorplan check at placement (utilization 0.4665 over
+and the run ends with a line `N passed, N listed misses, N failed`. On clean clones of
+d9c7db4 and ea23f72, each beside a sign-off run, it ended `5 passed, 1 listed misses, 0
+failed` in 25 and 22 minutes; the listed miss is the floorplan check at placement (utilization 0.4665 over
 0.46). Earlier clean-clone runs are in the commit history.
 
 `make signoff` builds everything from synthesis to the finished route's GDS (`6_final`)
