@@ -366,9 +366,9 @@ reply's, so the corrected total understates their data.
 The block totals follow the open window: a confirmation clears both, and a block that ends
 while the span still reaches uncorrected window data (position < j0 + 63) counts as zero,
 because those blocks hold the window's own reply. When a window closes, E becomes the larger of
-E, the newest block and T, and until the next block end E follows T upward, because the blocks
-before were reduced by the window's residual and a reply refused late in the window has only
-started its data. At that next block end both block totals become the larger of the newest
+E, the newest block and T, and the newest block the larger of itself and T, and until the
+next block end E follows T upward, because the blocks before were reduced by the window's
+residual and a reply refused late in the window has only started its data. At that next block end both block totals become the larger of the newest
 block and the total of that sample.
 
 *Absorbed reply.* During a peak search the detector keeps two runner-up scores: the
