@@ -370,6 +370,12 @@ check_final: $(FINAL_DB)
 bench:
 	signoff run signoff/ors.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
+# The detector model, which the unit testbench matches sample for sample, on the
+# detection cases of Window Processing; a case that misses fails the target.
+.PHONY: detection_cases
+detection_cases:
+	cd model && python3 -m ors_model.preamble cases
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -377,7 +383,7 @@ bench:
 # Every step runs, with the listed-miss rule of the own checks
 # (flow/own_checks.sh): a step that fails passes CI only under a row of its
 # name in signoff/pending.
-CI_STEPS := route_overflow own_checks_test bench place early check
+CI_STEPS := route_overflow own_checks_test detection_cases bench place early check
 
 .PHONY: ci
 ci:

@@ -185,10 +185,12 @@ open a window. Every threshold crossing must therefore also exceed an energy gua
 times (twice, inside a window) the energy that the correlation span held one to two
 64-sample blocks earlier above the steady noise and interference, plus twice the amount by
 which the span's energy has fallen since then (frontend unit document, Replies without a
-window). A preamble with no other reply's data in its span is judged by ``DET_THRESHOLD``
-or the overlap limit alone, at any noise level, and one over another reply's data must
-exceed that data's energy by the same factor. The frontend unit document measures both
-and lists the remaining cases.
+window). A preamble with no other reply's data in its span, or in the span one to two
+blocks earlier, is judged by ``DET_THRESHOLD`` or the overlap limit alone, at any noise
+level. One that lies over another reply's data, or starts within two blocks after another
+reply's data has ended, must also exceed that data's energy by the same factor, so it can
+be refused. The frontend unit document measures these cases (Detection cases) and lists
+the remaining ones.
 
 The application phase of a window does not start until the message of the previous
 window, if any, has entered the output queue. While the queue stays full, the bank

@@ -357,9 +357,13 @@ block before last and T the total of the previous sample, a score C starts a sea
 
 The first term stands above the scores of data that filled the earlier block. The second grows
 as data leaves the span, by about twice what its score can gain (0.5L per quiet sample). A new
-preamble is judged against the energy that lay in the span before it began, so outside every
-window a reply with no other reply's data in its span starts a search above ``cfg_threshold``
-alone, at any noise level, because the noise is in S. Inside a window the factor is 2,
+preamble is judged against the energy that lay in the span before it began, and the noise is in
+S. Outside every window a reply with no other reply's data in its span or in the two blocks
+before it therefore starts a search above ``cfg_threshold`` alone, at any noise level. A reply
+that starts within two blocks after another reply's data has ended is judged against that data
+as well, because E still holds a full span of it and the fall term adds twice that less the new
+preamble's energy. The new reply must then be about 1.3 times as strong as the ended one,
+although none of that data lies in its span (Detection cases below). Inside a window the factor is 2,
 since the residual also takes energy from other replies' pulses that coincide with the open
 reply's, so the corrected total understates their data.
 
@@ -498,3 +502,65 @@ a refused reply's data scores up to 0.93 of its preamble, and where a reply star
 early crossing can open a window up to 28 samples before its preamble peak (2 of 240 trios
 with the second reply at 2.8x to 2.9x in model runs made while choosing the guard, not in this
 measurement).
+
+Detection cases
+~~~~~~~~~~~~~~~
+
+The cases below state Window Processing of the interface specification on groups of replies,
+each group in a stream of its own from reset. A reply at sample s has its preamble at s to
+s + 63, so its own window starts at s + 64, and a window within two samples of a reply's start
+counts as that reply's. A group is as required when every window it requires opened with the
+stated overlap flag and no window opened where no reply starts. All replies have the phase of
+sample 0. ``python3 -m ors_model.preamble cases`` (run in ``model``, ``make detection_cases``)
+prints the counts and fails when a case misses. The unit testbench streams the first failing
+group of each missed case, so the RTL is checked against the model on them as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (threshold 1,024, noise 0.5 LSB unless stated)
+     - Required
+     - Groups as required
+   * - Reply at 8x; a reply at 2x to 3.5x starting 500 to 880 samples later (refused); a reply
+       at 1.5x to 4x starting 4 to 128 samples after the second one's data
+     - Window at the third reply without the overlap flag
+     - 37 of 48, 11 windows where no reply starts
+   * - Reply at 0.9x to 0.99x; a reply at 1.1x to 1.3x starting 4 to 40 samples after its data
+     - Window at the second reply without the overlap flag
+     - 46 of 66
+   * - Equal-strength replies at 4x, 1 to 32 samples apart
+     - No window where no reply starts
+     - 140 of 144, 4 windows where no reply starts
+   * - Reply at 8x; a reply at 2.9x starting 492 samples later; a reply at 8x starting 980 to
+       1,020 samples after the second
+     - Windows at the first and third replies without the overlap flag
+     - 159 of 160, 2 windows where no reply starts
+   * - Same with the second reply at 2.1x starting 846 samples after the first
+     - Same
+     - 160 of 160
+   * - Threshold 512, noise 1.0 LSB: reply at 2x to 4x; a reply 1.0 to 1.3 times as strong
+       starting 300 to 700 samples later
+     - No window where no reply starts
+     - 310 of 320, 10 windows where no reply starts
+   * - Same on 1.5 LSB
+     - Overlap window at the second reply
+     - 44 of 48, 2 windows where no reply starts
+   * - Reply at 8x; a reply at 2x to 2.5x starting 300 to 500 samples later; a reply at 3x to
+       3.8x starting 1,100 to 1,220 samples after the first
+     - Window at the third reply without the overlap flag
+     - 29 of 30
+   * - Reply at 4x; a reply at 8x 16 samples later; a reply at 8x starting 300 to 600 samples
+       after the second
+     - Window at the second reply and an overlap window at the third
+     - 1 of 18
+
+Eight of the nine cases miss. At the peak sample of each reply that missed its window the
+model's score and guard show the cause. The guard refused the reply after a refused reply's
+data in 11 groups, whose windows then opened in that reply's own data, the reply after a weak
+reply's data in 16 groups (the other 4 scored under the threshold at that sample), and the
+reply over a refused reply's data in 1. The absorbed window's limit refused the third reply in
+13 groups and the guard inside that window in 4. On 1.5 LSB the second reply of 4 pairs
+scored under the threshold at that sample, inside the first reply's window. Every other miss
+is a window where no reply starts. The guard, the absorbed
+window's limit and the quiet-slot term stand in for following the data of a reply that gets
+no window, which the detector does not do.

@@ -404,6 +404,13 @@ def scenario_streams(generator):
     return scenarios
 
 
+# (case, run, group) of the detection cases below, streamed to the unit testbench
+UNIT_CASE_GROUPS = (("after refused data", 0, 2), ("after weak data", 0, 2),
+                    ("equal within search", 1, 0), ("refused early, later reply", 6, 0),
+                    ("lone pair, 1.0 LSB", 10, 4), ("lone pair, 1.5 LSB", 0, 3),
+                    ("over refused data", 0, 3), ("third inside absorbed", 0, 0))
+
+
 def build_test(seed=2026):
     import random
     from . import modes
@@ -418,6 +425,15 @@ def build_test(seed=2026):
         base = len(samples)
         samples += modes.make_stream(length, replies, noise, seed)
         truth.append((name, base, [base + reply["delay"] for reply in replies]))
+    # one group of each detection case on which the detector does not meet the
+    # requirement (the first failing group of case_check), each from a block boundary
+    for name, run, index in UNIT_CASE_GROUPS:
+        replies, length, noise, _, _, _ = case_streams(name, run)[index]
+        samples += modes.make_stream(-len(samples) % 64, [], noise, 1000 * run + index + 1)
+        base = len(samples)
+        samples += modes.make_stream(length, replies, noise, 1000 * run + index)
+        truth.append(("%s, run %d group %d" % (name, run, index), base,
+                      [base + reply["delay"] for reply in replies]))
     # noise only, then full-scale random samples
     samples += modes.make_stream(1500, [], 3.0, generator.getrandbits(32))
     samples += [[(generator.randint(-128, 127), generator.randint(-128, 127)) for _ in range(4)]
@@ -598,9 +614,172 @@ def measure(seed=7, trials=4):
     return results
 
 
+# ----------------------------------------------------------------------------
+# Detection requirements on streams of replies
+# ----------------------------------------------------------------------------
+
+# Each case is a group of replies in a stream of its own. A reply "at s" has its
+# preamble at s to s + 63 and its data at s + 64 to s + 959, so its own window
+# starts at s + 64. The cases state what the interface specification requires
+# (Window Processing): a window for each reply, a preamble outside every window
+# judged by the threshold alone, one inside a window by the overlap fraction, and
+# no window where no reply starts.
+
+CASE_RUNS = 6
+
+
+def case_streams(name, run):
+    """(replies, length, noise, threshold, required windows, allowed starts) of one run."""
+    import random
+    import zlib
+    from . import modes
+    generator = random.Random(zlib.crc32(("%s:%d" % (name, run)).encode()))
+
+    def reply(delay, multiple, threshold=TEST_THRESHOLD):
+        return dict(message=modes.random_df17(generator), delay=delay,
+                    amplitude=amplitude_for(multiple * threshold / TEST_THRESHOLD, 0.0),
+                    phases=modes.random_phases(generator))
+
+    cases = []
+    if name == "after refused data":
+        # a reply refused inside a window, its data running on after the window,
+        # and a reply starting 4 to 128 samples after that data
+        for _ in range(8):
+            first = 100
+            second = first + generator.randint(500, 880)
+            third = second + 960 + generator.randint(4, 128)
+            replies = [reply(first, 8), reply(second, generator.uniform(2, 3.5)),
+                       reply(third, generator.uniform(1.5, 4))]
+            cases.append((replies, third + 1300, TEST_NOISE, TEST_THRESHOLD,
+                          [(third + 64, False)], (first + 64, second + 64, third + 64)))
+    elif name == "after weak data":
+        # a reply too weak for a window, and a reply 4 to 40 samples after its data
+        for _ in range(11):
+            first = 100
+            second = first + 960 + generator.randint(4, 40)
+            replies = [reply(first, generator.uniform(0.9, 0.99)),
+                       reply(second, generator.uniform(1.1, 1.3))]
+            cases.append((replies, second + 1300, TEST_NOISE, TEST_THRESHOLD,
+                          [(second + 64, False)], (first + 64, second + 64)))
+    elif name == "equal within search":
+        # equal-strength replies 1 to 32 samples apart
+        for _ in range(24):
+            first = 100
+            second = first + generator.randint(1, 32)
+            replies = [reply(first, 4), reply(second, 4)]
+            cases.append((replies, second + 1300, TEST_NOISE, TEST_THRESHOLD,
+                          [], (first + 64, second + 64)))
+    elif name in ("refused early, later reply", "refused late, later reply"):
+        # a reply refused inside a window, and a reply after its data
+        early = name.startswith("refused early")
+        for _ in range(4):
+            first = 100
+            second = first + (492 if early else 846)
+            third = second + generator.randint(980, 1020)
+            replies = [reply(first, 8), reply(second, 2.9 if early else 2.1), reply(third, 8)]
+            cases.append((replies, third + 1300, TEST_NOISE, TEST_THRESHOLD,
+                          [(first + 64, False), (third + 64, False)],
+                          (first + 64, second + 64, third + 64)))
+    elif name.startswith("lone pair"):
+        # registers at reset: a lone reply and one 1.0 to 1.3 times as strong
+        # inside its window
+        noise = 1.0 if name.endswith("1.0 LSB") else 1.5
+        for _ in range(8):
+            multiple = generator.uniform(2, 4)
+            first = 100
+            second = first + generator.randint(300, 700)
+            replies = [reply(first, multiple, 512),
+                       reply(second, multiple * generator.uniform(1.0, 1.3), 512)]
+            required = [(first + 64, False), (second + 64, True)] if noise == 1.5 else []
+            cases.append((replies, second + 1300, noise, 512, required,
+                          (first + 64, second + 64)))
+    elif name == "over refused data":
+        # a reply refused inside a window, and a reply outside every window over
+        # its data
+        for _ in range(5):
+            first = 100
+            second = first + generator.randint(300, 500)
+            third = first + generator.randint(1100, 1220)
+            replies = [reply(first, 8), reply(second, generator.uniform(2, 2.5)),
+                       reply(third, generator.uniform(3, 3.8))]
+            cases.append((replies, third + 1300, TEST_NOISE, TEST_THRESHOLD,
+                          [(third + 64, False)], (first + 64, second + 64, third + 64)))
+    elif name == "third inside absorbed":
+        # a reply at 4x, one at 8x 16 samples later, and a third at 8x inside the
+        # window
+        for _ in range(3):
+            first = 100
+            second = first + 16
+            third = second + generator.randint(300, 600)
+            replies = [reply(first, 4), reply(second, 8), reply(third, 8)]
+            cases.append((replies, third + 1300, TEST_NOISE, TEST_THRESHOLD,
+                          [(second + 64, False), (third + 64, True)],
+                          (first + 64, second + 64, third + 64)))
+    else:
+        raise ValueError(name)
+    return cases
+
+
+# Cases and their runs: where a fault is rare, the case takes more runs.
+CASES = (("after refused data", CASE_RUNS), ("after weak data", CASE_RUNS),
+         ("equal within search", CASE_RUNS), ("refused early, later reply", 40),
+         ("refused late, later reply", 40), ("lone pair, 1.0 LSB", 40),
+         ("lone pair, 1.5 LSB", CASE_RUNS), ("over refused data", CASE_RUNS),
+         ("third inside absorbed", CASE_RUNS))
+
+
+START_TOLERANCE = 2
+
+
+def near(start, starts):
+    """A window within two samples of a reply's own start is that reply's window."""
+    return any(abs(start - want) <= START_TOLERANCE for want in starts)
+
+
+def case_check(name, runs=CASE_RUNS):
+    """(groups as required, groups, windows where no reply starts, first failing group)"""
+    from . import modes
+    right = total = further = 0
+    first_miss = None
+    for run in range(runs):
+        for index, (replies, length, noise, threshold, required, allowed) in enumerate(
+                case_streams(name, run)):
+            stream = modes.make_stream(length, replies, noise, 1000 * run + index)
+            found = [(item["start"], item["overlap"])
+                     for item in detect(stream, threshold, TEST_FRACTION)]
+            extra = sum(not near(start, allowed) for start, _ in found)
+            good = extra == 0 and all(any(near(start, (want,)) and overlap == flag
+                                          for start, overlap in found)
+                                      for want, flag in required)
+            total += 1
+            right += good
+            further += extra
+            if not good and first_miss is None:
+                first_miss = (run, index, [reply["delay"] for reply in replies], found)
+    return right, total, further, first_miss
+
+
+def detection_cases():
+    """Print each case's count; True when every group met its requirement."""
+    complete = True
+    for name, runs in CASES:
+        right, total, further, first_miss = case_check(name, runs)
+        status = "pass" if right == total else "MISS"
+        print("%-4s %-27s %3d of %3d groups as required, %3d windows where no reply starts" % (
+            status, name, right, total, further))
+        if first_miss:
+            run, index, delays, found = first_miss
+            print("     first miss: run %d group %d, replies at %s, windows (start, overlap) %s" % (
+                run, index, delays, found))
+        complete = complete and right == total
+    return complete
+
+
 if __name__ == "__main__":
     import sys
 
+    if sys.argv[1] == "cases":
+        sys.exit(0 if detection_cases() else 1)
     if sys.argv[1] == "measure":
         trials = int(sys.argv[2]) if len(sys.argv) > 2 else 4
         for name, figures in measure(trials=trials).items():

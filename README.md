@@ -184,7 +184,10 @@ Open:
   reply 2 us after a weaker one takes the weaker reply's peak search, so the weaker reply
   is lost; equal-strength overlaps open a second window in
   60 to 66% of cases, with 54 further windows in 448 pairs and 28 in 299 opening in
-  their data; a reply over the data of a reply refused by the limit is lost in 6 of 48
+  their data, and equal-strength replies 1 to 32 samples apart opened 4 windows where no
+  reply starts in 144 pairs; a reply that starts within two blocks after another reply's
+  data has ended must exceed the energy guard that data sets (its window in 37 of 48
+  trios after a refused reply's data and 46 of 66 pairs after a weak reply's); a reply over the data of a reply refused by the limit is lost in 6 of 48
   trios, where few of that data's pulses fall into its pulse slots; on 1.0 and 1.5 LSB of
   noise a reply 1.0 to 1.3 times as strong as a lone reply inside its window gets no
   window in 13 and 9 of 48 pairs; a reply inside a window whose peak search absorbed
@@ -194,7 +197,9 @@ Open:
   lists as a miss); replies below 4 LSB per channel open no window and are not decoded,
   and every isolated reply from 4 LSB upward is decoded (model measurements, `python3
   -m ors_model.preamble measure 8` and `python3 -m ors_model.ppm measure` in `model/`).
-  The design review lists these.
+  `make detection_cases` states Window Processing on nine cases of groups of replies, and
+  eight miss (frontend unit document, Detection cases), a listed miss in CI. The design
+  review lists these.
 
 ## Tools
 
@@ -211,7 +216,8 @@ bash .ci/run
 ```
 
 It runs `make ci`: the overflow count check (`make route_overflow`), the listed-miss
-rule on stand-in steps (`make own_checks_test`), the bench with coverage and mutants
+rule on stand-in steps (`make own_checks_test`), the detector model on the detection cases
+(`make detection_cases`), the bench with coverage and mutants
 through `signoff`, the flow through placement, the early sign-off run on the placed
 database and the floorplan check. Every step runs through `flow/own_checks.sh`, so a step
 that fails passes CI only as a listed miss under a row of its name in `signoff/pending`,
