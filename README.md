@@ -104,7 +104,8 @@ equal database by hand (-0.216, -0.230 and -0.181 ns); the floorplan check on th
 database fails on keepouts, a channel at 2.4 times its density cap (limit 2.0), and
 passes its other checks. The three failures stand in `signoff/pending` under their own
 keys as listed misses. In CI the floorplan check at placement fails on utilization
-(0.4665 of the free area against the ceiling of 0.46), also a listed miss.
+(0.4665 of the free area against the ceiling of 0.46), and the detector model misses eight
+of its nine detection cases (Detection, below), both listed misses.
 
 Open:
 
@@ -128,7 +129,8 @@ Open:
   and u_regs event_q[0]/Q).
 * Own checks: the global route's overflow limit, the clock report and the floorplan
   check (keepouts) fail in `make signoff`, and the floorplan check at placement
-  (utilization) in CI, above; each is a listed miss with its figure.
+  (utilization) and the detection cases in CI, above; each is a listed miss with its
+  figure.
 * The global route stage of route_l1_am ends at overflow 27 (limit 12) with one repair
   round, and a second round stopped on GRT-0229 in route_l1_al. With the placement
   setting `PLACE_KEEP_RESIZE=1.0`, whose placement passes the floorplan check (0.4580),
@@ -221,9 +223,9 @@ rule on stand-in steps (`make own_checks_test`), the detector model on the detec
 through `signoff`, the flow through placement, the early sign-off run on the placed
 database and the floorplan check. Every step runs through `flow/own_checks.sh`, so a step
 that fails passes CI only as a listed miss under a row of its name in `signoff/pending`,
-and the run ends with a line `N passed, N listed misses, N failed`. On clean clones of
-d9c7db4 and ea23f72, each beside a sign-off run, it ended `5 passed, 1 listed misses, 0
-failed` in 25 and 22 minutes; the listed miss is the floorplan check at placement (utilization 0.4665 over
+and the run ends with a line `N passed, N listed misses, N failed`. On a clean clone of
+9e5a0c5 it ended `5 passed, 2 listed misses, 0 failed` in 23 minutes; the listed misses
+are the detection cases and the floorplan check at placement (utilization 0.4665 over
 0.46). Earlier clean-clone runs are in the commit history.
 
 `make signoff` builds everything from synthesis to the finished route's GDS (`6_final`)
