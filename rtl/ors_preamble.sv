@@ -292,6 +292,57 @@ module ors_preamble (
     end
   end
 
+  // The earlier pulse pair (ages 52-55 and 60-63) takes the taps of steps 0
+  // and 1; the later pair is the rest of the pulse sum.
+  logic [12:0] earlier_pair;
+  logic [13:0] later_pair;
+  logic        pair_clk;
+
+  ors_clock_gate u_pair_gate (
+    .clk_in  (clk),
+    .enable  (step0 || step1),
+    .scan_en (scan_en),
+    .clk_out (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      earlier_pair <= 13'd0;
+    end else begin
+      earlier_pair <= earlier_pair + {3'd0, pulse_entering} - {3'd0, pulse_leaving};
+    end
+  end
+
+  assign later_pair = pulse_sum - {1'b0, earlier_pair};
+
+  // Quiet ages 0-23 and 37-50: the new sample and age 36 enter in step 3 as
+  // ages 23 and 50 leave, and the residual's removed amounts are taken off in
+  // step 4.
+  logic [15:0] quiet_sum;
+  logic [11:0] removed_total;
+  logic        quiet_clk;
+
+  assign removed_total = {2'd0, removed_next[0]} + {2'd0, removed_next[1]}
+                       + {2'd0, removed_next[2]} + {2'd0, removed_next[3]};
+
+  ors_clock_gate u_quiet_gate (
+    .clk_in  (clk),
+    .enable  (step3 || step4),
+    .scan_en (scan_en),
+    .clk_out (quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_sum <= 16'd0;
+    end else if (step3) begin
+      quiet_sum <= quiet_sum + {6'd0, magnitude} - {6'd0, history[23]}
+                 + {6'd0, history[36]} - {6'd0, history[50]};
+    end else begin
+      quiet_sum <= quiet_sum - {4'd0, removed_total};
+    end
+  end
+
   // The oldest sample is taken off in step 2, and the new one is added by the
   // score in step 4. The total is rewritten in step 6 as 4 x pulse - score,
   // which equals the total less the removed amounts.
@@ -776,6 +827,36 @@ module ors_preamble (
     end
   end
 
+  // Preamble shape and pulse energy
+  // Outside every window a crossing also passes where the span holds a
+  // preamble and nothing else: its quiet ages 0-23 and 37-50 hold less than
+  // twice its level above the floor, and each pulse pair holds a quarter of
+  // its pulse energy above the floor; or where the pulse slots hold more than
+  // 5/8 of the earlier span energy above the steady energy, which data of that
+  // span cannot put into them, and the span energy has dropped by at most a
+  // quarter of that excess. Both are registered in step 5, after the residual.
+  logic [16:0] quiet_bound;
+  logic [16:0] pair_bound;
+  logic        preamble_shape;
+  logic        pulse_energy;
+
+  assign quiet_bound = {1'b0, floor_sample, 5'd0} + {4'd0, floor_sample, 2'd0} + {5'd0, floor_sample, 1'b0}
+                     + {6'd0, clean_pulse[13:4], 1'b0};
+  assign pair_bound  = {3'd0, clean_pulse} + {2'd0, steady[15:3], 2'b00};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preamble_shape <= 1'b0;
+      pulse_energy   <= 1'b0;
+    end else if (step5) begin
+      preamble_shape <= ({1'b0, quiet_sum} < quiet_bound)
+                     && ({1'b0, later_pair, 2'b00} >= pair_bound)
+                     && ({2'd0, earlier_pair, 2'b00} >= pair_bound);
+      pulse_energy   <= ({3'd0, clean_pulse, 3'b000} > {3'd0, energy_excess} + {1'b0, energy_excess, 2'b00})
+                     && ({energy_drop, 2'b00} <= {2'd0, energy_excess});
+    end
+  end
+
   assign guard_limit      = (window_open || detect_now) ? guard_inside : guard_outside;
   assign search_end       = search_last;
   assign above_threshold  = score > $signed({1'b0, cfg_threshold});
@@ -785,7 +866,9 @@ module ors_preamble (
   assign detect_now       = step6 && cfg_enable && search_end && (!search_limited || above_limit);
   assign blocked          = detect_now ? search_overlap : (window_open && window_overlap);
   assign crossing         = step6 && cfg_enable && (!searching || search_end) && !blocked
-                         && above_threshold && above_guard;
+                         && above_threshold
+                         && (above_guard || (!(window_open || detect_now)
+                                             && (preamble_shape || pulse_energy)));
   assign take             = crossing || (step6 && cfg_enable && searching && !search_end && above_candidate);
   assign lag              = since_candidate;
   assign strict_next      = detect_now || strict_span;
