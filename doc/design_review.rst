@@ -35,8 +35,8 @@ names them.
    * - R2
      - S
      - A reply's own data (bits 1,1,x,0,0) matches the pulse slots and opens a false second window that takes the other bank.
-     - Quiet slots are weighted negative, and a preamble inside an open window must also exceed a programmable fraction of the open window's peak. A window whose peak search absorbed a second reply's preamble (a runner-up score of the search, or energy in its quiet slots above the steady level) admits only a preamble above 1.5 times its peak. Every crossing must also exceed an energy guard, 1.25 times (twice inside a window) the span's energy of one to two blocks earlier above the steady noise and interference, plus twice its fall since. These rules stand in for following the data of a reply that got no window. A preamble with no other reply's data in its span, or in the span one to two blocks earlier, is judged by the threshold or the overlap limit alone.
-     - test=overlaps: a strong isolated reply opens exactly one window, a stronger reply 30, 60 and 115 us later opens a second, and a stronger reply 2 us later opens one window, at the stronger reply, with no further window. The weaker reply of the 2 us case is lost (section 3). Replies refused by the limit, equal-strength replies absorbed by a peak search, and a reply absorbed by the 2 us search open no window in their data, and a reply after such data, or over it, opens its own; at the reset threshold on 1.0 and 1.5 LSB of noise a reply after a window, and a reply inside a lone reply's window, open theirs. The case generator lists a chain with a reply refused near a window's end as a miss (frontend unit document, Measured behaviour). make detection_cases states Window Processing on nine cases of groups of replies, and eight of them miss (frontend unit document, Detection cases).
+     - Quiet slots are weighted negative, and a preamble inside an open window must also exceed a programmable fraction of the open window's peak. A window whose peak search absorbed a second reply's preamble (a runner-up score of the search, or energy in its quiet slots above the steady level) admits only a preamble above 1.5 times its peak. Every crossing must also exceed an energy guard, 1.25 times (twice inside a window) the span's energy of one to two blocks earlier above the steady noise and interference, plus twice its fall since, unless outside every window its span has a preamble's shape (quiet samples under twice its pulse level above the floor, a quarter of the pulse energy in each pulse pair) or its pulse slots hold more than 5/8 of that earlier energy. These rules stand in for following the data of a reply that got no window. A preamble with no other reply's data in its span, or in the span one to two blocks earlier, is judged by the threshold or the overlap limit alone; outside every window one just after ended data is judged by the threshold where the noise leaves its quiet samples under the shape test's bound.
+     - test=overlaps: a strong isolated reply opens exactly one window, a stronger reply 30, 60 and 115 us later opens a second, and a stronger reply 2 us later opens one window, at the stronger reply, with no further window. The weaker reply of the 2 us case is lost (section 3). Replies refused by the limit, equal-strength replies absorbed by a peak search, and a reply absorbed by the 2 us search open no window in their data, and a reply after such data, or over it, opens its own; at the reset threshold on 1.0 and 1.5 LSB of noise a reply after a window, and a reply inside a lone reply's window, open theirs. The case generator lists a chain with a reply refused near a window's end as a miss (frontend unit document, Measured behaviour). make detection_cases states Window Processing on eleven cases of groups of replies, and seven of them miss (frontend unit document, Detection cases).
    * - R3
      - S
      - Two lanes above the cell estimate would force one lane and miss the 10,500-cycle goal.
@@ -175,15 +175,18 @@ the model on 0.5 LSB rms of noise per component unless stated.
   lost. test=overlaps requires exactly one window, at the stronger reply, in that case.
 * Equal-strength overlapping replies open a second window in 60 to 66% of cases
   (case C1), and 54 further windows in 448 such pairs and 28 in 299 open in their data.
-* A reply that starts within two blocks after another reply's data has ended must exceed
-  the guard that this data's energy sets, although none of it lies in the reply's span. A
-  reply 4 to 128 samples after the data of a reply refused inside a window got its window
-  in 37 of 48 trios, and one 4 to 40 samples after the data of a reply too weak for a window
-  in 46 of 66 pairs (frontend unit document, Detection cases).
+* Outside every window a reply that starts within two blocks after another reply's data
+  has ended passes the guard by its preamble's shape, whose quiet samples also hold the
+  noise. A reply 4 to 128 samples after the data of a reply refused inside a window got its
+  window in 48 of 48 trios on 0.5 LSB, and at the reset threshold in 46 of 48 on 1.0 LSB and
+  43 of 48 on 1.5 LSB, with 1 and 4 windows where no reply starts (frontend unit document,
+  Detection cases).
 * Equal-strength replies 1 to 32 samples apart opened 4 windows where no reply starts in
   the 144 pairs of the detection cases (none in the 64 pairs of the model's measurement).
 * A reply whose preamble lies over a refused reply's data after the window must exceed
-  1.25 times that data's energy and is lost in 6 of 48 trios of the model's measurement.
+  1.25 times that data's energy or hold more than 5/8 of it in its pulse slots, and is lost
+  in 2 of 48 trios of the model's measurement, and in 3 of 48 where it starts 64 to 340
+  samples after the window's end.
   On 1.0 and 1.5 LSB of noise a reply 1.0 to 1.3 times as strong as a lone reply, inside
   its window, gets no window in 13 and 9 of 48 pairs, where the residual took so much of
   its preamble that it stayed under the threshold or the limit (frontend unit document,
@@ -193,9 +196,9 @@ the model on 0.5 LSB rms of noise per component unless stated.
   trios of the measurement).
 * A reply refused near a window's end has barely started its data when the window
   closes, and that data can open a window after it (the chain of test=overlaps, which the
-  case generator lists as a miss). Where a reply starts as a refused reply's data ends,
-  the end of that data can start its search early and open its window up to 28 samples
-  before its preamble peak.
+  case generator lists as a miss). A reply at 2.9x refused early in a window opened an
+  overlap window 28 samples after its own preamble peak in 1 of 160 trios of the detection
+  cases.
 * Replies below 4 LSB per channel are not decoded, because the preamble detector opens
   no window for them. From 4 LSB upward every isolated reply is decoded (decoder unit
   document, Sensitivity).

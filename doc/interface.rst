@@ -185,12 +185,19 @@ open a window. Every threshold crossing must therefore also exceed an energy gua
 times (twice, inside a window) the energy that the correlation span held one to two
 64-sample blocks earlier above the steady noise and interference, plus twice the amount by
 which the span's energy has fallen since then (frontend unit document, Replies without a
-window). A preamble with no other reply's data in its span, or in the span one to two
-blocks earlier, is judged by ``DET_THRESHOLD`` or the overlap limit alone, at any noise
-level. One that lies over another reply's data, or starts within two blocks after another
-reply's data has ended, must also exceed that data's energy by the same factor, so it can
-be refused. The frontend unit document measures these cases (Detection cases) and lists
-the remaining ones.
+window). Outside every window a crossing passes without the guard where the span has a
+preamble's shape (its quiet samples hold less than twice its pulse level above the noise,
+and each pair of its pulses a quarter of its pulse energy), or where its pulse slots hold
+more than 5/8 of the energy that the span held one to two blocks earlier, which data of that
+span cannot put into them. A preamble with no other reply's data in its span, or in the span
+one to two blocks earlier, is judged by ``DET_THRESHOLD`` or the overlap limit alone, at any
+noise level. Outside every window one that starts just after another reply's data has ended
+is judged by ``DET_THRESHOLD`` alone where the noise leaves its quiet samples under that
+bound, which held in every measured case on 0.5 LSB of noise and in most on 1.0 and 1.5
+LSB at the reset threshold. One that lies over another reply's data passes where its pulses
+outweigh that data's share of the span or its score the guard, and can be refused; inside a
+window such a preamble must exceed the guard as well. The frontend unit document measures
+these cases (Detection cases) and lists the remaining ones.
 
 The application phase of a window does not start until the message of the previous
 window, if any, has entered the output queue. While the queue stays full, the bank

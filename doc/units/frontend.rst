@@ -335,8 +335,8 @@ lower), or its search inside a window is refused by the limit, or the window's r
 removes so much of its preamble that it never crosses the threshold. Its data stays in the
 history and scores as given in Scores of a reply's own data, and more where it adds to bits of
 the open reply that the residual skipped. Two rules keep such data from opening windows: every
-crossing must pass an energy guard, and a window that absorbed a second reply takes the higher
-limit.
+crossing must pass an energy guard, unless outside every window its span has a preamble's shape
+or pulse energy, and a window that absorbed a second reply takes the higher limit.
 
 *Energy guard.* Data of a reply carries energy in the span that its score cannot exceed by
 much, since every bit holds one pulse: a span full of data at pulse magnitude L totals 28L to
@@ -359,13 +359,32 @@ The first term stands above the scores of data that filled the earlier block. Th
 as data leaves the span, by about twice what its score can gain (0.5L per quiet sample). A new
 preamble is judged against the energy that lay in the span before it began, and the noise is in
 S. Outside every window a reply with no other reply's data in its span or in the two blocks
-before it therefore starts a search above ``cfg_threshold`` alone, at any noise level. A reply
-that starts within two blocks after another reply's data has ended is judged against that data
-as well, because E still holds a full span of it and the fall term adds twice that less the new
-preamble's energy. The new reply must then be about 1.3 times as strong as the ended one,
-although none of that data lies in its span (Detection cases below). Inside a window the factor is 2,
-since the residual also takes energy from other replies' pulses that coincide with the open
-reply's, so the corrected total understates their data.
+before it therefore starts a search above ``cfg_threshold`` alone, at any noise level. Inside a
+window the factor is 2, since the residual also takes energy from other replies' pulses that
+coincide with the open reply's, so the corrected total understates their data.
+
+E describes the span before the new preamble, so it can hold data that has ended since (for up
+to two blocks) or that lies under the preamble, and G then refuses real preambles. Outside every
+window a crossing above ``cfg_threshold`` therefore also starts a search when either of two tests
+holds, with pulse = max(0, pulse sum - (S >> 2)), level = pulse >> 4 and f = S >> 6:
+
+* *Preamble shape.* The 38 entries of ages 0 to 23 and 37 to 50 (span samples 40 to 63 and 13
+  to 26, quiet in a preamble at its peak and at a crossing a few samples before it) total less
+  than 38 x f + 2 x level, and each pulse pair, ages 24 to 27 with 32 to 35 and ages 52 to 55
+  with 60 to 63, totals at least pulse / 4 + (S >> 3). Data of one reply leaves at most eight
+  quiet samples in a row, so it puts several pulses at its own level into those 38 entries, and
+  a preamble over data fails the test where that data lies in them.
+* *Pulse energy.* 8 x pulse > 5 x max(0, E - S) and 4 x max(0, E - T) <= max(0, E - S). Data
+  whose span totalled E puts at most half of it into the 16 pulse samples, so pulse slots above
+  5/8 of it hold a new preamble's pulses as well; the second condition keeps the test off data
+  that is leaving the span, whose tail can fill the early slots.
+
+A reply that starts just after another reply's data has ended passes the first test, and a
+reply over a refused reply's data passes the second where its own pulses outweigh that data's
+share of the span. The quiet entries hold the noise as well, so at higher noise the first test
+passes fewer replies (Detection cases below). Both tests are registered in step 5 from a running
+sum of the 38 quiet entries and of the earlier pulse pair, which follow the history and the
+residual.
 
 The block totals follow the open window: a confirmation clears both, and a block that ends
 while the span still reaches uncorrected window data (position < j0 + 63) counts as zero,
@@ -456,7 +475,7 @@ noise.
        3.8x starting 1,100 to 1,220 samples after the first (outside every window, over the
        second reply's data); 48 trios
      - Windows at the first and third replies, the third without the overlap flag, and no other
-       window in 42 of 48; no further window
+       window in 46 of 48; no further window
    * - Threshold 512, noise 1.5 LSB: reply at 16x; a reply at 4x to 7x starting 1,100 to 1,900
        samples later; 48 pairs
      - Windows at both replies without the overlap flag in 48 of 48, no further window
@@ -474,6 +493,11 @@ noise.
        in 1 of 48
    * - Same, third reply starting 1,024 to 1,032 samples after the second (after its window)
      - Window at the third reply without the overlap flag in 48 of 48, no further window
+   * - Reply at 8x; a reply at 2x to 3.5x starting 264 to 700 samples later (refused); a reply
+       at 3x to 8x starting 64 to 340 samples after the first window's end, over the second
+       reply's data; 48 trios
+     - Windows at the first and third replies, the third without the overlap flag, and no other
+       window in 45 of 48; no further window
 
 A weaker later reply is lost when it scores below the limit, and a stronger reply within the
 peak search of an earlier one replaces it. A reply inside a window loses part of its preamble
@@ -481,8 +505,9 @@ where its pulses share a half with the open reply's and the residual takes the o
 level from them. In the missed pairs on 1.0 and 1.5 LSB the second reply's preamble then did
 not cross the threshold, stayed under the normal limit, or opened its window one or two
 samples from its start. A reply whose preamble lies over another reply's data must exceed 1.25
-times that data's energy, and in the six missed trios over a refused reply's data few of that
-reply's pulses fell into the third reply's pulse slots. A third reply inside a window that
+times that data's energy or hold more than 5/8 of it in its pulse slots; in the two missed trios
+over a refused reply's data its score (1,850 and 1,264) stayed under the guard (2,027 and 2,050)
+and its pulse slots under 5/8 of that data's energy. A third reply inside a window that
 absorbed a reply must exceed 1.5 times the window's peak, which an equal-strength reply does
 not reach.
 
@@ -490,18 +515,14 @@ Two weaknesses come from the energy guard. A reply refused near the end of a win
 barely started its data when the window closes, so the guard holds little of its energy; in
 the chain of test=overlaps (a reply at 8x, one at 3x starting at position 886 of its window
 and refused, another at 3x starting as the second one's data ends) the refused reply's data
-opened a window 74 samples after the first window's end, and the third reply's preamble inside
-that window did not pass the guard. The case generator (``model/gen_cases.py``) reports both
+opened a window 74 samples after the first window's end, and the third reply, whose preamble
+lay inside that window, got none. The case generator (``model/gen_cases.py``) reports both
 expectations of that chain as misses. A reply that starts shortly after a window's end over
 a refused reply's data is judged against the energy that the closing window handed over,
 which the guard raises with the span total up to the next block end and so with the new
-reply's own preamble: in model runs made while choosing the guard, third replies at 3x to 8x
-starting 64 to 340 samples after the window's end got their window in 179 of 200 trios, and
-test=overlaps holds two of the misses. The end of
-a refused reply's data scores up to 0.93 of its preamble, and where a reply starts there the
-early crossing can open a window up to 28 samples before its preamble peak (2 of 240 trios
-with the second reply at 2.8x to 2.9x in model runs made while choosing the guard, not in this
-measurement).
+reply's own preamble, and its quiet samples hold the refused reply's data: third replies at
+3x to 8x starting 64 to 340 samples after the window's end got their window in 45 of 48 trios
+(last row of the table), and test=overlaps holds two of the misses.
 
 Detection cases
 ~~~~~~~~~~~~~~~
@@ -510,10 +531,12 @@ The cases below state Window Processing of the interface specification on groups
 each group in a stream of its own from reset. A reply at sample s has its preamble at s to
 s + 63, so its own window starts at s + 64, and a window within two samples of a reply's start
 counts as that reply's. A group is as required when every window it requires opened with the
-stated overlap flag and no window opened where no reply starts. All replies have the phase of
-sample 0. ``python3 -m ors_model.preamble cases`` (run in ``model``, ``make detection_cases``)
-prints the counts and fails when a case misses. The unit testbench streams the first failing
-group of each missed case, so the RTL is checked against the model on them as well.
+stated overlap flag and no window opened where no reply starts. A window required without the
+overlap flag, at a reply outside every window, is required where that reply alone, in a stream
+with the same noise, opens a window. All replies have the phase of sample 0. ``python3 -m
+ors_model.preamble cases`` (run in ``model``, ``make detection_cases``) prints the counts and
+fails when a case misses. The unit testbench also streams one group of each of eight cases
+(``UNIT_CASE_GROUPS`` in the model), so the RTL is checked against the model on them as well.
 
 .. list-table::
    :header-rows: 1
@@ -524,10 +547,16 @@ group of each missed case, so the RTL is checked against the model on them as we
    * - Reply at 8x; a reply at 2x to 3.5x starting 500 to 880 samples later (refused); a reply
        at 1.5x to 4x starting 4 to 128 samples after the second one's data
      - Window at the third reply without the overlap flag
-     - 37 of 48, 11 windows where no reply starts
+     - 48 of 48
+   * - Same at threshold 512 (registers at reset), noise 1.0 LSB
+     - Same
+     - 46 of 48, 1 window where no reply starts
+   * - Same on 1.5 LSB
+     - Same
+     - 43 of 48, 4 windows where no reply starts
    * - Reply at 0.9x to 0.99x; a reply at 1.1x to 1.3x starting 4 to 40 samples after its data
      - Window at the second reply without the overlap flag
-     - 46 of 66
+     - 66 of 66 (in 4 of them the second reply alone opens no window)
    * - Equal-strength replies at 4x, 1 to 32 samples apart
      - No window where no reply starts
      - 140 of 144, 4 windows where no reply starts
@@ -548,19 +577,19 @@ group of each missed case, so the RTL is checked against the model on them as we
    * - Reply at 8x; a reply at 2x to 2.5x starting 300 to 500 samples later; a reply at 3x to
        3.8x starting 1,100 to 1,220 samples after the first
      - Window at the third reply without the overlap flag
-     - 29 of 30
+     - 30 of 30
    * - Reply at 4x; a reply at 8x 16 samples later; a reply at 8x starting 300 to 600 samples
        after the second
      - Window at the second reply and an overlap window at the third
      - 1 of 18
 
-Eight of the nine cases miss. At the peak sample of each reply that missed its window the
-model's score and guard show the cause. The guard refused the reply after a refused reply's
-data in 11 groups, whose windows then opened in that reply's own data, the reply after a weak
-reply's data in 16 groups (the other 4 scored under the threshold at that sample), and the
-reply over a refused reply's data in 1. The absorbed window's limit refused the third reply in
-13 groups and the guard inside that window in 4. On 1.5 LSB the second reply of 4 pairs
-scored under the threshold at that sample, inside the first reply's window. Every other miss
-is a window where no reply starts. The guard, the absorbed
+Seven of the eleven cases miss. Outside every window the cases after and over other replies'
+data are met on 0.5 LSB. On 1.0 and 1.5 LSB the noise in the 38 quiet entries takes part of
+the preamble-shape test's margin, and a reply after a refused reply's data that the guard
+refuses then gets no window, or a window opens in the refused reply's data. Inside windows the
+rules are those of the guard, the limits and the residual above: the absorbed window's limit
+refused the third reply in 13 groups and the guard inside that window in 4, and on 1.5 LSB the
+second reply of 4 lone pairs scored under the threshold at its peak sample, inside the first
+reply's window. Every other miss is a window where no reply starts. The guard, the absorbed
 window's limit and the quiet-slot term stand in for following the data of a reply that gets
 no window, which the detector does not do.

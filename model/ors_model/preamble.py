@@ -642,6 +642,18 @@ def measure(seed=7, trials=4):
         right += at == [(164, False), (third + 64, False)]
         extra += further
     results["refused early, later reply"] = (right, extra, 6 * trials)
+    # A refused reply, and a reply at 3x to 8x starting 64 to 340 samples after the
+    # window's end, over the refused reply's data
+    right = extra = 0
+    for _ in range(6 * trials):
+        second = 100 + generator.randint(264, 700)
+        third = 164 + WINDOW_SAMPLES + generator.randint(64, 340)
+        found = run([reply(100, 8), reply(second, generator.uniform(2, 3.5)),
+                     reply(third, generator.uniform(3, 8))], third + 1300)
+        at, further = windows_at(found, (164, third + 64))
+        right += at == [(164, False), (third + 64, False)]
+        extra += further
+    results["refused, reply after the window's end"] = (right, extra, 6 * trials)
     return results
 
 
@@ -672,16 +684,19 @@ def case_streams(name, run):
                     phases=modes.random_phases(generator))
 
     cases = []
-    if name == "after refused data":
+    if name.startswith("after refused data"):
         # a reply refused inside a window, its data running on after the window,
-        # and a reply starting 4 to 128 samples after that data
+        # and a reply starting 4 to 128 samples after that data; on 1.0 and 1.5
+        # LSB with the registers at reset
+        noise = {"1.0 LSB": 1.0, "1.5 LSB": 1.5}.get(name[-7:], TEST_NOISE)
+        threshold = TEST_THRESHOLD if noise == TEST_NOISE else 512
         for _ in range(8):
             first = 100
             second = first + generator.randint(500, 880)
             third = second + 960 + generator.randint(4, 128)
-            replies = [reply(first, 8), reply(second, generator.uniform(2, 3.5)),
-                       reply(third, generator.uniform(1.5, 4))]
-            cases.append((replies, third + 1300, TEST_NOISE, TEST_THRESHOLD,
+            replies = [reply(first, 8, threshold), reply(second, generator.uniform(2, 3.5), threshold),
+                       reply(third, generator.uniform(1.5, 4), threshold)]
+            cases.append((replies, third + 1300, noise, threshold,
                           [(third + 64, False)], (first + 64, second + 64, third + 64)))
     elif name == "after weak data":
         # a reply too weak for a window, and a reply 4 to 40 samples after its data
@@ -752,7 +767,8 @@ def case_streams(name, run):
 
 
 # Cases and their runs: where a fault is rare, the case takes more runs.
-CASES = (("after refused data", CASE_RUNS), ("after weak data", CASE_RUNS),
+CASES = (("after refused data", CASE_RUNS), ("after refused data, 1.0 LSB", CASE_RUNS),
+         ("after refused data, 1.5 LSB", CASE_RUNS), ("after weak data", CASE_RUNS),
          ("equal within search", CASE_RUNS), ("refused early, later reply", 40),
          ("refused late, later reply", 40), ("lone pair, 1.0 LSB", 40),
          ("lone pair, 1.5 LSB", CASE_RUNS), ("over refused data", CASE_RUNS),

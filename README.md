@@ -104,8 +104,8 @@ equal database by hand (-0.216, -0.230 and -0.181 ns); the floorplan check on th
 database fails on keepouts, a channel at 2.4 times its density cap (limit 2.0), and
 passes its other checks. The three failures stand in `signoff/pending` under their own
 keys as listed misses. In CI the floorplan check at placement fails on utilization
-(0.4665 of the free area against the ceiling of 0.46), and the detector model misses eight
-of its nine detection cases (Detection, below), both listed misses.
+(0.4665 of the free area against the ceiling of 0.46), and the detector model misses seven
+of its eleven detection cases (Detection, below), both listed misses.
 
 Open:
 
@@ -187,10 +187,13 @@ Open:
   is lost; equal-strength overlaps open a second window in
   60 to 66% of cases, with 54 further windows in 448 pairs and 28 in 299 opening in
   their data, and equal-strength replies 1 to 32 samples apart opened 4 windows where no
-  reply starts in 144 pairs; a reply that starts within two blocks after another reply's
-  data has ended must exceed the energy guard that data sets (its window in 37 of 48
-  trios after a refused reply's data and 46 of 66 pairs after a weak reply's); a reply over the data of a reply refused by the limit is lost in 6 of 48
-  trios, where few of that data's pulses fall into its pulse slots; on 1.0 and 1.5 LSB of
+  reply starts in 144 pairs; outside every window a reply just after another reply's data,
+  or over a refused reply's data, passes the energy guard by its preamble's shape or its
+  pulse energy: after a refused reply's data its window in 48 of 48 trios, and at the reset
+  threshold in 46 of 48 on 1.0 LSB and 43 of 48 on 1.5 LSB, where the noise in its quiet
+  samples fails the shape test; after a weak reply's data 66 of 66 pairs; over a refused
+  reply's data 30 of 30 in the detection cases, 46 of 48 in the measurement and 45 of 48
+  where it starts 64 to 340 samples after the window's end; on 1.0 and 1.5 LSB of
   noise a reply 1.0 to 1.3 times as strong as a lone reply inside its window gets no
   window in 13 and 9 of 48 pairs; a reply inside a window whose peak search absorbed
   another reply must exceed 1.5 times the window's peak (a window at an equal-strength
@@ -199,8 +202,8 @@ Open:
   lists as a miss); replies below 4 LSB per channel open no window and are not decoded,
   and every isolated reply from 4 LSB upward is decoded (model measurements, `python3
   -m ors_model.preamble measure 8` and `python3 -m ors_model.ppm measure` in `model/`).
-  `make detection_cases` states Window Processing on nine cases of groups of replies, and
-  eight miss (frontend unit document, Detection cases), a listed miss in CI. The design
+  `make detection_cases` states Window Processing on eleven cases of groups of replies, and
+  seven miss (frontend unit document, Detection cases), a listed miss in CI. The design
   review lists these.
 
 ## Tools
