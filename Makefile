@@ -326,13 +326,14 @@ own_checks_test:
 	! tests/own_checks/run.sh broken > /dev/null 2>&1
 
 # The overflow limits of the global route (flow/route_limits.py on the
-# stage's limits file), then the check on a file with a route over its limit,
-# which must fail.
+# stage's limits file), then the check on a file with a route over its limit and
+# on one whose overflow the stage could not read, both of which must fail.
 ROUTE_LIMITS := $(BUILD_DIR)/reports/6_0_global.limits $(if $(filter 0,$(ROUTE_REPAIR_SESSION)),,$(BUILD_DIR)/reports/6_1_global.limits)
 
 route_limits: $(BUILD_DIR)/6_1_global.odb
 	python3 flow/route_limits.py $(ROUTE_LIMITS)
 	! python3 flow/route_limits.py tests/route_limits/over.limits > $(LOGS)/route_limits_broken.log 2>&1
+	! python3 flow/route_limits.py tests/route_limits/unread.limits > $(LOGS)/route_limits_unread.log 2>&1
 
 scan_shift: $(FINAL_DB)
 	tests/scan_shift/run.sh $(FINAL_DB)

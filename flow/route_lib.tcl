@@ -38,8 +38,10 @@ proc route_layer_settings {} {
 
 # The overflow of a global route, summed from its congestion report. The
 # router writes the report only when it ends congested, and says so
-# (GRT-0115) in its log: a log with that warning and no overflow read from
-# the report is an error, never a zero.
+# (GRT-0115) in its log. The end of an incremental route can warn GRT-0115
+# and write no report (the repair round of the RTL of 866be8c): a log with
+# that warning and no overflow read from the report gives "unread", never a
+# zero, which the stage prints and the own check route_limits fails on.
 proc overflow_count {congestion route_log} {
   set congested [regexp {GRT-0115} $route_log]
   set total 0
@@ -56,7 +58,8 @@ proc overflow_count {congestion route_log} {
     }
   }
   if {$congested && $total == 0} {
-    error "route: the global route ended congested (GRT-0115), but no overflow was read from $congestion"
+    puts "route: MISS the global route ended congested (GRT-0115), but no overflow was read from $congestion"
+    return unread
   }
   return $total
 }
@@ -332,7 +335,7 @@ proc route_global {congestion overflow_limit label kept {mode whole}} {
     file copy $congestion $kept
   }
   puts "route: global route overflow $overflow $label"
-  if {$overflow} {
+  if {$overflow ne "unread" && $overflow} {
     puts [exec grep -E "comment|bbox" $congestion]
   }
   if {$overflow_limit ne "none"} {
@@ -351,7 +354,9 @@ proc route_limit {overflow limit label kept} {
   set out [open $::build_dir/reports/$name.limits a]
   puts $out [join [list $overflow $limit $label $kept] "\t"]
   close $out
-  if {$overflow > $limit} {
+  if {$overflow eq "unread"} {
+    puts "route: MISS global route overflow not read $label, limit $limit"
+  } elseif {$overflow > $limit} {
     puts "route: MISS global route overflow $overflow $label, over the limit $limit, see $kept"
   } else {
     puts "route: global route overflow $overflow $label, within the limit $limit"

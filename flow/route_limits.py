@@ -10,7 +10,8 @@ flow/route_lib.tcl) holds the overflow, its limit, the route's label and its
 congestion report, separated by tabs. The check passes only when the files
 name the first whole route and the route whose guides go to the detailed
 route (the end of the stage or of the repair session), every line parses,
-and no overflow is over its limit. A missing file or an unparsed line fails.
+and no overflow is over its limit. A missing file, an unparsed line or an
+overflow that the stage could not read ("unread") fails.
 """
 
 import sys
@@ -30,6 +31,13 @@ def main(paths):
             return 1
         for number, line in enumerate(lines, 1):
             fields = line.split("\t")
+            if len(fields) == 4 and fields[0] == "unread" and fields[1].isdigit():
+                # the route ended congested and wrote no report (flow/route_lib.tcl)
+                labels.add(fields[2])
+                print(f"route_limits: MISS overflow not read {fields[2]}: the router warned of "
+                      f"congestion and wrote no report, limit {fields[1]}")
+                failed += 1
+                continue
             try:
                 overflow, limit = int(fields[0]), int(fields[1])
                 label, report = fields[2], fields[3]

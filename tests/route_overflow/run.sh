@@ -6,9 +6,9 @@
 
 # The count reads route_l1_i's congestion report (19 one-unit overflows) and
 # a clean route's log without a report (0). The broken run gives a log that
-# ends congested (GRT-0115) with no report: the count must stop with an
-# error, so the broken run fails; if it returns a count, the run passes and
-# `make route_overflow` fails.
+# ends congested (GRT-0115) with no report: the count must give "unread",
+# never a number, so the broken run fails; if it returns a count, the run
+# passes and `make route_overflow` fails.
 
 set -eo pipefail
 mode=${1:-}
@@ -21,8 +21,12 @@ source flow/route_lib.tcl
 set congested {[WARNING GRT-0115] Global routing finished with congestion.}
 set clean {[INFO GRT-0018] Total wirelength: 1 um}
 if {"$mode" eq "broken"} {
-  overflow_count $dir/no_such.congestion.rpt \$congested
-  puts "route_overflow: a congested log without a report was counted"
+  set got [overflow_count $dir/no_such.congestion.rpt \$congested]
+  if {\$got eq "unread"} {
+    puts "route_overflow: a congested log without a report reads unread"
+    exit 1
+  }
+  puts "route_overflow: a congested log without a report was counted as \$got"
   exit 0
 }
 set got [overflow_count $dir/route_l1_i.congestion.rpt \$congested]
