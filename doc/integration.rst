@@ -229,26 +229,26 @@ therefore treat each clock pin as a sink with the insertion delay given below, s
 the registers on both sides of a port see the same edge.
 
 The figures come from the clock report (``flow/clock_report.tcl``, as ``make signoff``
-runs it) on the routed database of route_l1_al, the layout of the RTL of b33672b, with
-extracted parasitics. route_l1_am, the layout of the flow's defaults, built from an empty
-build folder, repeats that database, and its clock report gave the same figures at ss. They are figures of the base revision, and those of the SRAM rows
-are estimates, because the SRAM has a typical view only. At ss, the registers that
-``clk`` and ``axi_clk`` share and both banks' SRAMs lie outside their bounds, so the own
-clock report fails there. The narrowed revision has not been routed yet and has no
+runs it) on the routed database of route_l1_an, the layout of the RTL of 866be8c built
+from an empty build folder, with extracted parasitics; ``make signoff`` stops the report
+at its failing slow corner, so the fast column comes from the same script run at fast by
+hand on that database. They are figures of the base revision, and those of the SRAM rows
+are estimates, because the SRAM has a typical view only. At ss, both banks' SRAMs lie
+outside their bound, so the own clock report fails there. The narrowed revision has not been routed yet and has no
 figures.
 
-.. table:: Clock latency, run route_l1_al, base revision
+.. table:: Clock latency, run route_l1_an, base revision
 
    =============================================  ============  ============  =======
    Quantity                                       ss_100C_1v60  ff_n40C_1v95  Bound
    =============================================  ============  ============  =======
-   clk, mean latency of its registers             3.679 ns      1.390 ns      ..
-   clk, skew of its registers                     1.710 ns      0.626 ns      ..
-   axi_clk, skew of its registers                 0.767 ns      0.277 ns      ..
-   smp_clk, skew of its registers                 0.100 ns      0.048 ns      ..
-   clk less axi_clk at the registers they share   -0.585 ns     -0.216 ns     0.25 ns
-   clk registers less bank 0 SRAMs                -0.679 ns     -0.230 ns     0.50 ns
-   clk registers less bank 1 SRAMs                -0.534 ns     -0.181 ns     0.50 ns
+   clk, mean latency of its registers             3.778 ns      1.425 ns      ..
+   clk, skew of its registers                     1.458 ns      0.552 ns      ..
+   axi_clk, skew of its registers                 0.650 ns      0.258 ns      ..
+   smp_clk, skew of its registers                 0.092 ns      0.050 ns      ..
+   clk less axi_clk at the registers they share   -0.051 ns     -0.013 ns     0.25 ns
+   clk registers less bank 0 SRAMs                -0.613 ns     -0.216 ns     0.50 ns
+   clk registers less bank 1 SRAMs                -0.787 ns     -0.280 ns     0.50 ns
    =============================================  ============  ============  =======
 
 The rising edges of ``axi_clk`` and ``clk`` must be aligned at the block pins within

@@ -153,3 +153,9 @@ route_l1_am1,route_make_signoff.rst,1,6_0_global,-4.472,0.504,5.002,-261.092,-0.
 route_l1_am,route_make_signoff.rst,1,6_0_global,-7.964,0.525,5.025,-1118.820,-0.094,27,,,,global route stage at the defaults of d9c7db4 (PLACE_KEEP_RESIZE=0; one repair round; 14 threads) from an empty build folder: 0 first; 1 after the clock repeaters; 27 after round 1 (limit 12: a miss of route_limits); equal to route_l1_al
 route_l1_am,route_make_signoff.rst,1,6_route,-7.964,3.852,6.126,-1062.287,-0.447,,0,,,detailed route (14 threads): the marker count of route_l1_al after each of its 30 iterations; 0 after the 30th (41 min beside route_l1_am1's route); finish and GDS
 signoff_l1_am,route_make_signoff.rst,1,signoff,-7.909,,,,-0.303,,0,70998,,make signoff with no variable set at the checkout of d9c7db4 from an empty build folder (-j 8): SIGNOFF OPEN; 26 checks passed (drc lvs routing record among them); antenna slack clocks electrical open; own checks route_limits clock_report check_final listed misses; exit 0 in 35 min after the GDS
+place_l1_an,route_rtl_866be8c.rst,1,4_place,-4.008,5.690,11.667,-1477.953,0.309,,,73450,60.404,placement of the RTL of 866be8c from an empty build folder in make signoff (7 threads; PLACE_KEEP_RESIZE=0); make check fails on utilization 0.4660 (ceiling 0.46)
+cts_l1_an,route_rtl_866be8c.rst,1,5_cts,-0.125,4.544,7.030,-0.326,0.039,,,,,tree stage of place_l1_an (14 threads)
+route_l1_an,route_rtl_866be8c.rst,1,6_0_global,-1.803,-0.238,3.742,-236.308,-0.106,unread,,,,global route stage: 0 at the first route and after the clock repeaters; repair round 1 changed 2665 cells (1784 added); its incremental route warned GRT-0115 and wrote no report; the stage stopped at 866be8c and records 'unread' from 464c8bd (a miss of route_limits)
+route_l1_an,route_rtl_866be8c.rst,1,6_route,-1.803,2.396,5.054,-231.349,-0.136,,0,,,detailed route (14 threads): 0 markers after 17 iterations in 31 min; finish (77% of the core) and GDS
+signoff_l1_an1,route_rtl_866be8c.rst,1,signoff,-1.984,,,,-0.192,,0,72734,,make signoff at 464c8bd with the pending rows of route_l1_am (-j 8): SIGNOFF FAIL; a new shift setup miss (-0.594 ns) without a row; two port-skew rows with nothing failing; the record check 2% off
+signoff_l1_an,route_rtl_866be8c.rst,1,signoff,-1.984,,,,-0.192,,0,72734,,make signoff SIGNOFF_RECORD=--record at 464c8bd with the rewritten pending rows (-j 8): SIGNOFF OPEN; 25 checks passed (drc lvs routing equiv gatesim mutants among them); antenna slack clocks electrical open; shift setup -0.594 and recovery -0.617; IR 0.156%; 100.9 mW; own checks route_limits clock_report check_final listed misses

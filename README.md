@@ -11,12 +11,12 @@ level, `ors`, at 75 MHz.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed database of route_l1_am (the RTL of b33672b, built from an
-empty build folder at the defaults of d9c7db4; its detailed route ended with no marker,
-`runs/route_make_signoff.rst`), the layout that signoff_l1_am judged, which repeats
-route_l1_al's layout: the two banks of SRAMs at the ends, the hub of logic in the
-centre, the register column at the west edge and the middle channels between the macro
-rows. It draws cells and macros, not wires; darker pixels hold more cell area. It was
+The picture shows the routed database of route_l1_an (the RTL of 866be8c, built from an
+empty build folder by `make signoff`; its detailed route ended with no marker,
+`runs/route_rtl_866be8c.rst`), the layout that signoff_l1_an judged: the two banks of
+SRAMs at the ends, the hub of logic in the centre, the register column at the west edge
+and the middle channels between the macro rows. It draws cells and macros, not wires;
+darker pixels hold more cell area. It was
 made by `flow/layout_png.py` on that database (as `make picture_route`).
 `runs/place.png` is the placed database of place_l1_m (`make picture`, scripts of
 a90087a).
@@ -28,119 +28,120 @@ Each figure names the run that made it; the runs are recorded under `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -7.909 ns in func at ss at sign-off, an estimate (SRAM typical view, derated 10%): 666 endpoints, 1,333 ns in all, worst u_mac lane 0 a_im[2] to im_re[25]; +1.838 ns at tt; the guides had one repair round and no ECO round followed | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
-| AXI clock 37.5 MHz | >= 0 | +3.852 ns on the guides' parasitics after the detailed route, with 0.25 ns of pin skew to clk in the uncertainty (sign-off gives one worst slack for all clocks) | route_l1_am, b33672b (as route_l1_al) |
-| Sample clock 8 MHz | >= 0 | +6.126 ns on the guides' parasitics after the detailed route | route_l1_am, b33672b (as route_l1_al) |
-| Hold, every corner | >= 0 | estimates (SRAM typical view, derated 10%): -0.303 ns at ss (2 endpoints), -0.233 ns at tt (7), -0.194 ns at ff (12), in both modes; worst u_bank0 capture[104] to u_regs counter[222] SCD at ss and tt, u_axi read_addr[5] to u_regs counter[217] at ff | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
-| Shift mode | slack >= 0 | estimates (SRAM typical view): setup +0.985 ns at ss; recovery -0.416 ns (214 of 2,507 endpoints, rst_n through the test-mode reset bypass to u_preamble arrival_stamp[10]); hold as above | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
-| Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench of signoff_l1_am, b33672b |
-| Logic cells | 74,000 ceiling, 37,000 planned | 70,998 logic cells in the final netlist, 71,706 cells in synthesis (sign-off's counts) | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
+| Core clock 75 MHz, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | setup slack >= 0 at sign-off | -1.984 ns in func at ss at sign-off, an estimate (SRAM typical view, derated 10%): 349 endpoints, 208.2 ns in all, worst u_jacobi slot[0] to threshold[39]; +2.914 ns at tt; the guides had one repair round and no ECO round followed | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
+| AXI clock 37.5 MHz | >= 0 | +2.396 ns on the guides' parasitics after the detailed route, with 0.25 ns of pin skew to clk in the uncertainty (sign-off gives one worst slack for all clocks) | route_l1_an, 866be8c (`runs/route_rtl_866be8c.rst`) |
+| Sample clock 8 MHz | >= 0 | +5.054 ns on the guides' parasitics after the detailed route | route_l1_an, 866be8c (`runs/route_rtl_866be8c.rst`) |
+| Hold, every corner | >= 0 | estimates (SRAM typical view, derated 10%): -0.192 ns at ss (14 endpoints), -0.186 ns at tt (29), -0.108 ns at ff (30), in both modes; worst u_ppm1 magnitude[6] to energy[3] | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
+| Shift mode | slack >= 0 | estimates (SRAM typical view): setup -0.594 ns at ss (9 endpoints, rst_n to u_axi s_axi_rdata[28]); recovery -0.617 ns (602 of 2,538 endpoints, rst_n through the test-mode reset bypass to u_preamble arrival_stamp[20]); hold as above | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
+| Throughput, window_cycles | at most 19,950 at one lane (about 19,000 plus 5%) | 18,580 at one lane | bench of signoff_l1_an, 866be8c |
+| Logic cells | at most 1.5 times the planned 74,000 (sign-off's size check: 111,000); about 37,000 in the statement of work | 72,734 logic cells in the final netlist, 73,442 cells in synthesis (sign-off's counts; u_preamble 10,970 of the flow's 73,450) | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
 | Starting utilization | 42% | 42.00% at the floorplan, 45.72% placed | place_l1_k, 118c5c9 |
 | Hub density before the tree | about 53% (plan) | 0.53 | place_l1_i, 12e85b9 |
 | Middle channel | design input (now >= 140 um) | 143.26 um (lower macros' pin edge under a gcell line) | route_l1_p's floorplan, 68b4fa0 |
 | Outline | 4:1; die area at most 4,008,000 um2 | die 4,003.84 x 1,000.96 um (4,007,684 um2), core 3,983.60 x 979.20 um | place_l1_k, 118c5c9 |
-| Clock matching | axi_clk and SRAMs at clk's register latency | estimates (SRAM typical view): at slow clk less axi_clk -0.585 ns at their meeting registers (bound 0.25, over), banks -0.679 and -0.534 ns (bound 0.50, both over: the own clock report fails); at fast -0.216, -0.230 and -0.181 ns (extracted) | own clock report in `make signoff` on route_l1_am, b33672b |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (control survivors 94, 97 and 99; one equivalent mutant in each draw) | mutant check of CI on a clean clone of 1ea43a6 (`runs/mutants.rst` section 7) |
-| Coverage | 90% of lines and branches | 99.58% of lines, 98.86% of branches | same run, 1ea43a6 |
-| Scan chains | 8, one clock each | 8 chains, 8,276 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check in `make signoff` on route_l1_am, b33672b |
-| Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check in `make signoff`, b33672b |
-| Global route with the hub box reservation (the route stages' defaults, one repair round) | no overflow: at most 0 at the first route and 12 at the stage's end (`ROUTE_FIRST_OVERFLOW_LIMIT`, `ROUTE_OVERFLOW_LIMIT`) | overflow 0 at the first route, 1 after the clock repeaters and 27 after the repair round (27 gcells, 12 in the hub box), over the stage's limit of 12: a miss of the own check route_limits, listed in `signoff/pending`; the round's incremental route left the guides at -7.964 ns setup | route_l1_am, b33672b (`runs/route_make_signoff.rst`; as route_l1_al) |
-| Detailed route | no marker | 0 after 30 iterations (41 min at 14 threads, beside another route): 52,464 after the first, 3 after the fourteenth, as route_l1_al after each iteration; finish and GDS written | route_l1_am, b33672b |
-| Sign-off by `make signoff` of a layout built from an empty build folder | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, drc, LVS, routing and the record check (figures within 2% of `runs/signoff.csv`) among them; antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure; the own checks route_limits, clock_report and check_final are listed misses | signoff_l1_am, `make signoff` at the checkout of d9c7db4 (`runs/signoff_l1_am.txt`) |
+| Clock matching | axi_clk and SRAMs at clk's register latency | estimates (SRAM typical view): at slow clk less axi_clk -0.051 ns at their meeting registers (bound 0.25), banks -0.613 and -0.787 ns (bound 0.50, both over: the own clock report fails, and stops before its fast corner); at fast, run by hand, -0.013, -0.216 and -0.280 ns | own clock report in `make signoff` on route_l1_an, 866be8c |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (control survivors 94, 97 and 100; one equivalent mutant in each draw) | mutant check of signoff_l1_an, 866be8c |
+| Coverage | 90% of lines and branches | 99.58% of lines, 98.88% of branches | same run, 866be8c |
+| Scan chains | 8, one clock each | 8 chains, 8,307 flops; the shift simulation of the routed netlist passes on every chain, its broken variant fails | own scan shift check in `make signoff` on route_l1_an, 866be8c |
+| Four-state reset check | no unknown control output | none unknown; the broken variant fails | own reset check in `make signoff`, 866be8c |
+| Global route with the hub box reservation (the route stages' defaults, one repair round) | no overflow: at most 0 at the first route and 12 at the stage's end (`ROUTE_FIRST_OVERFLOW_LIMIT`, `ROUTE_OVERFLOW_LIMIT`) | overflow 0 at the first route and after the clock repeaters; after the repair round not read, since its incremental route warned of congestion (GRT-0115) and wrote no report: a miss of the own check route_limits, listed in `signoff/pending`; the guides read -1.803 ns setup | route_l1_an, 866be8c (`runs/route_rtl_866be8c.rst`) |
+| Detailed route | no marker | 0 after 17 iterations (31 min at 14 threads): 52,287 after the first, 1 after the fifteenth; finish and GDS written | route_l1_an, 866be8c |
+| Sign-off by `make signoff` of a layout built from an empty build folder | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed, drc, LVS and routing among them (the record check is not applicable in the recording run, which wrote `runs/signoff.csv`); antenna, slack, clocks and electrical open, each failing item under its own pending row with its figure; the own checks route_limits, clock_report and check_final are listed misses | signoff_l1_an, `make signoff SIGNOFF_RECORD=--record` at 464c8bd (`runs/signoff_l1_an.txt`) |
 | ECO round with an incremental route (not used by the present layout) | no marker; slack >= 0 | on route_l1_ae the edits reached -1.138 ns setup and +0.051 ns hold on sign-off's extraction, but kept wires are fixed for the router and the changed nets' route stood at 3,930 markers after one attempt; stopped | eco_l1_ae, eco_l1_ae2, aa8baae (`runs/eco_incremental.rst`) |
-| DRC, LVS | clean | drc passes (236 rules; SRAMs as black boxes, density not checked); lvs and routing pass | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
-| Antennas | none | 853 nets over the ratio (no diodes: the ECO round's antenna step is not in the build) | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
-| IR drop, power | 3% per rail | 0.156% (2.81 mV, VDD) and 0.151% (VSS) at 101.1 mW, fed at the plan's points; estimates, since the SRAM's power is only its Liberty's | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
-| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 494.5 ps on 266 register clock pins at tt (worst u_regs counter[81]); port skew at ss clk 0.979 ns (199 of 204 port registers over) and axi_clk 1.474 ns (27 of 95), at tt 0.508 and 0.801 ns (estimates, SRAM typical view) | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
-| Electrical | no slew or capacitance miss; a buffer at each port | slew over at 1,913 pins at ss, 103 at tt, 63 at ff (worst u_preamble _12176_/B 10.46 ns); capacitance over at 305 pins at ss, 17 at tt and 5 at ff (worst u_regs event_q[0]/Q 713.3 fF); fanout and port buffers pass | signoff_l1_am (`make signoff` at d9c7db4; as signoff_l1_al), layout of b33672b |
+| DRC, LVS | clean | drc passes (236 rules; SRAMs as black boxes, density not checked); lvs and routing pass | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
+| Antennas | none | 730 nets over the ratio (no diodes: the ECO round's antenna step is not in the build) | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
+| IR drop, power | 3% per rail | 0.156% (2.81 mV, VDD) and 0.149% (VSS) at 100.9 mW, fed at the plan's points; estimates, since the SRAM's power is only its Liberty's | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
+| Clock slew, port skew | 150 ps; 0.8 ns for axi_clk, 0.5 ns for clk | 504.4 ps on 289 register clock pins at tt (worst u_regs counter[113]); port skew at ss clk 1.105 ns (14 of 208 port registers over) and axi_clk 1.130 ns (18 of 95), at tt clk 0.571 ns (1 of 208) and axi_clk within its bound (estimates, SRAM typical view) | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
+| Electrical | no slew or capacitance miss; a buffer at each port | slew over at 1,116 pins at ss, 25 at tt, 3 at ff (worst u_preamble arrival_stamp[8] D 4.238 ns); capacitance over at 226 pins at ss, 12 at tt and 1 at ff (worst hold22777/X 286.1 fF); fanout and port buffers pass | signoff_l1_an (`make signoff SIGNOFF_RECORD=--record` at 464c8bd), layout of 866be8c |
 | Narrowed outline, pin displacement | zero displacement on N, S, W; east pins shifted in order | floorplan and power grid built; the check passes on them (0.000 um on N, S and W; east shifted by 158.590 um) and fails on a pin moved by one track; not yet routed | scratch build of the scripts of dc84c5e |
 | Narrowed outline, placement and global route | placed utilization within the check's 0.52; no overflow | at a placement target of 0.68: 0.534, first global route overflow 13,170 (logic spilled into the west column); at 0.80: 0.5255, overflow 89 in the hub | place_n_a/route_n_a, a2e998f; place_n_b/route_n_b, scripts of b7b8785 with the target set by hand (the default since 2247f52) |
 
 ## Status
 
-The RTL was frozen at commit 2a078e1. It changed since at c5547e1, at dae09b0 and at
-b33672b (the preamble detector's energy guard, `runs/detector_guard.rst`), each time for
-tests that failed on it, which that commit's message names with the mends. The
+The RTL was frozen at commit 2a078e1. It changed since at c5547e1, at dae09b0, at
+b33672b (the preamble detector's energy guard, `runs/detector_guard.rst`) and at 866be8c
+(the detector's preamble-shape and pulse-energy tests outside every window), each time
+for tests that failed on it, which that commit's message names with the mends. The
 constraints gained 0.25 ns of pin skew between `clk` and `axi_clk` at b93a6ef. Any later
 RTL change must name, in its commit message, the report, review item or failing test
 that calls for it.
 
-The design is not signed off. The latest sign-off is run signoff_l1_am: `make signoff`
-with no variable set, at the checkout of d9c7db4 (`runs/route_make_signoff.rst`; check
-lines in `runs/signoff_l1_am.txt`). route_l1_am, the RTL of b33672b, was built in an
-empty build folder by the stage targets that `make signoff` chains (`make cts`, `make
-global_route`, `make gds`) at the settings that are d9c7db4's defaults; `make signoff`
-then found every stage's content stamp current, ran the whole `signoff run
-signoff/ors.toml` (both modes, ss, tt and ff) and the own checks, and exited 0. The layout repeats route_l1_al (`runs/route_rtl_b33672b.rst`) at every stage read, and
-the sign-off its figures, so that the record check passes against `runs/signoff.csv`
-(written by signoff_l1_al). The global route stage ended at overflow 27, over its limit
-of 12, a miss of the own check route_limits; the detailed route ended with no marker
-after 30 iterations. Verdict SIGNOFF OPEN: 26 checks pass, drc, LVS, routing and record
+The design is not signed off. The latest sign-off is run signoff_l1_an: `make signoff
+SIGNOFF_RECORD=--record` at the checkout of 464c8bd with the pending rows that its
+figures called for (`runs/route_rtl_866be8c.rst`; check lines in
+`runs/signoff_l1_an.txt`). route_l1_an, the RTL of 866be8c, was built by `make signoff`
+with no variable set in an empty build folder at the defaults of d9c7db4; its global
+route stage stopped at 866be8c because the repair round's incremental route warned of
+congestion (GRT-0115) and wrote no report, and since 464c8bd the stage records that
+overflow as unread, a miss of the own check route_limits, and goes on. The detailed
+route ended with no marker after 17 iterations. The first sign-off of this database
+(signoff_l1_an1) ended SIGNOFF FAIL on pending rows that still held route_l1_am's items;
+with the rows rewritten, signoff_l1_an ran the whole `signoff run signoff/ors.toml` (both
+modes, ss, tt and ff) and the own checks, exited 0 and wrote `runs/signoff.csv`. Verdict
+SIGNOFF OPEN: 25 checks pass, drc, LVS, routing, equivalence and gate-level simulation
 among them. Antenna, slack, clocks and electrical stand in `signoff/pending`, in rows
 keyed to the failing items, each naming every item it covers with its figure: setup
--7.909 ns in func at ss (u_mac lane 0, +1.838 ns at tt) and hold -0.303 ns (estimates,
-since the SRAM has a typical view only), shift recovery -0.416 ns on the core reset's
-tree, 853 antenna nets, 1,913 slew pins over at ss, clock slew 494.5 ps at tt, and the
-port skew of both clocks. Those misses come from guides whose repair round, and the
-incremental route after it, left -7.964 ns, which no repair session saw, and no ECO
-round repaired the routed layout. route_l1_aj (RTL of c5547e1) and route_l1_ak (RTL of
-dae09b0) read -1.492 and -3.920 ns of setup at sign-off on two rounds
-(`runs/route_rtl_c5547e1.rst`, `runs/route_rtl_dae09b0.rst`).
+-1.984 ns in func at ss (u_jacobi, +2.914 ns at tt) and hold -0.192 ns (estimates,
+since the SRAM has a typical view only), shift setup -0.594 ns on rst_n's input path and
+shift recovery -0.617 ns on the core reset's tree, 730 antenna nets, 1,116 slew pins
+over at ss, clock slew 504.4 ps at tt, and the port skew of both clocks at ss and of clk
+at tt. The guides after the repair round read -1.803 ns, no repair session saw them,
+and no ECO round repaired the routed layout. route_l1_am (RTL of b33672b,
+`runs/route_make_signoff.rst`) read -7.909 ns of setup at sign-off on the same flow.
 
 The ECO round (`make eco`, judged by `make signoff ECO_ROUND=1`: `flow/eco.tcl`, `flow/eco_guides.tcl`,
 `flow/eco_route.tcl`, `flow/eco_antenna.tcl`, `flow/clock_balance_lib.tcl`) is not part
 of the build: its incremental route did not end in the hub on route_l1_ae at commit
 aa8baae, where it last ran (`runs/eco_incremental.rst`), and it has not run on
-route_l1_am. `make signoff` therefore judges the finished route (`6_final`).
+route_l1_an. `make signoff` therefore judges the finished route (`6_final`).
 
-The project's own checks in signoff_l1_am: the global route's overflow limits fail on the
-stage's end (27 over 12) and pass at the first route (0 within 0); the scan shift
-simulation passes on all eight chains (8,276 flops) and its broken variant fails; the
-four-state reset simulation passes and its broken variant fails; the clock report fails
-at slow, where clk less axi_clk at their meeting registers reads -0.585 ns (bound 0.25)
-and the SRAMs of bank 0 and bank 1 -0.679 and -0.534 ns from clk's registers (bound
-0.50), and so stops before its fast corner, which passed every figure on route_l1_al's
-equal database by hand (-0.216, -0.230 and -0.181 ns); the floorplan check on the final
-database fails on keepouts, a channel at 2.4 times its density cap (limit 2.0), and
-passes its other checks. The three failures stand in `signoff/pending` under their own
-keys as listed misses. In CI the floorplan check at placement fails on utilization
-(0.4665 of the free area against the ceiling of 0.46), and the detector model misses seven
-of its eleven detection cases (Detection, below), both listed misses.
+The project's own checks in signoff_l1_an: the global route's overflow limits fail on the
+stage's end (overflow not read, limit 12) and pass at the first route (0 within 0); the
+scan shift simulation passes on all eight chains (8,307 flops) and its broken variant
+fails; the four-state reset simulation passes and its broken variant fails; the clock
+report fails at slow, where the SRAMs of bank 0 and bank 1 read -0.613 and -0.787 ns from
+clk's registers (bound 0.50) while clk less axi_clk at their meeting registers reads
+-0.051 ns (bound 0.25), and so stops before its fast corner; the floorplan check on the
+final database fails on keepouts, a channel at 2.4 times its density cap (limit 2.0),
+and passes its other checks. The three failures stand in `signoff/pending` under their
+own keys as listed misses. In CI the floorplan check at placement fails on utilization
+(0.4660 of the free area against the ceiling of 0.46), and the detector model misses
+seven of its eleven detection cases (Detection, below), both listed misses.
 
 Open:
 
-* Timing repair after the route: route_l1_am's guides had one repair round (a second
-  stopped on GRT-0229 in route_l1_al) and no repair session; the round's hold repair added 1,159
-  buffers, and after its incremental route the guides read -7.964 ns. The ECO round's
-  incremental route does not end in the hub, where every changed net meets fixed kept
-  wires. Setup therefore misses by 7.909 ns in func at ss (u_mac lane 0 a_im[2] to
-  im_re[25]; +1.838 ns at tt), shift recovery by 0.416 ns and hold by 0.303 ns (u_bank0
-  capture[104] to u_regs counter[222] SCD). On the guides the MAC path's start
-  register drives 0.545 pF at 7.9 ns of slew; whether the scan hop on that net or a
-  detour of the round's incremental route made the load was not traced.
-* Antennas: 853 nets over the ratio; their diodes would come in the ECO round's antenna
+* Timing repair after the route: route_l1_an's guides had one repair round (a second
+  stopped on GRT-0229 in route_l1_al) and no repair session; the round's hold repair added
+  1,240 buffers, and after its incremental route the guides read -1.803 ns. The ECO
+  round's incremental route does not end in the hub, where every changed net meets fixed
+  kept wires. Setup therefore misses by 1.984 ns in func at ss (u_jacobi slot[0] to
+  threshold[39]; +2.914 ns at tt), shift setup by 0.594 ns and shift recovery by 0.617 ns
+  on rst_n's paths, and hold by 0.192 ns (u_ppm1 magnitude[6] to energy[3]).
+* Antennas: 730 nets over the ratio; their diodes would come in the ECO round's antenna
   step.
-* Clocks: 266 register clock pins over the 150 ps slew limit at tt (worst 494.5 ps,
-  u_regs counter[81]). Port skew at ss: clk 0.979 ns (199 of 204 port registers over),
-  axi_clk 1.474 ns. The own clock report fails at slow (clk less axi_clk -0.585 ns,
-  banks -0.679 and -0.534 ns). `flow/clock_balance_lib.tcl` balances port registers in
-  the ECO round, which has not run on this layout.
-* Electrical: 1,913 slew and 305 capacitance misses at ss (worst u_preamble _12176_/B
-  and u_regs event_q[0]/Q).
+* Clocks: 289 register clock pins over the 150 ps slew limit at tt (worst 504.4 ps,
+  u_regs counter[113]). Port skew at ss: clk 1.105 ns (14 of 208 port registers over),
+  axi_clk 1.130 ns (18 of 95). The own clock report fails at slow (banks -0.613 and
+  -0.787 ns; clk less axi_clk -0.051 ns passes). `flow/clock_balance_lib.tcl` balances
+  port registers in the ECO round, which has not run on this layout.
+* Electrical: 1,116 slew and 226 capacitance misses at ss (worst u_preamble
+  arrival_stamp[8] D and hold22777/X).
 * Own checks: the global route's overflow limit, the clock report and the floorplan
   check (keepouts) fail in `make signoff`, and the floorplan check at placement
   (utilization) and the detection cases in CI, above; each is a listed miss with its
   figure.
-* The global route stage of route_l1_am ends at overflow 27 (limit 12) with one repair
-  round, and a second round stopped on GRT-0229 in route_l1_al. With the placement
-  setting `PLACE_KEEP_RESIZE=1.0`, whose placement passes the floorplan check (0.4580),
-  the first route overflowed by 51 (limit 0), 30 of its 48 gcells in the column that the
-  hub box's west edge at x 1,750 um divides, the stage ended at 71, and the detailed
-  route had 43 markers after 29 iterations and was stopped (route_l1_am1,
-  `runs/route_make_signoff.rst`). The default is therefore 0, whose placement is over the
-  check's ceiling (0.4665 against 0.46).
-* The block is larger than planned: 70,998 logic cells against the plan's 37,000,
-  mainly because the Jacobi engine and the vector unit take about 27,000. By the
+* The global route stage of route_l1_an reads no overflow after its repair round: the
+  incremental route warned GRT-0115 and wrote no congestion report, so the stage records
+  it as unread and route_limits fails; route_l1_am's round of the same flow wrote one (27
+  over 12). A second round stopped on GRT-0229 in route_l1_al. With the placement
+  setting `PLACE_KEEP_RESIZE=1.0`, whose placement passed the floorplan check (0.4580 in
+  route_l1_am1), the first route overflowed by 51 (limit 0), 30 of its 48 gcells in the
+  column that the hub box's west edge at x 1,750 um divides, the stage ended at 71, and
+  the detailed route had 43 markers after 29 iterations and was stopped
+  (`runs/route_make_signoff.rst`). The default is therefore 0, whose placement is over the
+  check's ceiling (0.4660 against 0.46 in route_l1_an).
+* The block is larger than planned: 72,734 logic cells against the statement of work's
+  37,000, mainly because the Jacobi engine and the vector unit take about 27,000. By the
   sizing rule the lane count is therefore 1, and window_cycles is 18,580, within the
   one-lane goal of 19,950.
 * The middle channel is 143.26 um, not the plan's 84 um minimum, because about 340 nets
@@ -173,7 +174,7 @@ Open:
 * A detailed route takes 40 minutes to two and a half hours here. The present flow's route ends only
   with the hub box reservation (route_l1_ae: 0 after 53 iterations in 2 h 23 min;
   route_l1_aj: 0 after 43 in 2 h 26 min; route_l1_ak: 0 after 31 in 2 h 20 min; route_l1_al:
-  0 after 30 in 1 h 15 min; route_l1_am: the same 30 in 41 min); without it, route_l1_s left 1,253 violations after 13
+  0 after 30 in 1 h 15 min; route_l1_am: the same 30 in 41 min; route_l1_an: 0 after 17 in 31 min); without it, route_l1_s left 1,253 violations after 13
   iterations in 3.9 hours at 6 threads, route_l1_u with 11,803 diodes from the global
   route stage 3,309 after 12 in 3.5 hours, and route_l1_z 783 after 16 in 3 h 53 min.
   A detailed route keeps the wires of nets without guides and routes the rest whole, so
@@ -227,8 +228,8 @@ through `signoff`, the flow through placement, the early sign-off run on the pla
 database and the floorplan check. Every step runs through `flow/own_checks.sh`, so a step
 that fails passes CI only as a listed miss under a row of its name in `signoff/pending`,
 and the run ends with a line `N passed, N listed misses, N failed`. On a clean clone of
-9e5a0c5 it ended `5 passed, 2 listed misses, 0 failed` in 23 minutes; the listed misses
-are the detection cases and the floorplan check at placement (utilization 0.4665 over
+464c8bd it ended `5 passed, 2 listed misses, 0 failed` in 25 minutes; the listed misses
+are the detection cases and the floorplan check at placement (utilization 0.4660 over
 0.46). Earlier clean-clone runs are in the commit history.
 
 `make signoff` builds everything from synthesis to the finished route's GDS (`6_final`)
@@ -256,10 +257,10 @@ stand-in steps. The sign-off run's record check compares its figures with
 log, with a reason given for each check.
 
 Switches of the place and route stages, each in its stage's content stamp (records in
-`runs/route_reserve.rst`). The defaults are the settings of route_l1_am, built from an
-empty build folder: `PLACE_KEEP_RESIZE` (the placer keeps its timing-driven buffers below
-this overflow; 0, whose placement takes 0.4665 of the free area, over the floorplan
-check's 0.46; at 1.0 the check passes, but route_l1_am1's detailed route did not end), `PLACE_ROUTABILITY` (routability-driven
+`runs/route_reserve.rst`). The defaults are the settings of route_l1_am and route_l1_an,
+each built from an empty build folder: `PLACE_KEEP_RESIZE` (the placer keeps its
+timing-driven buffers below this overflow; 0, whose placement takes 0.4660 of the free
+area in route_l1_an, over the floorplan check's 0.46; at 1.0 the check passes, but route_l1_am1's detailed route did not end), `PLACE_ROUTABILITY` (routability-driven
 passes; 0), `ROUTE_REPAIR_ROUNDS` (repair rounds on the guides; 1, since a second stopped on
 GRT-0229 in route_l1_al), `ROUTE_MET1_ADJUST` and `ROUTE_MET2_ADJUST` (reserved capacity;
 0.30 and 0.20), `ROUTE_HUB_ADJUST` (a box in um and a further reservation per layer;
@@ -269,7 +270,9 @@ detailed route; 12) and `ROUTE_REPAIR_SESSION` (0 passes the global route stage'
 database to the detailed route; the repair session stopped on GRT-0228 on route_l1_ah's
 guides). A route over its overflow limit does not stop the flow: the stage writes the
 figure and its limit to `reports/6_0_global.limits` and goes on, and the own check
-`make route_limits` (`flow/route_limits.py`) fails on it at sign-off. The thread counts
+`make route_limits` (`flow/route_limits.py`) fails on it at sign-off. A route that warns
+of congestion (GRT-0115) but writes no congestion report gives the figure `unread`, never
+a zero, on which the check fails too. The thread counts
 are pinned: `FLOW_THREADS` 14 and `PLACE_THREADS` 7 (the latter in the place stage's
 stamp).
 
