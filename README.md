@@ -228,7 +228,7 @@ through `signoff`, the flow through placement, the early sign-off run on the pla
 database and the floorplan check. Every step runs through `flow/own_checks.sh`, so a step
 that fails passes CI only as a listed miss under a row of its name in `signoff/pending`,
 and the run ends with a line `N passed, N listed misses, N failed`. On a clean clone of
-464c8bd it ended `5 passed, 2 listed misses, 0 failed` in 25 minutes; the listed misses
+1c39084 it ended `5 passed, 2 listed misses, 0 failed` in 24 minutes; the listed misses
 are the detection cases and the floorplan check at placement (utilization 0.4660 over
 0.46). Earlier clean-clone runs are in the commit history.
 
